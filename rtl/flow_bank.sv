@@ -1,0 +1,582 @@
+// One flow-state bank: 256 rows of 128 bits updated by read-modify-write in four stages (B0 input
+// and compare, B1 macro, B2 read data and update, B3 result and write-buffer insert), with a fixed
+// latency of four cycles and no stall. A command whose row is still in the pipeline or in the write
+// buffer skips its macro read and takes the newest copy, and writes drain from the buffer in cycles
+// without a read. Idle cycles are used for the init sweep after reset and for the aging scanner,
+// and replacement, aging and flow read records leave through a small record slot.
+module flow_bank
+  import primula_pkg::*;
+#(
+  parameter int BANK = 0
+) (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+
+  input  bank_cmd_t    cmd,
+  input  logic [21:0]  time_base,
+  input  logic [20:0]  aging_timeout,
+  output bank_result_t result,
+
+  output flow_record_t record,
+  output logic         record_valid,
+  input  logic         record_ready,
+
+  output logic         init_done,
+  output logic         replacement,
+  output logic         record_drop,
+  output logic         eviction
+);
+
+  localparam int SLOT_ENTRIES = READ_CREDITS + 1;
+  localparam logic [3:0] BANK_INDEX = 4'(BANK);
+
+  typedef struct packed {
+    bank_op_t    op;
+    logic [15:0] key_tag;
+    logic [4:0]  rule;
+    logic [1:0]  mode;
+    logic [15:0] param;
+    logic [15:0] start_count;
+    logic [13:0] length;
+    logic [21:0] timestamp;
+    logic [11:0] request_tag;
+  } request_t;
+
+  // B0 input register and aging settings, on the free clock
+  logic        b0_valid;
+  logic [7:0]  b0_row;
+  request_t    b0_request;
+  logic [21:0] time_now;
+  logic [20:0] timeout;
+  logic        aging_on;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      b0_valid <= 1'b0;
+      aging_on <= 1'b0;
+    end else begin
+      b0_valid <= cmd.valid && cmd.bank == BANK_INDEX;
+      aging_on <= aging_timeout != '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    b0_row <= cmd.row;
+    b0_request.op <= cmd.op;
+    b0_request.key_tag <= cmd.key_tag;
+    b0_request.rule <= cmd.rule;
+    b0_request.mode <= cmd.mode;
+    b0_request.param <= cmd.param;
+    b0_request.start_count <= cmd.start_count;
+    b0_request.length <= cmd.length;
+    b0_request.timestamp <= cmd.timestamp;
+    b0_request.request_tag <= cmd.request_tag;
+    time_now <= time_base;
+    timeout <= aging_timeout;
+  end
+
+  // pipeline state
+  logic        b1_valid;
+  logic        b1_command;
+  logic        b1_aging;
+  logic [7:0]  b1_row;
+  request_t    b1_request;
+  logic        b1_from_loop;
+  logic        b1_from_b3;
+  logic        b1_from_copy;
+  logic        b1_threshold_hit;
+  flow_state_t b1_copy;
+
+  logic        b2_valid;
+  logic        b2_command;
+  logic        b2_aging;
+  logic [7:0]  b2_row;
+  request_t    b2_request;
+  logic        b2_from_loop;
+  logic        b2_threshold_hit;
+  flow_state_t b2_data;
+
+  logic        b3_valid;
+  logic        b3_command;
+  logic        b3_writes;
+  logic        b3_kill;
+  logic [7:0]  b3_row;
+  flow_state_t b3_state;
+  logic        b3_sample;
+  flow_state_t b3_new;
+
+  // write buffer: regular entries in order from head, and the entry reserved for own work
+  logic [WB_ENTRIES-1:0] entry_valid;
+  logic [7:0]            entry_row [WB_ENTRIES];
+  flow_state_t           entry_state [WB_ENTRIES];
+  logic [1:0]            head;
+  logic [1:0]            tail;
+  logic                  reserved_valid;
+  logic [7:0]            reserved_row;
+  flow_state_t           reserved_state;
+
+  // record slot
+  logic [1:0]  slot_count;
+  logic [1:0]  slot_head;
+  logic [1:0]  slot_tail;
+  logic [1:0]  slot_kind [SLOT_ENTRIES];
+  logic [7:0]  slot_row [SLOT_ENTRIES];
+  logic [11:0] slot_tag [SLOT_ENTRIES];
+  flow_state_t slot_state [SLOT_ENTRIES];
+
+  // own work
+  logic [7:0]  init_row;
+  logic [7:0]  scan_row;
+  logic [15:0] lfsr;
+
+  // bank clock gate
+  logic bank_clk;
+  logic bank_active;
+
+  assign bank_active = !rst_n
+                    || !init_done
+                    || b0_valid
+                    || b1_valid
+                    || b2_valid
+                    || b3_valid
+                    || entry_valid != '0
+                    || reserved_valid
+                    || slot_count != '0
+                    || aging_on;
+
+  clock_gate u_clock_gate (
+    .clk        (clk),
+    .enable     (bank_active),
+    .test_enable(scan_en),
+    .gated_clk  (bank_clk)
+  );
+
+  // B0 compare with the stages ahead and the buffer
+  logic                  regular_any;
+  logic [7:0]            op_row;
+  logic                  match_b1;
+  logic                  match_b2;
+  logic                  match_b3;
+  logic                  match_reserved;
+  logic [WB_ENTRIES-1:0] match_entry;
+  logic                  match_any;
+  logic                  issue_aging;
+  logic                  op_valid;
+  logic                  op_read;
+
+  assign regular_any = entry_valid != '0;
+  assign op_row = b0_valid ? b0_row : scan_row;
+  assign match_b1 = b1_valid && b1_row == op_row;
+  assign match_b2 = b2_valid && b2_row == op_row;
+  assign match_b3 = b3_valid && b3_row == op_row;
+  assign match_reserved = reserved_valid && reserved_row == op_row;
+
+  always_comb begin
+    for (int i = 0; i < WB_ENTRIES; i++) begin
+      match_entry[i] = entry_valid[i] && entry_row[i] == op_row;
+    end
+  end
+
+  assign match_any = match_b1 || match_b2 || match_b3 || match_reserved || match_entry != '0;
+
+  // An aging read never follows an op on the same row directly, so its age check at B2 always
+  // starts from the read-data register and stays off the B3 to B2 loop.
+  assign issue_aging = init_done
+                    && aging_on
+                    && !b0_valid
+                    && !regular_any
+                    && !reserved_valid
+                    && slot_count == '0
+                    && !(b1_valid && b1_row == scan_row);
+
+  assign op_valid = b0_valid || issue_aging;
+  assign op_read = op_valid && !match_any;
+
+  // newest buffered copy
+  flow_state_t newest_copy;
+
+  always_comb begin
+    newest_copy = reserved_state;
+    for (int i = 0; i < WB_ENTRIES; i++) begin
+      if (match_entry[i]) begin
+        newest_copy = entry_state[i];
+      end
+    end
+    if (match_reserved) begin
+      newest_copy = reserved_state;
+    end
+    if (match_b3) begin
+      newest_copy = b3_new;
+    end
+  end
+
+  // drain, oldest regular entry first, the reserved entry only behind them
+  logic        drain;
+  logic        drain_regular;
+  logic        drain_reserved;
+  logic [7:0]  drain_row;
+  flow_state_t drain_state;
+
+  assign drain = init_done && !op_read && (regular_any || reserved_valid);
+  assign drain_regular = drain && regular_any;
+  assign drain_reserved = drain && !regular_any;
+  assign drain_row = regular_any ? entry_row[head] : reserved_row;
+  assign drain_state = regular_any ? entry_state[head] : reserved_state;
+
+  // macros, one 128-bit store
+  logic         ram_enable;
+  logic         ram_write;
+  logic [7:0]   ram_address;
+  logic [127:0] ram_write_data;
+  logic [127:0] ram_read_data;
+
+  assign ram_enable = !init_done || op_read || drain;
+  assign ram_write = !init_done || !op_read;
+
+  always_comb begin
+    if (!init_done) begin
+      ram_address = init_row;
+      ram_write_data = '0;
+    end else if (op_read) begin
+      ram_address = op_row;
+      ram_write_data = drain_state;
+    end else begin
+      ram_address = drain_row;
+      ram_write_data = drain_state;
+    end
+  end
+
+  sram_256x64 u_ram_lo (
+    .clk       (clk),
+    .enable    (ram_enable),
+    .write     (ram_write),
+    .address   (ram_address),
+    .write_data(ram_write_data[63:0]),
+    .read_data (ram_read_data[63:0])
+  );
+
+  sram_256x64 u_ram_hi (
+    .clk       (clk),
+    .enable    (ram_enable),
+    .write     (ram_write),
+    .address   (ram_address),
+    .write_data(ram_write_data[127:64]),
+    .read_data (ram_read_data[127:64])
+  );
+
+  // init sweep
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      init_row <= '0;
+      init_done <= 1'b0;
+    end else if (!init_done) begin
+      init_row <= init_row + 8'd1;
+      init_done <= init_row == 8'hFF;
+    end
+  end
+
+  // bank random value, taken at B0 by every traffic update
+  logic b0_update;
+
+  assign b0_update = b0_valid && b0_request.op == OP_UPDATE;
+
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      lfsr <= 16'hACE1 ^ {4'b0, BANK_INDEX, 8'h00};
+    end else if (b0_update) begin
+      lfsr <= lfsr_step(lfsr);
+    end
+  end
+
+  // B2 decisions used earlier in the cycle order
+  logic rewind;
+
+  // B0 to B1
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      b1_valid <= 1'b0;
+      b1_command <= 1'b0;
+      b1_aging <= 1'b0;
+    end else begin
+      b1_valid <= op_valid;
+      b1_command <= b0_valid;
+      b1_aging <= issue_aging && !rewind;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    b1_row <= op_row;
+    b1_request <= b0_request;
+    b1_from_loop <= match_b1;
+    b1_from_b3 <= !match_b1 && match_b2;
+    b1_from_copy <= !match_b1 && !match_b2 && match_any;
+    b1_threshold_hit <= lfsr < b0_request.param;
+    b1_copy <= newest_copy;
+  end
+
+  // B1 to B2, with the copy of B3 for an op two behind it
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      b2_valid <= 1'b0;
+      b2_command <= 1'b0;
+      b2_aging <= 1'b0;
+    end else begin
+      b2_valid <= b1_valid;
+      b2_command <= b1_command;
+      b2_aging <= b1_aging && !rewind && !(b0_valid && match_b1);
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    b2_row <= b1_row;
+    b2_request <= b1_request;
+    b2_from_loop <= b1_from_loop;
+    b2_threshold_hit <= b1_threshold_hit;
+    if (b1_from_b3) begin
+      b2_data <= b3_new;
+    end else if (b1_from_copy) begin
+      b2_data <= b1_copy;
+    end else begin
+      b2_data <= ram_read_data;
+    end
+  end
+
+  // B2 update
+  flow_state_t old_state;
+  flow_state_t updated;
+  logic        hit;
+  logic [15:0] every_n;
+  logic        start_due;
+  logic        stored_due;
+  logic        count_due;
+  logic [15:0] count_next;
+  logic        sample;
+
+  assign old_state = b2_from_loop ? b3_state : b2_data;
+  assign hit = old_state.valid && old_state.key_tag == b2_request.key_tag;
+  assign every_n = b2_request.param == '0 ? 16'd1 : b2_request.param;
+  assign start_due = b2_request.start_count <= 16'd1;
+  assign stored_due = old_state.countdown <= 16'd1;
+  assign count_due = hit ? stored_due : start_due;
+  assign count_next = hit ? old_state.countdown - 16'd1 : b2_request.start_count - 16'd1;
+
+  always_comb begin
+    updated.valid = 1'b1;
+    updated.key_tag = b2_request.key_tag;
+    updated.rule = b2_request.rule;
+    updated.last_seen = b2_request.timestamp;
+    updated.packets = hit ? old_state.packets + 28'd1 : 28'd1;
+    updated.bytes = hit ? old_state.bytes + 40'(b2_request.length) : 40'(b2_request.length);
+    sample = 1'b0;
+    case (b2_request.mode)
+      MODE_ONE_IN_N: begin
+        sample = count_due;
+        updated.countdown = count_due ? every_n : count_next;
+      end
+      MODE_THRESHOLD: begin
+        sample = b2_threshold_hit;
+        updated.countdown = hit ? old_state.countdown : '0;
+      end
+      default: begin
+        updated.countdown = hit ? old_state.countdown : '0;
+      end
+    endcase
+  end
+
+  // B2 aging check, from the read-data register only
+  logic [21:0] age;
+  logic        expired;
+  logic        record_room;
+  logic        own_write_free;
+  logic        evict;
+
+  assign age = time_now - b2_data.last_seen;
+  assign expired = aging_on && b2_data.valid && age > 22'(timeout);
+  assign record_room = SLOT_ENTRIES - 32'(slot_count) > READ_CREDITS;
+  assign own_write_free = !reserved_valid && !(b3_valid && b3_kill);
+  assign evict = b2_aging && expired && record_room && own_write_free;
+  assign rewind = b2_aging && expired && !(record_room && own_write_free);
+
+  // B2 records
+  logic b2_update;
+  logic b2_flow_read;
+  logic b2_flow_clear;
+  logic replace;
+  logic slot_push;
+  logic slot_pop;
+  logic slot_full;
+
+  assign b2_update = b2_command && b2_request.op == OP_UPDATE;
+  assign b2_flow_read = b2_command && b2_request.op == OP_FLOW_READ;
+  assign b2_flow_clear = b2_command && b2_request.op == OP_FLOW_CLEAR;
+  assign replace = b2_update && !hit && old_state.valid;
+  assign slot_push = b2_flow_read || (replace && record_room) || evict;
+  assign slot_pop = record_valid && record_ready;
+  assign slot_full = 32'(slot_count) == SLOT_ENTRIES;
+
+  // B2 to B3
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      b3_valid <= 1'b0;
+      b3_command <= 1'b0;
+      b3_writes <= 1'b0;
+      b3_kill <= 1'b0;
+      b3_sample <= 1'b0;
+      replacement <= 1'b0;
+      record_drop <= 1'b0;
+      eviction <= 1'b0;
+    end else begin
+      b3_valid <= b2_valid;
+      b3_command <= b2_command;
+      b3_writes <= b2_update || b2_flow_clear;
+      b3_kill <= evict;
+      b3_sample <= b2_update && sample;
+      replacement <= replace;
+      record_drop <= replace && !record_room;
+      eviction <= evict;
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    b3_row <= b2_row;
+    if (b2_update) begin
+      b3_state <= updated;
+    end else if (b2_flow_clear) begin
+      b3_state <= '0;
+    end else begin
+      b3_state <= old_state;
+    end
+  end
+
+  // An evicting aging op keeps the old row in b3_state and is cleared here, which keeps the age
+  // check out of the loop. No op ever takes the loop from an evicting op (see b2_aging).
+  assign b3_new = b3_kill ? '0 : b3_state;
+
+  assign result.valid = b3_command;
+  assign result.sample = b3_sample;
+
+  // B3 write into the buffer: merge with a held row unless that entry drains now
+  logic                  command_write;
+  logic [WB_ENTRIES-1:0] merge_entry;
+  logic                  merge_reserved;
+  logic                  push_regular;
+
+  assign command_write = b3_valid && b3_writes;
+
+  always_comb begin
+    for (int i = 0; i < WB_ENTRIES; i++) begin
+      merge_entry[i] = command_write
+                    && entry_valid[i]
+                    && entry_row[i] == b3_row
+                    && !(drain_regular && head == 2'(i));
+    end
+  end
+
+  assign merge_reserved = command_write
+                       && merge_entry == '0
+                       && reserved_valid
+                       && reserved_row == b3_row
+                       && !drain_reserved;
+  assign push_regular = command_write && merge_entry == '0 && !merge_reserved;
+
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      head <= '0;
+      tail <= '0;
+      reserved_valid <= 1'b0;
+    end else begin
+      for (int i = 0; i < WB_ENTRIES; i++) begin
+        if (push_regular && tail == 2'(i)) begin
+          entry_valid[i] <= 1'b1;
+        end else if (drain_regular && head == 2'(i)) begin
+          entry_valid[i] <= 1'b0;
+        end
+      end
+      if (drain_regular) begin
+        head <= head + 2'd1;
+      end
+      if (push_regular) begin
+        tail <= tail + 2'd1;
+      end
+      if (b3_kill) begin
+        reserved_valid <= 1'b1;
+      end else if (drain_reserved) begin
+        reserved_valid <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    for (int i = 0; i < WB_ENTRIES; i++) begin
+      if (push_regular && tail == 2'(i)) begin
+        entry_row[i] <= b3_row;
+        entry_state[i] <= b3_new;
+      end else if (merge_entry[i]) begin
+        entry_state[i] <= b3_new;
+      end
+    end
+    if (b3_kill) begin
+      reserved_row <= b3_row;
+      reserved_state <= b3_new;
+    end else if (merge_reserved) begin
+      reserved_state <= b3_new;
+    end
+  end
+
+  // record slot, written at the B2 edge into the free entry at its tail
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      slot_count <= '0;
+      slot_head <= '0;
+      slot_tail <= '0;
+    end else begin
+      slot_count <= slot_count + 2'(slot_push) - 2'(slot_pop);
+      if (slot_push) begin
+        slot_tail <= 32'(slot_tail) == SLOT_ENTRIES - 1 ? '0 : slot_tail + 2'd1;
+      end
+      if (slot_pop) begin
+        slot_head <= 32'(slot_head) == SLOT_ENTRIES - 1 ? '0 : slot_head + 2'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge bank_clk) begin
+    for (int i = 0; i < SLOT_ENTRIES; i++) begin
+      if (b2_valid && !slot_full && slot_tail == 2'(i)) begin
+        slot_kind[i] <= b2_flow_read ? 2'(REC_FLOW_READ) : evict ? 2'(REC_AGING) : 2'(REC_REPLACEMENT);
+        slot_row[i] <= b2_row;
+        slot_tag[i] <= b2_flow_read ? b2_request.request_tag : '0;
+        slot_state[i] <= old_state;
+      end
+    end
+  end
+
+  assign record_valid = slot_count != '0;
+  assign record.kind = {2'b00, slot_kind[slot_head]};
+  assign record.flow = {BANK_INDEX, slot_row[slot_head]};
+  assign record.request_tag = slot_tag[slot_head];
+  assign record.state = slot_state[slot_head];
+
+  // aging scan pointer; a blocked eviction rewinds it and retires the aging reads behind it
+  always_ff @(posedge bank_clk) begin
+    if (!rst_n) begin
+      scan_row <= '0;
+    end else if (rewind) begin
+      scan_row <= b2_row;
+    end else if (issue_aging) begin
+      scan_row <= scan_row + 8'd1;
+    end
+  end
+
+  // checks
+  regular_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(push_regular && entry_valid == '1 && !drain_regular))
+    else $error("flow_bank %0d: write buffer overflow", BANK);
+
+  slot_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    !(slot_push && slot_full))
+    else $error("flow_bank %0d: record slot overflow", BANK);
+
+endmodule
