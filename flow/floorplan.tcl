@@ -1,0 +1,347 @@
+# Floorplan of primula: outline, rows, tracks, macros, keep-out, bank fences and pins
+
+source flow/settings.tcl
+set build_dir $::env(BUILD_DIR)
+
+load_kit
+read_verilog $build_dir/synth.v
+link_design primula
+read_sdc $func_sdc
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+
+proc plain_name {inst} { string map {\\ {}} [$inst getName] }
+proc um {value} { expr {double($value) / $::dbu} }
+proc dbu {value} { expr {int(round($value * $::dbu))} }
+
+# area of the scan-inserted netlist
+proc scan_area {inst} {
+    lassign $::scan_twins plain_flop scan_flop
+    set master [$inst getMaster]
+    if {[regexp "^${plain_flop}_(.*)$" [$master getName] -> flavour]} {
+        set master [[ord::get_db] findMaster ${scan_flop}_$flavour]
+    }
+    expr {[um [$master getWidth]] * [um [$master getHeight]]}
+}
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set macro_area [expr {$macro_area + [scan_area $inst]}]
+    } else {
+        set cell_area [expr {$cell_area + [scan_area $inst]}]
+    }
+}
+
+# outline
+# The die is exactly 2:1 and the core sits a fixed margin inside it, so the core height solves
+# (2h + 2m)(h) = A for the core area A at the target utilization.
+set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
+set core_height [expr {(-2.0 * $core_margin + sqrt(4.0 * $core_margin ** 2 + 8.0 * $core_needed)) / 4.0}]
+set core_rows [expr {int(ceil($core_height / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
+set core_width [expr {2.0 * $core_height + 2.0 * $core_margin}]
+set die_height [expr {$core_height + 2.0 * $core_margin}]
+set die_width [expr {2.0 * $die_height}]
+initialize_floorplan -site $site_name \
+    -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_left [um [$core xMin]]
+set core_bottom [um [$core yMin]]
+set core_right [um [$core xMax]]
+set core_top [um [$core yMax]]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height $core_width $core_height]
+puts [format "utilization: cells %.1f um2 (scan flops counted), macros %.1f um2, core %.1f um2, %.2f%%" \
+    $cell_area $macro_area [expr {$core_width * $core_height}] \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+
+# flow-state banks
+# Each tile holds RAM_lo mirrored and RAM_hi upright, so both pin edges face the channel between them.
+# place_macro moves a macro by up to half an M4 pitch to put its pins on tracks, so the rows
+# are aimed that far inside the core to stay flush without crossing its edge.
+set snap_allowance [expr {[um [[$tech findLayer M4] getPitch]] / 2.0}]
+set bank_macros {}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_bank\[(\d+)\]\.u_bank\.u_ram_(lo|hi)\.u_macro$} [plain_name $inst] -> bank half]} {
+        dict set bank_macros $bank $half $inst
+    }
+}
+set bank_count [dict size $bank_macros]
+dict for {bank halves} $bank_macros {
+    if {[dict size $halves] != 2} { error "bank $bank has only RAM_[dict keys $halves] in the netlist" }
+}
+if {$bank_count != 8 && $bank_count != 16} { error "the netlist has $bank_count banks" }
+set ram_master [[dict get $bank_macros 0 lo] getMaster]
+set ram_width [um [$ram_master getWidth]]
+set ram_height [um [$ram_master getHeight]]
+set tile_width [expr {2.0 * $ram_width + $bank_channel_width}]
+set row_length [expr {($bank_count / 2) * $tile_width}]
+dict for {bank halves} $bank_macros {
+    set row_bank [expr {$bank % ($bank_count / 2)}]
+    set tile_left [expr {$core_left + $row_bank * $tile_width}]
+    if {$bank < $bank_count / 2} {
+        set tile_bottom [expr {$core_bottom + $snap_allowance}]
+    } else {
+        set tile_bottom [expr {$core_top - $ram_height - $snap_allowance}]
+    }
+    place_macro -macro_name [[dict get $halves lo] getName] -location [list $tile_left $tile_bottom] -orientation MY
+    place_macro -macro_name [[dict get $halves hi] getName] \
+        -location [list [expr {$tile_left + $ram_width + $bank_channel_width}] $tile_bottom] -orientation R0
+    dict set bank_tiles $bank [list $tile_left [um [lindex [[dict get $halves lo] getLocation] 1]]]
+}
+
+# copy buffer
+# Column c of both groups (macros c and c + 8) forms one facing pair, so one 64-bit slice of the
+# beat stays local. Pairs 0 to 3 stack in the west column and 4 to 7 in the east column.
+set copy_macros {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_copy_buffer\.g_ram\[(\d+)\]\.u_ram\.u_macro$} [plain_name $inst] -> index]} {
+        dict set copy_macros $index $inst
+    }
+}
+if {[dict size $copy_macros] != 16} { error "the netlist has [dict size $copy_macros] copy-buffer macros" }
+set file_master [[dict get $copy_macros 0] getMaster]
+set file_width [um [$file_master getWidth]]
+set file_height [um [$file_master getHeight]]
+set pair_width [expr {2.0 * $file_width + $copy_channel_width}]
+set column_width [expr {2.0 * $pair_width}]
+set column_left [expr {$core_right - $column_width}]
+set column_bottom [expr {($core_bottom + $core_top) / 2.0 - 2.0 * $file_height}]
+if {$column_left < $core_left + $row_length} {
+    error [format "copy-buffer column at x %.2f overlaps the bank rows, which end at %.2f" $column_left [expr {$core_left + $row_length}]]
+}
+for {set column 0} {$column < 8} {incr column} {
+    set pair_left [expr {$column_left + ($column / 4) * $pair_width}]
+    set pair_bottom [expr {$column_bottom + ($column % 4) * $file_height}]
+    place_macro -macro_name [[dict get $copy_macros $column] getName] -location [list $pair_left $pair_bottom] -orientation MY
+    place_macro -macro_name [[dict get $copy_macros [expr {$column + 8}]] getName] \
+        -location [list [expr {$pair_left + $file_width + $copy_channel_width}] $pair_bottom] -orientation R0
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
+}
+
+# keep-out
+set keepout_left [expr {[lindex $keepout_origin 0] * $die_width}]
+set keepout_bottom [expr {[lindex $keepout_origin 1] * $die_height}]
+set keepout_right [expr {$keepout_left + [lindex $keepout_size 0]}]
+set keepout_top [expr {$keepout_bottom + [lindex $keepout_size 1]}]
+create_blockage -region [list $keepout_left $keepout_bottom $keepout_right $keepout_top]
+foreach layer_name $keepout_layers {
+    odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+        [dbu $keepout_left] [dbu $keepout_bottom] [dbu $keepout_right] [dbu $keepout_top]
+}
+puts [format "keep-out: %.3f %.3f %.3f %.3f um" $keepout_left $keepout_bottom $keepout_right $keepout_top]
+
+# Rows are split around the keep-out, so that no tap, end cap or rail lands in it. The gap is
+# wider than the keep-out by a margin, since rails right at its edge can't reach the straps
+# through the blocked M3 and M4.
+set gap_left [expr {$keepout_left - $keepout_row_margin}]
+set gap_bottom [expr {$keepout_bottom - $keepout_row_margin}]
+set gap_right [expr {$keepout_right + $keepout_row_margin}]
+set gap_top [expr {$keepout_top + $keepout_row_margin}]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMax] <= [dbu $gap_bottom] || [$box yMin] >= [dbu $gap_top]} continue
+    set name [$row getName]
+    set site [$row getSite]
+    set orient [$row getOrient]
+    set row_bottom [$box yMin]
+    set row_left [$box xMin]
+    set row_right [$box xMax]
+    set site_step [$site getWidth]
+    odb::dbRow_destroy $row
+    set left_sites [expr {([dbu $gap_left] - $row_left) / $site_step}]
+    set right_start [expr {$row_left + int(ceil(double([dbu $gap_right] - $row_left) / $site_step)) * $site_step}]
+    set right_sites [expr {($row_right - $right_start) / $site_step}]
+    odb::dbRow_create $block ${name}_west $site $row_left $row_bottom $orient HORIZONTAL $left_sites $site_step
+    odb::dbRow_create $block ${name}_east $site $right_start $row_bottom $orient HORIZONTAL $right_sites $site_step
+}
+
+# bank fences
+# Each bank's logic is fenced into its channel and a box at the channel's mouth, sized from the
+# bank's own cell area so that the fence is filled to the planned density.
+set bank_area {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    if {[regexp {^g_bank\[(\d+)\]\.u_bank\.} [plain_name $inst] -> bank]} {
+        dict lappend bank_members $bank $inst
+        if {![dict exists $bank_area $bank]} { dict set bank_area $bank 0.0 }
+        dict set bank_area $bank [expr {[dict get $bank_area $bank] + [scan_area $inst]}]
+    }
+}
+set channel_area [expr {$bank_channel_width * $ram_height}]
+
+# Pieces of a box {x1 y1 x2 y2} that lie outside a hole.
+proc box_minus {box hole} {
+    lassign $box x1 y1 x2 y2
+    lassign $hole hx1 hy1 hx2 hy2
+    if {$hx1 >= $x2 || $hx2 <= $x1 || $hy1 >= $y2 || $hy2 <= $y1} { return [list $box] }
+    set pieces {}
+    if {$hy1 > $y1} { lappend pieces [list $x1 $y1 $x2 $hy1] }
+    if {$hy2 < $y2} { lappend pieces [list $x1 $hy2 $x2 $y2] }
+    set top [expr {min($y2, $hy2)}]
+    set bottom [expr {max($y1, $hy1)}]
+    if {$hx1 > $x1} { lappend pieces [list $x1 $bottom $hx1 $top] }
+    if {$hx2 < $x2} { lappend pieces [list $hx2 $bottom $x2 $top] }
+    return $pieces
+}
+
+proc boxes_area {boxes} {
+    set area 0.0
+    foreach box $boxes {
+        lassign $box x1 y1 x2 y2
+        set area [expr {$area + ($x2 - $x1) * ($y2 - $y1)}]
+    }
+    return $area
+}
+
+# The mouth box grows row by row until channel and mouth hold the bank at the fence density,
+# leaving out what the keep-out takes.
+set keepout_gap [list $gap_left $gap_bottom $gap_right $gap_top]
+set mouth_reach {}
+dict for {bank tile} $bank_tiles {
+    lassign $tile tile_left tile_bottom
+    set fence_area [expr {max($fence_least_area, [dict get $bank_area $bank] / $fence_density)}]
+    set channel_left [expr {$tile_left + $ram_width}]
+    set channel_right [expr {$channel_left + $bank_channel_width}]
+    set south [expr {$bank < $bank_count / 2}]
+    set mouth_height 0.0
+    set pieces {}
+    while {$channel_area + [boxes_area $pieces] < $fence_area} {
+        set mouth_height [expr {$mouth_height + $row_height}]
+        if {$south} {
+            set mouth [list $tile_left [expr {$tile_bottom + $ram_height}] [expr {$tile_left + $tile_width}] [expr {$tile_bottom + $ram_height + $mouth_height}]]
+        } else {
+            set mouth [list $tile_left [expr {$tile_bottom - $mouth_height}] [expr {$tile_left + $tile_width}] $tile_bottom]
+        }
+        set pieces [box_minus $mouth $keepout_gap]
+    }
+    dict set mouth_reach $bank [expr {$south ? [lindex $mouth 3] : [lindex $mouth 1]}]
+
+    set region [odb::dbRegion_create $block bank_$bank]
+    odb::dbBox_create $region [dbu $channel_left] [dbu $tile_bottom] [dbu $channel_right] [dbu [expr {$tile_bottom + $ram_height}]]
+    foreach piece $pieces {
+        lassign $piece x1 y1 x2 y2
+        odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    }
+    set group [odb::dbGroup_create $region bank_$bank]
+    foreach inst [dict get $bank_members $bank] { $group addInst $inst }
+    puts [format "fence bank_%d: %d cells, %.1f um2 of cells in %.1f um2, reaching %.2f um into the core" $bank \
+        [llength [dict get $bank_members $bank]] [dict get $bank_area $bank] \
+        [expr {$channel_area + [boxes_area $pieces]}] $mouth_height]
+}
+
+# The two rows of fences must leave the middle band open between them.
+set half [expr {$bank_count / 2}]
+for {set column 0} {$column < $half} {incr column} {
+    set gap [expr {[dict get $mouth_reach [expr {$column + $half}]] - [dict get $mouth_reach $column]}]
+    if {$gap < $fence_least_gap} {
+        error [format "fences of banks %d and %d leave %.2f um between them" $column [expr {$column + $half}] $gap]
+    }
+}
+
+# pins
+# Pins are spread evenly over an edge segment on alternating layers, each snapped to its layer's
+# track. Where a macro lies under the segment only the upper layer is used, since the macros block M1 to M4.
+proc track_position {layer_name axis position} {
+    set grid [$::block findTrackGrid [[ord::get_db_tech] findLayer $layer_name]]
+    if {$axis eq "x"} {
+        set origin [lindex [$grid getGridPatternX 0] 0]
+        set step [lindex [$grid getGridPatternX 0] 2]
+    } else {
+        set origin [lindex [$grid getGridPatternY 0] 0]
+        set step [lindex [$grid getGridPatternY 0] 2]
+    }
+    set index [expr {round(([dbu $position] - $origin) / double($step))}]
+    um [expr {$origin + $index * $step}]
+}
+
+proc place_edge_pins {ports edge start end layers} {
+    global die_width die_height
+    set count [llength $ports]
+    if {$count == 0} return
+    set room [expr {$end - $start}]
+    set step [expr {$room / $count}]
+    foreach layer_name $layers {
+        set pitch [um [[[ord::get_db_tech] findLayer $layer_name] getPitch]]
+        if {$step * [llength $layers] < 2.0 * $pitch} {
+            error [format "%d pins need more than %.2f um on the %s edge" $count $room $edge]
+        }
+    }
+    set index 0
+    foreach port $ports {
+        set along [expr {$start + ($index + 0.5) * $step}]
+        set layer [lindex $layers [expr {$index % [llength $layers]}]]
+        switch $edge {
+            north { set location [list [track_position $layer x $along] $die_height] }
+            south { set location [list [track_position $layer x $along] 0] }
+            east  { set location [list $die_width [track_position $layer y $along]] }
+            west  { set location [list 0 [track_position $layer y $along]] }
+        }
+        place_pin -pin_name $port -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+proc bus_ports {pattern} {
+    set names {}
+    foreach bterm [$::block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+    }
+    lsort -dictionary $names
+}
+
+# West edge: descriptors below the middle of the band, verdicts above it, clear of both bank rows.
+set band_bottom [expr {$core_bottom + $ram_height + 2.0}]
+set band_top [expr {$core_top - $ram_height - 2.0}]
+set band_middle [expr {($band_bottom + $band_top) / 2.0}]
+set west_in [concat desc_valid desc_ready [bus_ports desc_data*]]
+set west_out [concat verdict_valid [bus_ports verdict_data*]]
+place_edge_pins $west_in west $band_bottom [expr {$band_middle + 4.0}] {M4 M6}
+place_edge_pins $west_out west [expr {$band_middle + 6.0}] $band_top {M4 M6}
+
+# East edge: request and read data over the copy-buffer column, on M6 only. Slice c of the
+# read data lines up with its facing pair.
+set east_ports [concat pb_req_valid pb_req_ready [bus_ports pb_req_data*] pb_rd_tvalid pb_rd_tready pb_rd_tlast [bus_ports pb_rd_tid*]]
+place_edge_pins $east_ports east [expr {$column_bottom - 14.0}] [expr {$column_bottom - 1.0}] {M4 M6}
+for {set column 0} {$column < 8} {incr column} {
+    set slice {}
+    for {set bit [expr {64 * $column}]} {$bit < 64 * ($column + 1)} {incr bit} { lappend slice "pb_rd_tdata\[$bit\]" }
+    set half [expr {($column / 4) * $file_height / 2.0}]
+    set slice_bottom [expr {$column_bottom + ($column % 4) * $file_height + $half}]
+    place_edge_pins $slice east [expr {$slice_bottom + 0.5}] [expr {$slice_bottom + $file_height / 2.0 - 0.5}] {M6}
+}
+
+# North edge: the mirror stream above the copy-buffer column, clear of the north bank row.
+set north_start [expr {max($core_left + $row_length + 1.0, $column_left - $column_pin_reach)}]
+set north_ports [concat mir_tvalid mir_tready mir_tlast [bus_ports mir_tdest*] [bus_ports mir_tkeep*] [bus_ports mir_tdata*]]
+place_edge_pins $north_ports north $north_start [expr {$die_width - 1.0}] {M5 M7}
+
+# South edge: records below the copy-buffer column, the clock at the centre with reset and scan enable
+# beside it, and each chain's scan pins over the strip of the core that it serves.
+set rec_ports [concat rec_tvalid rec_tready [bus_ports rec_tdata*]]
+place_edge_pins $rec_ports south $north_start [expr {$die_width - 1.0}] {M5 M7}
+place_pin -pin_name clk -layer M7 -location [list [track_position M7 x [expr {$die_width / 2.0}]] 0] -force_to_die_boundary
+place_edge_pins {rst_n} south [expr {$die_width / 2.0 - 3.0}] [expr {$die_width / 2.0 - 1.0}] {M7}
+place_edge_pins {scan_en} south [expr {$die_width / 2.0 + 1.0}] [expr {$die_width / 2.0 + 3.0}] {M7}
+set strip_width [expr {($north_start - 1.0 - $core_left) / $scan_chain_count}]
+for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
+    set strip_left [expr {$core_left + $chain * $strip_width}]
+    place_edge_pins [list "scan_in\[$chain\]" "scan_out\[$chain\]"] south \
+        [expr {$strip_left + 0.25 * $strip_width}] [expr {$strip_left + 0.75 * $strip_width}] {M7}
+}
+
+set unplaced {}
+foreach bterm [$block getBTerms] {
+    if {![llength [$bterm getBPins]]} { lappend unplaced [$bterm getName] }
+}
+if {[llength $unplaced]} { error "pins left unplaced: [lrange $unplaced 0 9]" }
+
+write_db $build_dir/floorplan.odb

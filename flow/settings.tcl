@@ -1,0 +1,82 @@
+# Layout settings of primula, by stage
+
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list \
+    $platform_dir/lef/fakeram_256x64.lef \
+    $platform_dir/lef/fakeregfile_128x64.lef]
+set lib_dir $platform_dir/lib/NLDM
+set slow_libs {}
+foreach vt {LVT RVT SLVT} {
+    lappend slow_libs \
+        $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz \
+        $lib_dir/asap7sc7p5t_SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_AO_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_OA_${vt}_SS_nldm_211120.lib.gz \
+        $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+lappend slow_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib
+set func_sdc constraints/func.sdc
+set site_name asap7sc7p5t
+set row_height 0.27
+
+# Small drive strengths are barred to ease routing. Repair may size a scan flop among the SDFH
+# strengths, but adds no other flop, latch or clock gate.
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFF* DHL* DLL*}
+
+# routing
+set min_routing_layer M2
+set min_clock_layer M4
+set max_routing_layer M7
+set top_supply_layer M9
+
+# floorplan
+set target_utilization 0.58
+set core_margin 1.08
+set bank_channel_width 9.0
+set copy_channel_width 6.28
+set keepout_origin {0.35 0.45}
+set keepout_size {30.0 30.0}
+set keepout_layers {M1 M2 M3 M4}
+set keepout_row_margin 0.54
+set fence_density 0.70
+set fence_least_area 800.0
+set fence_least_gap 4.0
+set column_pin_reach 10.0
+
+# scan
+set scan_chain_count 16
+set scan_twins {DFFHQNx1 SDFHx1}
+
+# taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_halo 1.08
+
+# power grid (width, pitch, offset in um)
+set rail_width 0.018
+set m5_strap {0.12 5.4 0.300}
+set m6_strap {0.288 5.4 0.513}
+set m8_strap {1.6 27.0 5.0}
+set m9_strap {1.6 27.0 5.0}
+set macro_grid_halo 1.0
+set upper_cut_pitch 0.114
+
+# placement
+set place_density 0.70
+set max_fanout 32
+set place_seed 1
+
+# Every stage loads the same kit views.
+proc load_kit {} {
+    global tech_lef cell_lefs macro_lefs slow_libs
+    read_lef $tech_lef
+    foreach lef $cell_lefs { read_lef $lef }
+    foreach lef $macro_lefs { read_lef $lef }
+    foreach lib $slow_libs { read_liberty $lib }
+}
