@@ -1,0 +1,32 @@
+Runs
+====
+
+Every run of the flow that decided something has a short record beside this file. Slack is
+at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with ideal clocks until the
+clock tree is built, 5% OCV and 25 ps of setup uncertainty. Area is that of all cells and
+macros, taps included where the run reached them. Cells are standard cells without taps.
+
+============================ ============== ========= ========== ========== ========== ======= ========== =========
+Run                          Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Overflow   DRC     Area (um2) Cells
+============================ ============== ========= ========== ========== ========== ======= ========== =========
+`01-bank-count`_ (16 banks)  synthesis      -173      n/a        n/a        n/a        n/a     51,488     166,396
+`01-bank-count`_ (8 banks)   synthesis      -282      n/a        n/a        n/a        n/a     31,286     106,238
+`02-first-placement`_        placement      +13.0     0.0        +24.6      not run    not run 34,829     119,378
+`03-scan-enable`_            placement      -184.9    -750,055   not read   not run    not run 35,361     not read
+`04-grid-upper-straps`_      power grid     n/a       n/a        n/a        n/a        n/a     n/a        n/a
+`05-bank-fences`_            placement      -48.3     -174.5     +11.9      not run    not run 34,883     119,174
+`06-scan-flop-sizing`_       placement      +19.5     0.0        +22.5      not run    not run 34,895     118,988
+============================ ============== ========= ========== ========== ========== ======= ========== =========
+
+Synthesis slack is the synthesis tool's own timing of the netlist with ideal clocks and
+fan-out wire loads, before any repair, so it reads far worse than the placed figure. Hold at
+placement is read with ideal clocks and means little before the tree. Global routing is not
+part of these runs, so overflow and DRC counts are not available yet. Area at synthesis is the
+Liberty area, in which the SRAM macros count smaller than their LEF outlines.
+
+.. _01-bank-count: 01-bank-count.rst
+.. _02-first-placement: 02-first-placement.rst
+.. _03-scan-enable: 03-scan-enable.rst
+.. _04-grid-upper-straps: 04-grid-upper-straps.rst
+.. _05-bank-fences: 05-bank-fences.rst
+.. _06-scan-flop-sizing: 06-scan-flop-sizing.rst
