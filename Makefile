@@ -70,3 +70,6 @@ check-floorplan-selftest: $(BUILD)/place.def
 ci-flow: $(BUILD)/place.def
 	$(SIGNOFF) run signoff/primula.toml --early $(BUILD)/place.def --out build/signoff-early
 	$(MAKE) check-floorplan
+
+# project checks outside the sign-off command
+-include scripts/checks.mk
