@@ -224,7 +224,7 @@ requests may interleave beat by beat and come in any order.
 Read data
 ^^^^^^^^^
 
-``pb_rd_tready`` is high at all times except during reset and the sweep after it (see `Reset`_).
+``pb_rd_tready`` is high at all times except during reset (see `Reset`_).
 A beat whose unit is not waiting for data, or that would be a unit's third beat, is discarded and
 counted in ``STALE_BEATS``. A unit is complete at its ``tlast`` beat, and then joins its session's
 ready list. If the packet buffer sends fewer beats than the request asked for, the missing beats'
@@ -294,8 +294,9 @@ with its timestamp. Between descriptors it advances by one every ``TICK_CYCLES``
 of 0 stops it. When ``AGING_TIMEOUT`` is not 0, each bank scans its rows in order in cycles that
 updates leave free, and evicts a valid flow whose age ``(TIME_BASE - last_seen) mod 2^22`` exceeds
 the timeout: the row becomes invalid and an aging record (type 1) leaves. The bank sees the time
-base up to 8 cycles late. A full scan of an idle bank takes about 260 cycles. The timeout must be
-below 2^21.
+base up to 8 cycles late, so a flow's own timestamp can be newer than the bank's time base. An age
+of 2^21 or more is therefore taken as negative, and such a flow is not evicted. The timeout must be
+below 2^21. A full scan of an idle bank takes about 260 cycles.
 
 Configuration
 -------------
@@ -329,8 +330,8 @@ read 0. Counters are 32 bits, wrap, and are cleared by reset.
 Address         Name            Type  Fields                                              Reset
 ==============  ==============  ====  ==================================================  ===========
 0x0000-0x00FF   VPORT_MAP[v]    rw    [4:0] rule index for vport v                        0
-0x0100-0x011F   RULE[r]         rw    [1:0] mode, [3:2] session, [11:4] snap length in    0
-                                      bytes (below 64 reads as 64, above 128 as 128),
+0x0100-0x011F   RULE[r]         rw    [1:0] mode, [3:2] session, [11:4] snap length in    snap 64,
+                                      bytes (below 64 reads as 64, above 128 as 128),     others 0
                                       [31:16] N or threshold
 0x0200-0x0203   SESSION[s]      rw    [15:0] interval in cycles per token,                depth 1,
                                       [23:16] depth in tokens (0 acts as 1),              reserve 8

@@ -391,8 +391,11 @@ module flow_bank
   logic        own_write_free;
   logic        evict;
 
+  // The bank's copy of the time base can lag a packet's own timestamp by a few cycles, and the
+  // difference then wraps. An age of 2^21 or more is taken as negative, so such a flow stays; the
+  // timeout is below 2^21.
   assign age = time_now - b2_data.last_seen;
-  assign expired = aging_on && b2_data.valid && age > 22'(timeout);
+  assign expired = aging_on && b2_data.valid && !age[21] && age[20:0] > timeout;
   assign record_room = SLOT_ENTRIES - 32'(slot_count) > READ_CREDITS;
   assign own_write_free = !reserved_valid && !(b3_valid && b3_kill);
   assign evict = b2_aging && expired && record_room && own_write_free;
