@@ -1,0 +1,145 @@
+Primula-MSU design review
+=========================
+
+The plan was reviewed before any design work against the requirements alone, by working concrete
+cases through it. Each finding below is a case that the plan as first written failed, with the fix
+that the specification now carries and the test or run that covers it. DR-13 to DR-15 were found
+later by reading the revised plan, and the design answers them as stated. Testbench cases are the
+runs of ``tb/primula_tb.sv`` made by ``model/make_cases.py`` (for example ``hold``). Counterexamples
+of the protocol models are in the specification, "What the models decided".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - DR-1
+     - Eleven descriptors for one bank on distinct rows in consecutive cycles. The write buffer
+       is full by the sixth, the seventh read would have to wait, and the fixed-latency dispatch
+       has already sent three more that nothing can hold, so they and their verdicts are lost.
+     - serious
+     - A bank never stalls. Dispatch counts each bank's write buffer conservatively and holds a
+       descriptor whose write could find it full. A four-entry skid buffer at the centre covers the
+       round trip to ``desc_ready``, and verdicts keep their order and fixed latency.
+     - Bank model (buffer never above dispatch's count, no read waits). Testbench case ``hold``
+       (every verdict once and in order, holds counted). ``workload`` reports the hold count.
+   * - DR-2
+     - ``rec_tready`` is low with one export entry free when a flow read is accepted. A record
+       takes the entry and the response is lost. An aging read issued against one free slot
+       entry loses its record to a replacement that arrives first.
+     - serious
+     - Room is reserved where the request is issued: a read credit per read at dispatch, and
+       records only in entries beyond READ_CREDITS. An eviction is decided at B2 against the
+       slot, and without room the row stays and the scanner returns to it.
+     - Bank model (no response lost). Testbench case ``export`` (stream stopped with reads,
+       replacements and aging pending).
+   * - DR-3
+     - 1,024 flows over 4,096 rows put about 22% of active flows on a shared row. Alternating
+       packets of two such flows replace each other, restart the countdown and each send a
+       one-packet record.
+     - moderate
+     - None to the structure, because a set-associative bank would halve the update rate of its
+       two macros. Replacement with a record is specified, a new flow starts at a random point of
+       its count (DR-14), and the export stream has room for about 0.12 records per cycle.
+     - Testbench case ``flows`` (two flows on one row: counters, countdown, records).
+       Planned: the replacement rate printed by the ``workload`` run.
+   * - DR-4
+     - After a burst the input goes quiet. Aging time was the latest timestamp, so no flow aged
+       until traffic returned, and after a gap of more than 2^22 ticks an idle flow looked young.
+     - moderate
+     - A time base that each descriptor loads and that advances every ``TICK_CYCLES`` cycles
+       between descriptors. The timeout is below 2^21.
+     - Testbench case ``aging`` (traffic, then silence: every flow past its timeout is exported).
+   * - DR-5
+     - Length and timestamp travelled only on the central delay line, so the bank had nothing to
+       add to the byte counter and no last-seen time.
+     - moderate
+     - The dispatch bus carries length and timestamp (about 90 bits in all).
+     - Testbench cases ``flows`` and ``aging``: every record compared with the reference model.
+   * - DR-6
+     - ``rst_n`` falls while ``desc_valid`` is high. The reset pipeline takes three cycles and
+       ``desc_ready`` stays high, so descriptors are accepted by logic that is about to be reset.
+     - serious
+     - From the cycle after the pin register sees reset, every port's handshake is forced off,
+       and ``desc_ready`` stays low until the sweep ends. Owed verdicts are lost. The minimum
+       reset is 4 cycles.
+     - Testbench case ``reset`` (mid-traffic, first cycle after reset and after the sweep, reset
+       during the sweep). Planned: reset at exactly 4 cycles from a random start state.
+   * - DR-7
+     - Reads for five units are open at reset and their beats still arrive. The first new unit
+       takes stale data and every later copy is shifted by five requests. A reset with
+       ``mir_tready`` low after a header leaves a packet without tlast.
+     - serious
+     - ``pb_rd_tid`` names the unit of each beat, and beats for units that are not open are
+       discarded and counted. The packet buffer, the egress scheduler and the host DMA are reset
+       with ``rst_n``, so no older read is answered after the sweep.
+     - Copy model (stale beats after reset). Testbench case ``reset`` (stale beats returned
+       after reset).
+   * - DR-8
+     - Utilization counted over the core less the keep-out, from a netlist before scan
+       replacement, reads about 61% once scan flops replace the plain ones, against a 58% start.
+     - moderate
+     - Utilization is the cell area of the scan-inserted netlist plus the macro area over the
+       whole core, as the floorplan stage reports it before taps.
+     - ``scripts/check_floorplan.py`` prints it for every placed run (57.95% in run 02).
+   * - DR-9
+     - A bank's 1,214 flops need 442 um2 as scan flops, 117% of its 9 x 42 um channel, and the
+       whole bank about 780 um2. With the copy buffer in the middle band no room was left.
+     - serious
+     - Bank logic sits in a fence of about 800 um2 at the channel's mouth, tiles abut, and the
+       copy buffer moves to a column east of the bank rows.
+     - Runs 02 and 05 (placement with fences). Planned: fence densities and placed slack after
+       routing, and the layout picture.
+   * - DR-10
+     - Sixteen 150-bit record buses with two stations each need 4,800 flops against a
+       4,000-cell budget, and 2,400 wires meet at the south edge.
+     - serious
+     - Records are arbitrated within each quadrant and carried on one bus per quadrant.
+     - Run 01 (cells by unit). Planned: routed bus plan with hop lengths and slack.
+   * - DR-11
+     - With only M1 rails under the logic and M8 parallel to them, each rail reached the grid
+       through a via stack at an M9 strap, and about 8.5 mV of the 21 mV budget was gone before
+       M8, M9 and the bumps.
+     - serious
+     - M1 and M2 rails, M5 and M6 straps over the cells and the macros, M8 and M9 straps from the
+       bumps. IR drop is checked on the placed design before freeze.
+     - Run 04 (grid). Planned: static IR drop on the placed design, then at sign-off.
+   * - DR-12
+     - The 4,672 macro inputs need about 50 ps of hold each, two to five buffers, and scan shift
+       adds more, so the block can grow by about 25,000 cells after the flow with no room planned
+       for them.
+     - moderate
+     - Hold buffers are budgeted after synthesis and placed in the fences, HB delay cells are
+       allowed, and the synthesis count sets ``NUM_BANKS``.
+     - Run 01 (``NUM_BANKS`` = 8 from the synthesis count). Planned: cell count after routing.
+   * - DR-13
+     - The scanner reads an expired row while dispatch's count is zero. Updates to seven other
+       rows follow, each with a read, so nothing drains. The eviction write enters in cycle 3 and
+       four update writes in cycles 4 to 7: five writes for four entries.
+     - serious
+     - A fifth entry reserved for own work, one own-work write outstanding, own work only while
+       the regular buffer is empty, and the reserved entry drains only when the regular buffer is
+       empty.
+     - Bank model (a variant that puts own work in the regular buffer goes above dispatch's
+       count). Testbench case ``aging`` (old flows age while young ones update at full rate).
+   * - DR-14
+     - Two flows share a row and alternate, with N = 100. Each replacement restarts the count, so
+       neither flow is ever sampled when a new flow starts at N, or both always are when it starts
+       at 1.
+     - moderate
+     - A new flow starts at R = 1 + ((u x N) >> 16) with u from the central LFSR, carried on the
+       dispatch bus. A flow that keeps its row is still sampled exactly every N-th packet.
+     - Testbench case ``flows`` (two flows on one row, alternating, sample bits against the
+       reference model).
+   * - DR-15
+     - One rate-limited session takes every copy unit while its units wait for tokens, and the
+       other sessions' copies are all dropped.
+     - moderate
+     - A per-session count of held units and a reserve per session (8 after reset). A session
+       beyond its reserve takes only units that no other session's unused reserve needs.
+     - Copy model (free units always cover the unused reserves). Testbench case ``copybuf`` (a
+       rate-limited session must not take the units of another).

@@ -1,0 +1,525 @@
+Primula-MSU specification
+=========================
+
+Primula-MSU samples flows and mirrors the first bytes of sampled packets for the DPU's virtual
+switch. It sits behind the match-action pipeline, takes one descriptor per cycle and answers each
+one with a 40-bit verdict exactly 12 cycles later. Flow state lives in sixteen banks of two
+256x64 SRAMs. A sampling rule per flow decides which packets are copied, the copies are fetched
+from the packet buffer into a 16 KB copy buffer, and a scheduler sends them to four rate-limited
+mirror sessions. Idle bank cycles age flows out, and flow records leave on an export stream. The
+block is one flat level in ASAP7 at 1.35 GHz, about 85,000 cells and 48 macros.
+
+What is seen at the ports (formats, registers, outcomes) is in the Primula-MSU interface
+specification. This document explains how the block produces it, and derives the floorplan,
+the bus plan and the budgets. ``NUM_BANKS`` may be 8 to 16. The plan's figures are for 16 banks,
+and the block is built with 8, the value that the first full synthesis chose (see the runs), so
+the floorplan and the budgets are given for both.
+
+Constants
+---------
+
+The constants below are shared by the units and by the testbench.
+
+===================  =====  ==========================================================
+Name                 Value  Meaning
+===================  =====  ==========================================================
+VERDICT_LATENCY      12     acceptance edge to the edge that samples the verdict
+BANK_LATENCY         4      bank input register to bank result register
+WB_ENTRIES           4      write-buffer entries that dispatch accounts for
+WB_ENTER_DELAY       3      cycles from B0 to the write entering the buffer
+READ_CREDITS         2      flow and register reads in flight, each with room reserved
+record slot          3      entries per bank (READ_CREDITS + 1)
+UNITS                128    copy units of 128 bytes (two beats)
+request queue        8      read requests waiting for pb_req_ready
+skid buffer          4      descriptors held at the centre while dispatch holds
+reset length         4      cycles of ``rst_n`` low, at least
+===================  =====  ==========================================================
+
+Units and their pipeline
+------------------------
+
+A descriptor enters at the west edge, is hashed at the centre, goes out to its bank on a
+fixed-latency broadcast tree and comes back on a return tree of the same depth. The verdict fields
+that the bank does not compute (tag, flow index, copy length, address) travel on a central delay
+line of the same length, so the merge only joins the two.
+
+================  ===============================================================================
+Unit              Work
+================  ===============================================================================
+desc_ingress      intake register at the west edge, ``desc_ready``, split of configuration packets
+key_hash          CRC-32, bank, row and key tag, vport map and rule lookup, four-entry skid buffer
+                  and the head register that dispatch issues from
+config_regs       registers and counters, time base, register writes and read responses
+dispatch          write-buffer count per bank and hold, read credits, central LFSR and start
+                  count, issue register, one station per quadrant, delay line
+flow_bank         read-modify-write of the flow state, write buffer, forwarding, sampling,
+                  aging scanner, init sweep, record slot, own clock gate
+verdict_merge     one return station per quadrant, merge, copy start, verdict station and
+                  output register
+copy_alloc        free list, per-session held counts and reserves, request queue
+copy_fill         read-data intake, open-unit table by ``pb_rd_tid``, copy-buffer writes
+copy_buffer       16 fakeregfile_128x64 in two groups of eight
+copy_sched        ready lists, token buckets, round-robin, header and data beats, unit release
+mirror_egress     output register and skid buffer at the north edge
+record_export     round-robin arbiter and station per quadrant, response queue, export register
+================  ===============================================================================
+
+Latency
+^^^^^^^
+
+A descriptor accepted at edge *n* is loaded into the register of row *k* at edge *n* + *k* - 1,
+so the verdict output register loads at *n* + 11 and the match-action stage samples the verdict at
+*n* + 12. The bound of the requirements is 14 cycles, and the reorder window of the match-action
+stage is sized to it, so the two spare cycles are kept for stations that placement may ask for.
+
+===  ===================================================  ==========================
+Row  Register                                             Place
+===  ===================================================  ==========================
+1    intake                                               west edge
+2    hash (CRC, vport map)                                centre
+3    head register (rule read, hold decision)             centre
+4    issue register (start count, write-buffer count)     centre
+5    dispatch station                                     quadrant
+6    bank input B0                                        bank fence
+7    macro output B1                                      macro
+8    read data B2                                         bank channel
+9    result B3                                            bank fence
+10   return station                                       quadrant
+11   verdict station (after merge and copy start)         between centre and west edge
+12   verdict output                                       west edge
+===  ===================================================  ==========================
+
+The same depth holds for every bank, so the latency does not depend on the bank. A held
+descriptor and every descriptor behind it are late by the held cycles and by nothing else.
+
+The flow-state bank
+-------------------
+
+A bank stores 256 flows of 128 bits as one logical 256 x 128 memory. ``u_ram_lo`` holds bits
+[63:0] and ``u_ram_hi`` bits [127:64], and the two share address and enables. The table is
+direct-mapped on the row, so a flow with another key tag replaces the stored one, which leaves as
+a replacement record.
+
+=====  ==========================================================================================
+Stage  Work
+=====  ==========================================================================================
+B0     input register; compare of the row with B1, B2, B3 and the buffer; macro read, drain,
+       aging read or init write; copy of a forwarded row from B3 or the buffer
+B1     macro access (218 ps typical); copy of a forwarded row from B3
+B2     read-data register; 2:1 mux with the B3 result; tag check, counters, countdown, threshold
+       compare; record slot push
+B3     result register; write-buffer insert; result to the return tree
+=====  ==========================================================================================
+
+Write buffer and dispatch's count
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The macros have one port, so every update takes a read and, later, a write. Reads have priority
+and are never delayed. Writes wait in a buffer of WB_ENTRIES regular entries and drain, oldest
+first, in B0 cycles without a read. A bank never stalls, so dispatch must never send a command
+whose write would find the buffer full.
+
+Dispatch keeps a count for every bank as if every command read the macro at B0 and put one write
+into the buffer three cycles later, and as if no read were ever skipped and no write merged. The
+count has two parts, the commands of the last WB_ENTER_DELAY cycles (a shift register) and the
+entries *e* that entered and have not drained. *e* grows by one when a command leaves the shift
+register and shrinks by one in a cycle without a command to the bank when *e* > 0. Dispatch holds
+a command for bank *b* when
+
+    *e* + (commands to *b* in flight) + 1 > WB_ENTRIES.
+
+The real buffer drains at least as often (skipped reads free the macro) and holds at most one
+entry per row (writes merge), so it never holds more than *e*. For example, take commands to five
+rows of one bank in five consecutive cycles. The fifth finds *e* = 1 and three in flight, so
+1 + 3 + 1 > 4 and it is held. The held cycle has no command, so *e* drains once, and the fifth
+command leaves one cycle late. With 1,024 random flows a hold needs about five descriptors for one bank within a few
+cycles, so the workload should see none.
+
+Writes merge with an entry that already holds their row, with one exception: an entry that drains
+in the same cycle takes its old data to the macro and is freed, so the write takes a new entry
+instead. Writes of the bank's own work merge by the same rule.
+
+Forwarding
+^^^^^^^^^^
+
+A command or aging read whose row matches B1, B2, B3 or a buffer entry skips its macro read and
+takes the newest copy. The newest match wins, in the order B1, B2, B3, buffer, and every op in the
+pipeline counts as a match whether or not it will write.
+
+====================  ============================================================
+Match at B0           Where the copy is taken
+====================  ============================================================
+B1                    B3 result at B2 (the one-cycle loop)
+B2                    B3 result at B1, into the op's data register
+B3 or buffer          at B0, into the op's data register
+none                  macro read data, registered at B2
+====================  ============================================================
+
+Only the loop is read at B2. It holds the 2:1 forward mux and the 40-bit byte add, so it closes in
+one cycle beside the macros. Every other copy is taken while its source still exists, because a
+buffer entry can drain, and an op that writes nothing leaves no entry (see `What the models
+decided`_).
+
+Own work
+^^^^^^^^
+
+The bank's own work is the init sweep after reset and the aging scanner. It uses the macro only in
+a B0 cycle with no command, and the aging scanner only when the regular buffer is empty. Its write
+goes to a fifth entry that is reserved for it, or merges into a regular entry of its row. Only one
+own-work write is outstanding, from its read until it drains, and the reserved entry drains only
+when the regular buffer is empty. Dispatch's count therefore never sees own work.
+
+After reset every bank writes zeros to its 256 rows, one per cycle, and raises ``init_done``. The
+intake keeps ``desc_ready`` low until every bank is done.
+
+Sampling
+^^^^^^^^
+
+The rule modes, the countdown and the start count *R* = 1 + ((*u* x *N*) >> 16) are given in the
+interface specification. Dispatch draws *u* from the central LFSR and sends *R* on the dispatch bus
+(split over two cycles as two 16 x 8 products), and each bank steps its own LFSR once per traffic
+update. A flow that keeps its row is sampled exactly every *N*-th packet, and a replaced flow starts
+at a random point of its count. This matters because about 22% of 1,024 active flows share a row
+(1 - (4095/4096)^1023).
+
+Records and read credits
+------------------------
+
+A bank's record slot holds three records. A flow read response always enters it. A replacement
+record enters only when more than READ_CREDITS entries are free, and is dropped and counted
+otherwise, because an update can't wait. An aging read starts only when the slot and the regular
+buffer are empty. Its eviction is decided at B2 against the slot as it then stands. With no room
+beyond READ_CREDITS the row is left as it is and the scanner returns to it, so an aging record is
+never dropped and aging pauses while the export stream is stopped.
+
+Room for read responses is reserved where the read is issued. Dispatch holds a flow read or
+register read (configuration opcodes 2 and 3) while all READ_CREDITS credits are taken, and
+``record_export`` returns a credit when a type 3 or type 4 item leaves on the rec port. Register
+read responses have a queue of READ_CREDITS entries of their own in ``record_export``. Records leave
+each quadrant through a round-robin arbiter and one bus with a station, and meet at the export
+register at the south-east corner. At 16 banks the workload makes about 0.12 replacement records
+per cycle, well within one record per cycle.
+
+Copy path
+---------
+
+A sampled traffic descriptor with a length above 0 starts a copy at the merge stage when a unit
+and a request-queue slot are free under the reserve rule. Otherwise the verdict says copied 0 and
+COPY_DROPS counts it. Descriptors never wait for the copy path.
+
+The reserve rule keeps one rate-limited session from taking every unit. Session *s* holds
+*h*\ :sub:`s` units and has reserve *r*\ :sub:`s` (``SESSION[s].reserve``, 8 after reset). A copy
+for *s* gets a unit when *h*\ :sub:`s` < *r*\ :sub:`s` and any unit is free, or when the free
+units exceed the sum over all sessions of max(0, *r*\ :sub:`t` - *h*\ :sub:`t`). The free units
+then always cover every session's unused reserve, provided the reserves add up to no more than 128.
+A reserve written while units are held takes effect for later copies only.
+
+The request leaves on pb_req with its unit. Every beat names its unit on ``pb_rd_tid``, beat *k* of
+unit *u* is written to row *u* of group *k* of the copy buffer, and the unit is complete at its
+tlast beat. A beat for a unit that is not waiting, or a unit's third beat, is discarded and counted
+in STALE_BEATS. A complete unit joins its session's ready list, a linked list over the units in
+completion order. The scheduler serves the sessions round-robin, passing over a session without a
+complete unit or a token, sends a header beat and one or two data beats, and frees the unit after
+its last beat.
+
+Configuration
+-------------
+
+Configuration packets are descriptors with vport 8'hFF and pass through the same pipeline, in
+order. Each table is read where its own writes land (the vport map at the hash register, the rules
+at the head register), so a descriptor sees every earlier write and none after, even while it
+waits. Flow reads and clears travel to the bank as commands and obey the same forwarding, so a
+flow read sees every earlier update of its row.
+
+Aging and the time base
+-----------------------
+
+Aging compares a flow's last-seen time with ``TIME_BASE``. Each accepted traffic descriptor loads
+the time base with its timestamp, and between descriptors it advances once every ``TICK_CYCLES``
+cycles, so aging goes on when traffic stops. The time base and the timeout reach the banks through
+a station and may be up to 8 cycles late. The timeout is limited to less than 2^21 ticks, half the
+22-bit range, so a flow idle for longer than the timeout is evicted well before its age can wrap. An
+idle bank scans its 256 rows in about 260 cycles.
+
+Clock, reset and test
+---------------------
+
+There is one clock, ``clk``, and so one clock domain. There is no reset of one domain alone and no
+transfer between clocks. The tree is built from the pin at the south centre. Each bank has a clock
+gate (``u_clock_gate``), and so does each 512-bit register group of the copy path. The macro clock
+pins are balanced with the register tree, and both clocks of each copy-buffer macro are ``clk``.
+
+``rst_n`` is registered at the pin and spread through two more stages, one copy per region (west,
+centre, each bank, copy path). From the cycle after the pin register sees ``rst_n`` low,
+``desc_ready``, ``verdict_valid``, ``pb_req_valid``, ``pb_rd_tready``, ``mir_tvalid`` and
+``rec_tvalid`` are forced low from that register, so no port completes a transfer while the logic
+behind it is in reset. The minimum length of 4 cycles covers the pin register, the two stages and
+one cycle of reset at the last stage. Only control state is reset.
+
+Reset discards everything in flight. Verdicts owed for accepted descriptors are lost, open copy
+units are closed, and the export and mirror queues are emptied. Flow rows are not cleared by reset
+but by the sweep after it, which takes about 270 cycles with ``desc_ready`` low. Because a read-data
+beat names only its unit, the packet buffer must be reset with ``rst_n`` (as must the match-action
+stage, the egress scheduler and the host DMA), so that no read from before the reset is answered
+after the sweep, when the same unit numbers are used again. Beats that arrive during the sweep are
+discarded and counted.
+
+Every flop is scanned (SDFHx1) in 16 balanced chains stitched by location that end at the south
+edge. Clock gates take ``scan_en`` as their test enable, and ``scan_en`` is buffered as a tree. In
+scan shift the clock runs at 10 ns.
+
+Floorplan
+---------
+
+The outline is a 2:1 rectangle (width *W* = 2 *H*), long edges north and south, at 58% starting
+utilization. Utilization counts the cell area of the scan-inserted netlist plus the macro area over
+the whole core, before taps. The outline is frozen at RTL freeze from the first full-size netlist,
+and the figures below are the plan it starts from.
+
+==========================  =====================================  ==============  ==============
+Item                        Derivation                             16 banks        8 banks
+==========================  =====================================  ==============  ==============
+flow-state macros           *B* x 2 x 16.72 x 42.0 um              22,472 um2      11,236 um2
+copy-buffer macros          16 x 8.36 x 33.6 um                    4,494 um2       4,494 um2
+standard cells              85,000 cells planned at 16 banks;      17,000 um2      18,000 um2
+                            measured at 8 banks                    (estimate)
+core area                   (macros + cells) / 0.58                75,800 um2      58,236 um2
+core height *H*             sqrt(core area / 2)                    195 um          170.1 um
+core width *W*              2 *H*                                  390 um          342.4 um
+bank tile                   2 x 16.72 um + 9 um channel            42.44 um        42.44 um
+bank row                    *B* / 2 tiles                          340 um          170 um
+east column                 *W* - bank row                         50 um           172 um
+copy buffer                 2 columns of 4 facing pairs            46 x 135 um     46 x 135 um
+middle band                 *H* - 2 x 42 um                        111 um          86 um
+keep-out                    lower left at (0.35 *W*, 0.45 *H*)     (136, 88) um    (120, 77) um
+==========================  =====================================  ==============  ==============
+
+The 8-bank column is the outline that the floorplan stage made from the first complete netlist
+(core 342.36 x 170.10 um, 57.95% before taps), and the cell area follows from it. The outline is
+frozen at RTL freeze.
+
+At 16 banks, banks 0 to 7 form the south row and banks 8 to 15 the north row, west to east, flush
+with the core edge and abutting. At 8 banks, banks 0 to 3 form the south row and 4 to 7 the north
+row, each flush with the west end of the core, because eight tiles in one row and the copy-buffer
+column would not fit in 342 um. The quadrants of the record arbiters follow the bank index (banks 0
+to 3, 4 to 7, and so on). In each tile ``u_ram_lo`` is mirrored (MY) and ``u_ram_hi`` is not (R0), so
+their pins on the left edge face a 9 um channel that holds the macro drivers and the read-data
+register. The rest of the bank, about 780 um2 with its 1,214 flops, is in a fence of about 800 um2
+in the middle band at the channel's mouth. Hash, dispatch root, merge and configuration sit in the
+middle band just east of the keep-out, near the centroid of the banks. The copy buffer is in the
+east column, with the mirror output at its north end and the record export and request queue at
+its south end. The keep-out carries a placement blockage and a routing blockage on M1 to M4.
+
+Pins on the north and south edges use M5 and M7, pins on the east and west edges M4 and M6, and a
+pin over a macro uses the upper of the two. The macros block M1 to M4 only, so M5 to M7 cross the
+bank rows and the keep-out.
+
+Timing budgets
+--------------
+
+The cycle is 740.7 ps, less 25 ps of setup uncertainty, which leaves 715.7 ps before OCV. Cells and
+wires are derated by 5% and the macros by 10%, because their Liberty is typical only.
+
+The macro path sets the bank's shape. The macro read takes 218 ps typical, 240 ps derated, and the
+read-data register needs about 55 ps of setup, so 295 ps of the cycle are spent before any wire.
+The remaining 420 ps cover the clock skew between the macro and the register, and a channel wire of
+well under 100 um. All figures that rest on the macro Liberty are estimates until a slow-corner
+model of the macro exists.
+
+A repeated M5 or M6 wire costs about 57 ps per 100 um at the slow corner. A hop that carries about
+450 ps of logic at its ends (a row compare, the merge) and 100 ps of register overhead has about
+165 ps left, or 290 um of wire. We plan a station every 200 um, which costs 114 ps and keeps 50 ps
+for detours around the keep-out.
+
+Bus plan
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 26 12 14 18
+
+   * - Bus
+     - Width
+     - Path
+     - Length
+     - Stations
+     - Layers
+   * - descriptor
+     - 192, about 130 after intake
+     - west edge to centre, over or around the keep-out
+     - 190 um
+     - 1 (hash register)
+     - M6 over the keep-out, M4 around it
+   * - dispatch
+     - about 90
+     - centre to each bank fence
+     - up to 210 um
+     - 1 per quadrant
+     - M5 to M7
+   * - result return
+     - about 30 per bank
+     - bank fences to centre
+     - up to 210 um
+     - 1 per quadrant
+     - M5 to M7
+   * - verdict
+     - 40
+     - centre to west edge
+     - 190 um
+     - 1
+     - M4, M6
+   * - time base
+     - 43
+     - config_regs to every bank
+     - up to 210 um
+     - 1
+     - M5, M6
+   * - packet request
+     - 64
+     - centre to east column
+     - 150 um
+     - 0 or 1
+     - M4, M6
+   * - packet data
+     - 520
+     - east edge to copy buffer
+     - under 50 um
+     - 0
+     - M4, M6
+   * - mirror
+     - 579
+     - copy buffer to north edge
+     - under 60 um
+     - 0 or 1
+     - M5, M7
+   * - records
+     - about 150 per quadrant, 256 out
+     - quadrants to the south-east corner
+     - up to 320 um
+     - 1 per quadrant
+     - M5 to M7
+
+Lengths are for 16 banks. At 8 banks the core is 342 um wide and every bus is shorter.
+
+Repeaters are inserted by the placer's buffering on every hop longer than about 100 um. The
+stations are ``bus_station`` instances whose names contain ``station``, so the floorplan scripts
+find and place them. The routed bus plan adds the wire length and the worst setup slack of every hop,
+from the routed database.
+
+Power and IR drop
+-----------------
+
+=====================  ================================  =============  =============
+Item                   Derivation                        16 banks       8 banks
+=====================  ================================  =============  =============
+flow-state macros      *B* x 2 x 2.5 mW (estimate)       80 mW          40 mW
+copy-buffer macros     16 x 2.0 mW (estimate)            32 mW          32 mW
+logic                  plan's figure (estimate)          130 mW         130 mW
+total                                                    242 mW         202 mW
+density                total / core area                 3.2 W/mm2      3.5 W/mm2
+supply current         total / 0.7 V                     350 mA         290 mA
+IR drop limit          3% of 0.7 V, per rail             21 mV          21 mV
+=====================  ================================  =============  =============
+
+The macro figures are at full access rate and the logic figure is the plan's, so the totals are
+upper estimates until the power run with the workload's activity replaces them.
+
+The grid has M1 and M2 rails under the cells, M5 and M6 straps over the cells and over the macros
+(which take their M4 supply pins up to M5), and M8 and M9 straps fed from the package bumps above the
+block. M2 doubles the rails so that a rail does not reach the grid only through a via stack at an
+M9 strap. The block is one level, so the whole 21 mV is its own. The drop is checked on the placed
+design before RTL freeze, and at sign-off with the workload's activity.
+
+What the models decided
+-----------------------
+
+Two Murphi models check the bank pipeline and the copy path's messages. ``scripts/run_models.sh``
+runs them with rumur (the bank at two sizes), and each run must end within five minutes.
+
+The bank model follows one bank cycle by cycle: B0 to B3, the macro, the write buffer with its
+reserved entry, dispatch's count and hold, forwarding, flow reads and clears, the aging scanner, the
+init sweep, reset, the record slot, the export stream and read credits. A reference copy of every row
+is updated as each op passes B2. It checks that the data an op takes at B2 equals the reference, that
+the newest copy of every row (B3, buffer or macro) equals the reference, that the real buffer never
+holds more than dispatch's *e*, that it never overflows, that no read waits, that no read response
+is lost, that only one own-work write is outstanding, that a row never has two buffer entries, and
+that from every state the bank can drain
+(liveness). The copy model follows the messages of the copy path (allocate, request, beat with its
+unit, complete, schedule, mirror beat, free, reset and stale beats), and treats any message that the
+unit's state does not expect as an error. It checks unit ownership and the held counts, the reserve
+rule, that each ready list holds its session's complete units in completion order, that the mirrored
+data belongs to the copy being sent, and that the copy path can always empty.
+
+==============  =============================================  ==========  ======  ======
+Run             Size                                           States      Time    Result
+==============  =============================================  ==========  ======  ======
+bank_rows2      2 rows, 2 flows, 4 entries, 1 credit, slot 3   2,502,461   200 s   pass
+bank_rows3      3 rows, 2 flows, 2 entries, 1 credit, slot 3   4,222,677   222 s   pass
+copy            4 units, 2 sessions, reserve 1, queue 2        194,058     12 s    pass
+==============  =============================================  ==========  ======  ======
+
+The times are for two threads, and they include the liveness check, which takes about half of each
+bank run. Every model was also seen to fail, since each case below was a counterexample of a first
+version, and the script fails on a model with an error, a constant it can't set, a missing file or a run past
+five minutes.
+
+Each case is written up for the testbench in ``tests/cases/`` and the design was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 34 30 16
+
+   * - Counterexample
+     - Failing case
+     - Decision
+     - Case file
+   * - Write merges into the draining entry
+     - Two flows on one row, one cycle apart, then idle. The second write merges into the first's entry in the cycle that entry drains.
+     - A write never merges into the entry that drains in the same cycle.
+     - ``murphi_bank_merge_drain.txt``
+   * - Forwarded copy drains before B2
+     - Two updates of one flow three cycles apart. The first write drains in an idle cycle between, and the second, which skipped its read, finds nothing at B2.
+     - The copy is taken at B0 or B1. Only the loop is read at B2.
+     - ``murphi_bank_drain_forward.txt``
+   * - Forwarding from an op that writes nothing
+     - An aging read that evicts nothing (or a flow read), then an update of that row two cycles later.
+     - Every op in B1 to B3 is a forward source, and its copy is taken from the B3 register as it passes.
+     - ``murphi_bank_forward_source.txt``
+   * - Aging record without slot room
+     - A flow read response ahead of an eviction takes the last entry beyond the reserve.
+     - The eviction is decided at B2 against the slot. Without room the row stays and the scanner returns to it.
+     - ``murphi_bank_aging_slot.txt``
+   * - Eviction behind an older write of its row
+     - Update, aging read and update of one row, with two other rows keeping the macro busy. The later update merges into the older entry and the eviction drains last.
+     - Own work merges into a regular entry of its row, so a row never has two entries.
+     - ``murphi_bank_reserved_order.txt``
+   * - Stale beat completes a reopened unit
+     - A read open at reset is answered after the sweep, when its unit belongs to a new copy.
+     - The packet buffer is reset with rst_n, and no read from before a reset is answered after the sweep.
+     - ``murphi_copy_stale_reopen.txt``
+
+What the models leave out
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Both models are small, and the cases below are covered by the testbench or by review only.
+
+* The bank model has two or three rows and two flows per row, and it stands for a flow's counters,
+  countdown and last-seen time by one version number modulo 3. A lost update is seen, but the
+  arithmetic of the counters, the sampling decision and the LFSRs are not modelled.
+* Aging expiry is a free choice at B2, so the time base, the tick and the timeout are not modelled,
+  and neither are the 8-cycle lag of the time base and the wrap of the 22-bit age.
+* A row never has more than one buffer entry (the model checks this), so at two rows the real
+  buffer holds at most two entries, and the three-row run uses a two-entry buffer, so a hold rule that is one entry too loose was not caught within five minutes. The count
+  is checked against the real buffer, not against the four-entry bound. The case of the eviction
+  behind an older write needs three rows and four entries, a size that does not finish in five
+  minutes, so it was found by a longer run and is not part of ``run_models.sh``.
+* The bank model uses one read credit and a three-entry slot, and it has no register reads, other
+  banks, quadrant arbiters or export queue. Its export stream takes the oldest slot item.
+* The fixed latency from dispatch to the bank, the broadcast and return trees, the skid buffer and
+  the stop to ``desc_ready`` are not modelled. Commands arrive at B0 or are held.
+* Reset is one step in both models, not the four-cycle pipeline, and the bank's rows start with
+  arbitrary contents.
+* The copy model has four units and two sessions with a reserve of one each. Token buckets are a free
+  choice per schedule, reserves are not rewritten, the request queue has two entries, the mirror
+  stream is one beat per step, and the copy-buffer read-ahead of the scheduler is not modelled. The
+  packet buffer answers every request with the number of beats asked for.
