@@ -227,15 +227,17 @@ Read data
 ``pb_rd_tready`` is high at all times except during reset (see `Reset`_).
 A beat whose unit is not waiting for data, or that would be a unit's third beat, is discarded and
 counted in ``STALE_BEATS``. A unit is complete at its ``tlast`` beat, and then joins its session's
-ready list. If the packet buffer sends fewer beats than the request asked for, the missing beats'
+ready list. A discarded third beat that carries ``tlast`` still completes its unit. If the packet buffer sends fewer beats than the request asked for, the missing beats'
 contents are undefined.
 
 Mirror stream
 ^^^^^^^^^^^^^
 
 The scheduler sends one packet at a time: a header beat and then one or two data beats, one beat per
-cycle while ``mir_tready`` is high. It serves the four sessions round-robin, starting after the
-session served last and passing over any session with no complete unit or no token. Within a
+cycle while ``mir_tready`` is high. It picks each packet a few cycles before the packet's header
+leaves, and serves the four sessions round-robin at that pick, starting after the session picked
+last and passing over any session with no complete unit or no token. Packets picked while
+``mir_tready`` is low wait in the output pipeline in their picked order. Within a
 session, units leave in the order in which they completed. ``mir_tdest`` is the session on every
 beat of the packet, and ``mir_tlast`` marks the last data beat.
 
@@ -252,14 +254,14 @@ Bits       Field          Meaning
 
 Data beat *k* (0 or 1) carries bytes 64*k* to 64*k* + 63 of the copy. ``mir_tkeep`` bit *i* is set
 when byte 64*k* + *i* lies within the copy length. A unit is free again after its last beat has
-been sent.
+been sent, and can be given to a new copy three cycles after that.
 
 Rate limits
 ^^^^^^^^^^^
 
 Each session has a token bucket counted in packets. It gains one token every
 ``SESSION[s].interval`` cycles, up to ``SESSION[s].depth`` tokens, and a packet takes one token when
-its header beat is sent. An interval of 0 means no limit. Writing ``SESSION[s]`` fills the bucket.
+the scheduler picks it. An interval of 0 means no limit. Writing ``SESSION[s]`` fills the bucket.
 
 Export stream
 -------------
@@ -315,7 +317,9 @@ Bits        Field       Meaning
 [83:20]     data        write data (opcode 1)
 ==========  ==========  ===================================================================
 
-A register write takes effect for every descriptor accepted after the packet. A register read and
+A register write takes effect for every descriptor accepted after the packet, with one exception:
+a new reserve in ``SESSION[s]`` reaches the copy allocation one unit per cycle, so a change of *k*
+units is complete *k* + 2 cycles after the packet's verdict. A register read and
 a flow read return their value on the export stream (types 4 and 3). A flow clear writes the row
 invalid with all other bits zero and sends no record. A flow read or clear sees every earlier
 update of that row and none after.
