@@ -1,0 +1,9 @@
+# Simulator command lines of the project's own checks
+
+CHECK_THREADS ?= 4
+
+# Four-state runs start every register at X. The latency run starts from zeros, as the
+# testbench does in sign-off, so that it measures cycles and not the reset window.
+CHECK_SIM = poppy sim --threads $(CHECK_THREADS)
+GATE_SIM = $(CHECK_SIM) -nospecify
+ZERO_START_SIM = $(CHECK_SIM) --x-initial 0
