@@ -1,0 +1,139 @@
+# Project checks outside the sign-off command
+
+include tools/checks.mk
+
+CHECK_BUILD = build/checks
+CHECK_TIMEOUT = timeout 1200
+
+KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+KIT_MODELS = $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_*_RVT_TT_*.v)
+KIT_SEQ_MODEL = $(wildcard $(KIT_MODEL_DIR)/asap7sc7p5t_SEQ_RVT_TT_*.v)
+MACRO_MODELS = macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv
+
+BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
+BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
+PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
+
+FINAL_DEF ?= $(BUILD)/final.def
+FINAL_NETLIST ?= $(BUILD)/final.v
+
+.PHONY: checks checks-selftest signoff model \
+        scan-test scan-test-final scan-test-selftest reset-check reset-check-selftest \
+        design-figures design-figures-final design-figures-selftest latency-run latency-check latency-check-selftest
+
+# scan shift through every chain
+SCAN_NETLIST ?= $(BUILD)/scan.v
+SCAN_CHAINS ?= $(BUILD)/scan_chains.txt
+SCAN_WORK ?= scan
+SCAN_CUT ?=
+
+scan-test:
+	@test -n "$(KIT_MODELS)" || { echo "scan test: FAIL, no cell models in $(KIT_MODEL_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_BUILD)/$(SCAN_WORK)
+	$(PYTHON) scripts/scan_shift_test.py --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --work $(CHECK_BUILD)/$(SCAN_WORK) --bench scripts/scan_shift_tb.sv \
+	    --models $(KIT_MODELS) $(MACRO_MODELS) $(if $(SCAN_CUT),--cut $(SCAN_CUT))
+	@$(CHECK_TIMEOUT) $(GATE_SIM) --top scan_shift_tb -f $(CHECK_BUILD)/$(SCAN_WORK)/run.f \
+	    > $(CHECK_BUILD)/$(SCAN_WORK)/sim.log 2>&1; status=$$?; \
+	    grep -E '^(chain|SCAN)' $(CHECK_BUILD)/$(SCAN_WORK)/sim.log; \
+	    if [ $$status -eq 0 ] && grep -q '^SCAN PASS' $(CHECK_BUILD)/$(SCAN_WORK)/sim.log; then echo "scan test: PASS ($(SCAN_NETLIST))"; \
+	    else echo "scan test: FAIL ($(SCAN_NETLIST), exit $$status), see $(CHECK_BUILD)/$(SCAN_WORK)/sim.log"; exit 1; fi
+
+scan-test-final:
+	$(MAKE) --no-print-directory scan-test SCAN_NETLIST=$(FINAL_NETLIST) SCAN_WORK=scan-final
+
+# The self-test ties the scan input of one flop in the middle of chain 5 low, in a copy of
+# the netlist, and passes only when the scan test then fails on that chain.
+scan-test-selftest:
+	@if $(MAKE) --no-print-directory scan-test SCAN_WORK=scan-cut SCAN_CUT=5:900; then \
+	    echo "scan test self-test: FAIL, a cut chain passed"; exit 1; fi
+	@grep -q '^SCAN FAIL chain 5$$' $(CHECK_BUILD)/scan-cut/sim.log || \
+	    { echo "scan test self-test: FAIL, the run failed without naming chain 5"; exit 1; }
+	@echo "scan test self-test: PASS (the cut in chain 5 was found)"
+
+# four-state reset from X
+RESET_RTL_DIR ?= .
+RESET_WORK ?= reset
+
+reset-check:
+	@test -n "$(KIT_SEQ_MODEL)" || { echo "reset check: FAIL, no cell models in $(KIT_MODEL_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_BUILD)/$(RESET_WORK)
+	@$(CHECK_TIMEOUT) $(CHECK_SIM) --top reset_check_tb $(addprefix $(RESET_RTL_DIR)/,$(RTL_FILES)) \
+	    $(MACRO_MODELS) $(KIT_SEQ_MODEL) scripts/reset_check_tb.sv \
+	    > $(CHECK_BUILD)/$(RESET_WORK)/sim.log 2>&1; status=$$?; \
+	    grep -E '^(unknown|RESET|FATAL)' $(CHECK_BUILD)/$(RESET_WORK)/sim.log; \
+	    errors=$$(grep -c '^ERROR' $(CHECK_BUILD)/$(RESET_WORK)/sim.log); \
+	    [ $$errors -eq 0 ] || { echo "$$errors errors from the RTL's own assertions:"; grep '^ERROR' $(CHECK_BUILD)/$(RESET_WORK)/sim.log | sort | uniq -c; }; \
+	    if [ $$status -eq 0 ] && grep -q '^RESET PASS' $(CHECK_BUILD)/$(RESET_WORK)/sim.log; then echo "reset check: PASS"; \
+	    else echo "reset check: FAIL (exit $$status), see $(CHECK_BUILD)/$(RESET_WORK)/sim.log"; exit 1; fi
+
+# The self-test removes the reset of a bank's init-sweep flag in a copy of the RTL, which
+# leaves desc_ready unknown after reset.
+reset-check-selftest:
+	@rm -rf $(CHECK_BUILD)/reset-bad && mkdir -p $(CHECK_BUILD)/reset-bad
+	@cp -r rtl $(CHECK_BUILD)/reset-bad/
+	patch -s -p1 -d $(CHECK_BUILD)/reset-bad < tests/cases/reset_check_init_done.patch
+	@if $(MAKE) --no-print-directory reset-check RESET_RTL_DIR=$(CHECK_BUILD)/reset-bad RESET_WORK=reset-bad; then \
+	    echo "reset check self-test: FAIL, the patched RTL passed"; exit 1; fi
+	@grep -q '^unknown desc_ready ' $(CHECK_BUILD)/reset-bad/sim.log || \
+	    { echo "reset check self-test: FAIL, desc_ready was not found unknown"; exit 1; }
+	@echo "reset check self-test: PASS (desc_ready found unknown)"
+
+# utilization, threshold flavours, keep-out and pins
+FIGURES_DEF ?= $(BUILD)/place.def
+
+design-figures:
+	$(PYTHON) scripts/design_figures.py --def $(FIGURES_DEF) --netlist $(BUILD)/scan.v --settings flow/settings.tcl
+
+design-figures-final:
+	$(MAKE) --no-print-directory design-figures FIGURES_DEF=$(FINAL_DEF)
+
+design-figures-selftest:
+	$(PYTHON) scripts/design_figures.py --selftest --def $(FIGURES_DEF) --netlist $(BUILD)/scan.v --settings flow/settings.tcl
+
+# verdict latency of every bank
+latency-run:
+	@test -n "$(KIT_SEQ_MODEL)" || { echo "latency check: FAIL, no cell models in $(KIT_MODEL_DIR)"; exit 1; }
+	@mkdir -p $(CHECK_BUILD)/latency
+	@$(CHECK_TIMEOUT) $(ZERO_START_SIM) --top $(BENCH_TOP) $(RTL_FILES) $(MACRO_MODELS) $(KIT_SEQ_MODEL) $(BENCH_FILES) \
+	    +test=latency +period_ns=$(PERIOD_NS) > $(CHECK_BUILD)/latency/sim.log 2>&1; \
+	    echo "simulator exit $$?" >> $(CHECK_BUILD)/latency/sim.log
+
+latency-check: latency-run
+	$(PYTHON) scripts/latency_check.py $(CHECK_BUILD)/latency/sim.log
+
+latency-check-selftest: latency-run
+	$(PYTHON) scripts/latency_check.py --selftest $(CHECK_BUILD)/latency/sim.log
+
+# all checks and self-tests, each run even when another fails
+CHECKS = scan-test reset-check design-figures latency-check
+SELFTESTS = scan-test-selftest reset-check-selftest design-figures-selftest latency-check-selftest
+
+define run_all
+	@failed=""; for target in $(1); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "FAILED:$$failed"; exit 1; fi; echo "all passed: $(strip $(1))"
+endef
+
+checks:
+	$(call run_all,$(CHECKS))
+
+checks-selftest:
+	$(call run_all,$(SELFTESTS))
+
+# Sign-off starts from an empty build folder, as a clean checkout would, and runs the sign-off
+# command and every project check on the final layout, the scan-inserted netlist included.
+SIGNOFF_CHECKS = scan-test scan-test-final reset-check design-figures-final latency-check $(SELFTESTS)
+
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) gds
+	@failed=""; \
+	$(SIGNOFF) run signoff/primula.toml || failed=" signoff"; \
+	for target in $(SIGNOFF_CHECKS); do \
+	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
+	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; echo "make signoff: PASS"
+
+# Murphi models, outside continuous integration
+model:
+	bash scripts/run_models.sh
