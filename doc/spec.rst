@@ -3,11 +3,12 @@ Primula-MSU specification
 
 Primula-MSU samples flows and mirrors the first bytes of sampled packets for the DPU's virtual
 switch. It sits behind the match-action pipeline, takes one descriptor per cycle and answers each
-one with a 40-bit verdict exactly 12 cycles later. Flow state lives in sixteen banks of two
-256x64 SRAMs. A sampling rule per flow decides which packets are copied, the copies are fetched
+one with a 40-bit verdict exactly 12 cycles later. Flow state lives in ``NUM_BANKS`` banks of two
+256x64 SRAMs (eight as built). A sampling rule per flow decides which packets are copied, the copies are fetched
 from the packet buffer into a 16 KB copy buffer, and a scheduler sends them to four rate-limited
 mirror sessions. Idle bank cycles age flows out, and flow records leave on an export stream. The
-block is one flat level in ASAP7 at 1.35 GHz, about 85,000 cells and 48 macros.
+block is one flat level in ASAP7 at 1.35 GHz. As built with eight banks it has about 108,000
+cells after synthesis and 32 macros; the plan's sixteen banks would have 48.
 
 What is seen at the ports (formats, registers, outcomes) is in the Primula-MSU interface
 specification. This document explains how the block produces it, and derives the floorplan,
@@ -61,7 +62,8 @@ copy_fill         read-data intake, open-unit table by ``pb_rd_tid``, copy-buffe
 copy_buffer       16 fakeregfile_128x64 in two groups of eight
 copy_sched        ready lists, token buckets, round-robin, header and data beats, unit release
 mirror_egress     output register and skid buffer at the north edge
-record_export     round-robin arbiter and station per quadrant, response queue, export register
+record_export     round-robin arbiter, station and landing queue per quadrant, response queue,
+                  output queue
 ================  ===============================================================================
 
 Latency
@@ -135,6 +137,17 @@ rows of one bank in five consecutive cycles. The fifth finds *e* = 1 and three i
 command leaves one cycle late. With 1,024 random flows a hold needs about five descriptors for one bank within a few
 cycles, so the workload should see none.
 
+A stream of one flow would still fill the count, because its commands skip their reads and the
+count never drains. We therefore drop a write that is certain to be overwritten. When the command
+directly behind a command at the bank (at B2 while the first is at B3) is an update or a flow clear
+of the same row, it has taken the first result through the loop and will write it on, so the
+first command's write is not put into the buffer. Dispatch applies the same rule to its count.
+When it issues an update or clear to bank *b* whose row equals that of the command it issued to
+*b* in the previous cycle, it clears that command's bit in the shift register. Both sides decide
+from the same two commands, so the count stays exact and conservative, and a stream of one flow,
+or of two flows that alternate on one row, runs at one update per cycle without a hold. Two flows
+on different rows of one bank, sent alternately, are still held after four commands.
+
 Writes merge with an entry that already holds their row, with one exception: an entry that drains
 in the same cycle takes its old data to the macro and is freed, so the write takes a new entry
 instead. Writes of the bank's own work merge by the same rule.
@@ -196,9 +209,19 @@ Room for read responses is reserved where the read is issued. Dispatch holds a f
 register read (configuration opcodes 2 and 3) while all READ_CREDITS credits are taken, and
 ``record_export`` returns a credit when a type 3 or type 4 item leaves on the rec port. Register
 read responses have a queue of READ_CREDITS entries of their own in ``record_export``. Records leave
-each quadrant through a round-robin arbiter and one bus with a station, and meet at the export
-register at the south-east corner. At 16 banks the workload makes about 0.12 replacement records
-per cycle, well within one record per cycle.
+each quadrant through a round-robin arbiter and one bus with a station, into a landing queue at the
+south-east corner. A record granted in cycle *t* lands at *t* + 2 and may leave the landing queue at
+once, and the credit for its entry is back at the arbiter at *t* + 4. Each quadrant therefore has
+four credits and a four-entry landing queue, so that its bus can carry a record in every cycle.
+The landing queues and the response queue feed a two-item output queue that drives ``rec_tvalid``
+and ``rec_tdata``. ``rec_tready`` arrives late in the cycle, so it moves only the output queue's
+read pointer, count and valid flop, and an item enters the queue when it had room at the start of
+the cycle. At 16 banks the workload makes about 0.12 replacement records per cycle, well within
+one record per cycle.
+
+A replacement record enters its slot only when the slot is empty (three entries, READ_CREDITS
+free), and a record pushed at B2 can leave at the earliest in the next cycle, so back-to-back
+replacements in one bank still lose every second record even while ``rec_tready`` is high.
 
 Copy path
 ---------
@@ -437,7 +460,8 @@ Two Murphi models check the bank pipeline and the copy path's messages. ``script
 runs them with rumur (the bank at two sizes), and each run must end within five minutes.
 
 The bank model follows one bank cycle by cycle: B0 to B3, the macro, the write buffer with its
-reserved entry, dispatch's count and hold, forwarding, flow reads and clears, the aging scanner, the
+reserved entry, dispatch's count and hold, the dropped write of a command that the next one
+supersedes (on both sides), forwarding, flow reads and clears, the aging scanner, the
 init sweep, reset, the record slot, the export stream and read credits. A reference copy of every row
 is updated as each op passes B2. It checks that the data an op takes at B2 equals the reference, that
 the newest copy of every row (B3, buffer or macro) equals the reference, that the real buffer never
@@ -453,8 +477,8 @@ data belongs to the copy being sent, and that the copy path can always empty.
 ==============  =============================================  ==========  ======  ======
 Run             Size                                           States      Time    Result
 ==============  =============================================  ==========  ======  ======
-bank_rows2      2 rows, 2 flows, 4 entries, 1 credit, slot 3   2,502,461   200 s   pass
-bank_rows3      3 rows, 2 flows, 2 entries, 1 credit, slot 3   4,222,677   222 s   pass
+bank_rows2      2 rows, 2 flows, 4 entries, 1 credit, slot 2   1,311,378   130 s   pass
+bank_rows3      3 rows, 2 flows, 2 entries, 1 credit, slot 2   2,437,051   150 s   pass
 copy            4 units, 2 sessions, reserve 1, queue 2        194,058     12 s    pass
 ==============  =============================================  ==========  ======  ======
 
@@ -504,8 +528,11 @@ What the models leave out
 Both models are small, and the cases below are covered by the testbench or by review only.
 
 * The bank model has two or three rows and two flows per row, and it stands for a flow's counters,
-  countdown and last-seen time by one version number modulo 3. A lost update is seen, but the
-  arithmetic of the counters, the sampling decision and the LFSRs are not modelled.
+  countdown and last-seen time by one version number modulo 2. A lost update is seen, and so is a
+  copy an odd number of updates old, but a copy exactly two updates old is not. The arithmetic of
+  the counters, the sampling decision and the LFSRs are not modelled. The version was cut from
+  modulo 3 when the dropped write of a superseded command let streams of one row run without a
+  hold, which took both bank runs past five minutes.
 * Aging expiry is a free choice at B2, so the time base, the tick and the timeout are not modelled,
   and neither are the 8-cycle lag of the time base and the wrap of the 22-bit age.
 * A row never has more than one buffer entry (the model checks this), so at two rows the real
@@ -513,8 +540,9 @@ Both models are small, and the cases below are covered by the testbench or by re
   is checked against the real buffer, not against the four-entry bound. The case of the eviction
   behind an older write needs three rows and four entries, a size that does not finish in five
   minutes, so it was found by a longer run and is not part of ``run_models.sh``.
-* The bank model uses one read credit and a three-entry slot, and it has no register reads, other
-  banks, quadrant arbiters or export queue. Its export stream takes the oldest slot item.
+* The bank model uses one read credit and a two-entry slot (READ_CREDITS + 1, as in the design),
+  and it has no register reads, other banks, quadrant arbiters or export queue. Its export stream
+  takes the oldest slot item.
 * The fixed latency from dispatch to the bank, the broadcast and return trees, the skid buffer and
   the stop to ``desc_ready`` are not modelled. Commands arrive at B0 or are held.
 * Reset is one step in both models, not the four-cycle pipeline, and the bank's rows start with

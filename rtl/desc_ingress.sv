@@ -17,7 +17,8 @@ module desc_ingress
   output logic              intake_config,
   output logic [DESC_W-1:0] intake_data,
   output logic              intake_write,
-  output logic [7:0]        intake_vport,
+  output logic [15:0]       intake_vport_high,
+  output logic [15:0]       intake_vport_low,
   output logic              accepted
 );
 
@@ -43,17 +44,19 @@ module desc_ingress
   end
 
   // Intake register. The register-write flag is decoded here to shorten the write enables, and
-  // the vport is held twice so that the vport map lookup does not share its fan-out with the hash.
+  // the vport is held again as two one-hot halves, so that the vport map lookup at the centre is
+  // an AND-OR tree that does not share its fan-out with the hash.
   logic is_config;
 
   assign is_config = desc_data[111:104] == CONFIG_VPORT;
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      intake_data   <= desc_data;
-      intake_config <= is_config;
-      intake_write  <= is_config & (desc_data[3:0] == CFG_REG_WRITE);
-      intake_vport  <= desc_data[111:104];
+      intake_data       <= desc_data;
+      intake_config     <= is_config;
+      intake_write      <= is_config & (desc_data[3:0] == CFG_REG_WRITE);
+      intake_vport_high <= 16'b1 << desc_data[111:108];
+      intake_vport_low  <= 16'b1 << desc_data[107:104];
     end
   end
 

@@ -78,6 +78,7 @@ module dispatch
   logic [NUM_BANKS-1:0][2:0] in_flight;
   logic [NUM_BANKS-1:0]      full;
   logic [NUM_BANKS-1:0]      issue_to;
+  logic                      supersede;
   logic [1:0]                credits_used;
   logic                      credits_out;
 
@@ -99,6 +100,19 @@ module dispatch
     end
   end
 
+  // An update or clear that directly follows a command of its row to the same bank takes that
+  // command's result through the bank's loop, and the bank drops the older write. Its bit leaves
+  // the shift register here, so a stream of one flow never fills the count.
+  logic        issue_valid;
+  logic        issue_cmd_valid;
+  logic [3:0]  issue_bank;
+  logic [7:0]  issue_row;
+
+  assign supersede = (cand_traffic | cand_flow_clear)
+                   & issue_cmd_valid
+                   & (issue_bank[BANK_BITS-1:0] == cand_bank[BANK_BITS-1:0])
+                   & (issue_row == cand_row);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       occupancy <= '0;
@@ -106,8 +120,10 @@ module dispatch
       in_flight <= '0;
     end else begin
       for (int b = 0; b < NUM_BANKS; b++) begin
-        in_flight[b] <= {in_flight[b][1:0], issue_to[b]};
-        if (issue_to[b]) begin
+        in_flight[b] <= {in_flight[b][1], in_flight[b][0] & ~(issue_to[b] & supersede), issue_to[b]};
+        if (issue_to[b] & supersede) begin
+          entered[b]   <= entered[b] + {2'b0, in_flight[b][2]};
+        end else if (issue_to[b]) begin
           occupancy[b] <= occupancy[b] + 3'd1;
           entered[b]   <= entered[b] + {2'b0, in_flight[b][2]};
         end else if (entered[b] != 0) begin
@@ -133,14 +149,20 @@ module dispatch
     end
   end
 
-  // central random value, taken by each traffic descriptor as it issues, then stepped
-  logic [15:0] random;
+  // Central random value, taken by each traffic descriptor as it issues, then stepped. Each
+  // quarter of the partial products reads its own copy, because one flop with the whole fan-out
+  // starts the product late.
+  localparam int RANDOM_COPIES = 4;
+
+  logic [RANDOM_COPIES-1:0][15:0] random;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      random <= 16'h1D2B;
-    end else if (take && cand_traffic) begin
-      random <= lfsr_step(random);
+    for (int c = 0; c < RANDOM_COPIES; c++) begin
+      if (!rst_n) begin
+        random[c] <= 16'h1D2B;
+      end else if (take && cand_traffic) begin
+        random[c] <= lfsr_step(random[c]);
+      end
     end
   end
 
@@ -151,11 +173,7 @@ module dispatch
   assign reg_read_tag     = cand_tag;
 
   // issue register
-  logic        issue_valid;
-  logic        issue_cmd_valid;
   bank_op_t    issue_op;
-  logic [3:0]  issue_bank;
-  logic [7:0]  issue_row;
   logic [15:0] issue_key_tag;
   logic [4:0]  issue_rule_index;
   logic [1:0]  issue_mode;
@@ -163,8 +181,8 @@ module dispatch
   logic [13:0] issue_length;
   logic [21:0] issue_timestamp;
   logic [11:0] issue_tag;
-  logic [23:0] product_high;
-  logic [15:0] product_low;
+  logic [31:0] product_sum;
+  logic [31:0] product_carry;
   line_t       issue_line;
   line_t       taken_line;
   bank_op_t    taken_op;
@@ -204,9 +222,6 @@ module dispatch
     end
   end
 
-  // The start count 1 + ((u * N) >> 16) is split over two cycles: two 16 x 8 products here, and
-  // their sum on the way to the stations. The low byte of the lower product cannot carry into the
-  // result, so it is not kept.
   always_ff @(posedge clk) begin
     if (take) begin
       issue_op         <= taken_op;
@@ -219,17 +234,72 @@ module dispatch
       issue_length     <= cand_length;
       issue_timestamp  <= cand_timestamp;
       issue_tag        <= cand_tag;
-      product_high     <= {8'b0, random} * {16'b0, cand_rule.param[15:8]};
-      product_low      <= 16'(({8'b0, random} * {16'b0, cand_rule.param[7:0]}) >> 8);
       issue_line       <= taken_line;
     end
+  end
+
+  // The start count 1 + ((u * N) >> 16) is split over two cycles. Here the 16 partial products
+  // of u * N and the constant 2^16 are reduced by carry-save adders to a sum word and a carry
+  // word, and their one carry-propagate addition is left to the next cycle. The words load in
+  // every cycle, because random and the rule stay put while the head waits.
+  localparam int PRODUCT_ROWS = 17;
+
+  function automatic logic [1:0][31:0] product_words(input logic [RANDOM_COPIES-1:0][15:0] u,
+                                                     input logic [15:0] n);
+    logic [PRODUCT_ROWS-1:0][31:0] rows;
+    logic [PRODUCT_ROWS-1:0][31:0] reduced;
+    int count;
+    int kept;
+    for (int i = 0; i < 16; i++) begin
+      rows[i] = n[i] ? 32'(u[i / (16 / RANDOM_COPIES)]) << i : 32'd0;
+    end
+    rows[16] = 32'h0001_0000;
+    count = PRODUCT_ROWS;
+    for (int level = 0; level < 6; level++) begin
+      reduced = '0;
+      kept = 0;
+      for (int g = 0; g + 2 < count; g += 3) begin
+        reduced[kept] = rows[g] ^ rows[g + 1] ^ rows[g + 2];
+        reduced[kept + 1] = ((rows[g] & rows[g + 1]) | (rows[g] & rows[g + 2]) | (rows[g + 1] & rows[g + 2])) << 1;
+        kept = kept + 2;
+      end
+      for (int r = count - count % 3; r < count; r++) begin
+        reduced[kept] = rows[r];
+        kept = kept + 1;
+      end
+      rows = reduced;
+      count = kept;
+    end
+    return {rows[1], rows[0]};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    {product_carry, product_sum} <= product_words(random, cand_rule.param);
   end
 
   // start count, summed on the way to the stations, and the command bus
   logic [15:0] start_count;
   bank_cmd_t   cmd;
 
-  assign start_count = 16'((product_high + {8'b0, product_low} + 24'd256) >> 8);
+  // The sum goes through a Kogge-Stone carry tree, because synthesis builds a plain + as a ripple
+  // chain and this cycle also carries the wire to the stations.
+  function automatic logic [31:0] fast_sum(input logic [31:0] a, input logic [31:0] b);
+    logic [31:0] half_sum;
+    logic [31:0] carry_generate;
+    logic [31:0] carry_propagate;
+    half_sum = a ^ b;
+    carry_generate = a & b;
+    carry_propagate = half_sum;
+    for (int span = 1; span < 32; span = span * 2) begin
+      for (int i = 31; i >= span; i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
+      end
+    end
+    return half_sum ^ {carry_generate[30:0], 1'b0};
+  endfunction
+
+  assign start_count = 16'(fast_sum(product_sum, product_carry) >> 16);
 
   always_comb begin
     cmd             = '0;

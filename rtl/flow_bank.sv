@@ -54,10 +54,8 @@ module flow_bank
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       b0_valid <= 1'b0;
-      aging_on <= 1'b0;
     end else begin
       b0_valid <= cmd.valid && cmd.bank == BANK_INDEX;
-      aging_on <= aging_timeout != '0;
     end
   end
 
@@ -74,6 +72,57 @@ module flow_bank
     b0_request.request_tag <= cmd.request_tag;
     time_now <= time_base;
     timeout <= aging_timeout;
+  end
+
+  // Aging window. A flow is expired when its age (time_now - last_seen) mod 2^22 lies between
+  // timeout + 1 and 2^21 - 1, that is when last_seen lies in the circular window after
+  // time_now - 2^21 (time_now with bit 21 inverted) and up to that point plus 2^21 - 1 - timeout
+  // (the inverted timeout). The window is registered over two cycles, so B2 only compares
+  // last_seen with its ends; the bank then sees the time base two cycles later, well within its
+  // allowed lag. aging_on follows the same two cycles, so that an aging read never meets a window
+  // of another timeout. A timeout of 2^21 - 1 gives an empty window.
+  logic        window_on;
+  logic [21:0] window_start;
+  logic [21:0] window_span;
+  logic        window_wraps;
+  logic [21:0] window_first;
+  logic [21:0] window_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      window_on <= 1'b0;
+      aging_on <= 1'b0;
+    end else begin
+      window_on <= timeout != '0;
+      aging_on <= window_on;
+    end
+  end
+
+  // Sum and carry out of a + b + carry_in through a Kogge-Stone carry tree, for the window and its
+  // compares; written out because synthesis builds a plain + as a ripple chain.
+  function automatic logic [22:0] fast_add(input logic [21:0] a, input logic [21:0] b,
+                                           input logic carry_in);
+    logic [21:0] half_sum;
+    logic [21:0] carry_generate;
+    logic [21:0] carry_propagate;
+    half_sum = a ^ b;
+    carry_generate = a & b;
+    carry_propagate = half_sum;
+    carry_generate[0] = carry_generate[0] | (half_sum[0] & carry_in);
+    for (int span = 1; span < 22; span = span * 2) begin
+      for (int i = 21; i >= span; i--) begin
+        carry_generate[i] = carry_generate[i] | (carry_propagate[i] & carry_generate[i - span]);
+        carry_propagate[i] = carry_propagate[i] & carry_propagate[i - span];
+      end
+    end
+    return {carry_generate[21], half_sum ^ {carry_generate[20:0], carry_in}};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    window_start <= {~time_now[21], time_now[20:0]};
+    window_span <= {1'b0, ~timeout};
+    window_first <= window_start;
+    {window_wraps, window_last} <= fast_add(window_start, window_span, 1'b0);
   end
 
   // pipeline state
@@ -94,6 +143,7 @@ module flow_bank
   logic [7:0]  b2_row;
   request_t    b2_request;
   logic        b2_from_loop;
+  logic        b2_supersedes;
   logic        b2_threshold_hit;
   flow_state_t b2_data;
 
@@ -316,15 +366,22 @@ module flow_bank
   end
 
   // B1 to B2, with the copy of B3 for an op two behind it
+  // A command that follows a command of its row directly and writes it (update or clear) takes
+  // the older result through the loop, so the older write is dropped at B3. Dispatch drops the
+  // same write from its count when it issues the second command.
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       b2_valid <= 1'b0;
       b2_command <= 1'b0;
       b2_aging <= 1'b0;
+      b2_supersedes <= 1'b0;
     end else begin
       b2_valid <= b1_valid;
       b2_command <= b1_command;
       b2_aging <= b1_aging && !rewind && !(b0_valid && match_b1);
+      b2_supersedes <= b1_command
+                    && b1_from_loop
+                    && (b1_request.op == OP_UPDATE || b1_request.op == OP_FLOW_CLEAR);
     end
   end
 
@@ -385,7 +442,9 @@ module flow_bank
   end
 
   // B2 aging check, from the read-data register only
-  logic [21:0] age;
+  logic        after_first;
+  logic        before_last;
+  logic        in_window;
   logic        expired;
   logic        record_room;
   logic        own_write_free;
@@ -394,8 +453,10 @@ module flow_bank
   // The bank's copy of the time base can lag a packet's own timestamp by a few cycles, and the
   // difference then wraps. An age of 2^21 or more is taken as negative, so such a flow stays; the
   // timeout is below 2^21.
-  assign age = time_now - b2_data.last_seen;
-  assign expired = aging_on && b2_data.valid && !age[21] && age[20:0] > timeout;
+  assign after_first = fast_add(window_first, ~b2_data.last_seen, 1'b1) >> 22 == 0;
+  assign before_last = fast_add(window_last, ~b2_data.last_seen, 1'b1) >> 22 != 0;
+  assign in_window = window_wraps ? after_first || before_last : after_first && before_last;
+  assign expired = aging_on && b2_data.valid && in_window;
   assign record_room = SLOT_ENTRIES - 32'(slot_count) > READ_CREDITS;
   assign own_write_free = !reserved_valid && !(b3_valid && b3_kill);
   assign evict = b2_aging && expired && record_room && own_write_free;
@@ -464,12 +525,15 @@ module flow_bank
   logic [WB_ENTRIES-1:0] merge_entry;
   logic                  merge_reserved;
   logic                  push_regular;
+  logic                  push_reserved;
 
-  assign command_write = b3_valid && b3_writes;
+  assign command_write = b3_valid && b3_writes && !(b2_valid && b2_supersedes);
 
+  // An eviction merges into a regular entry of its row like a command write, so that a row never
+  // has two entries and the drain order cannot put the older copy last.
   always_comb begin
     for (int i = 0; i < WB_ENTRIES; i++) begin
-      merge_entry[i] = command_write
+      merge_entry[i] = (command_write || b3_kill)
                     && entry_valid[i]
                     && entry_row[i] == b3_row
                     && !(drain_regular && head == 2'(i));
@@ -482,6 +546,7 @@ module flow_bank
                        && reserved_row == b3_row
                        && !drain_reserved;
   assign push_regular = command_write && merge_entry == '0 && !merge_reserved;
+  assign push_reserved = b3_kill && merge_entry == '0;
 
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
@@ -503,7 +568,7 @@ module flow_bank
       if (push_regular) begin
         tail <= tail + 2'd1;
       end
-      if (b3_kill) begin
+      if (push_reserved) begin
         reserved_valid <= 1'b1;
       end else if (drain_reserved) begin
         reserved_valid <= 1'b0;
@@ -520,7 +585,7 @@ module flow_bank
         entry_state[i] <= b3_new;
       end
     end
-    if (b3_kill) begin
+    if (push_reserved) begin
       reserved_row <= b3_row;
       reserved_state <= b3_new;
     end else if (merge_reserved) begin

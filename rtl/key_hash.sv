@@ -17,7 +17,8 @@ module key_hash
   input  logic              intake_valid,
   input  logic              intake_config,
   input  logic [DESC_W-1:0] intake_data,
-  input  logic [7:0]        intake_vport,
+  input  logic [15:0]       intake_vport_high,
+  input  logic [15:0]       intake_vport_low,
 
   input  logic [255:0][4:0] vport_map,
   input  logic [63:0]       read_data,
@@ -136,6 +137,21 @@ module key_hash
     return hash;
   endfunction
 
+  // vport map lookup from the one-hot halves of the vport
+  logic [15:0][4:0] group_rule;
+  logic [4:0]       mapped_rule;
+
+  always_comb begin
+    group_rule = '0;
+    mapped_rule = '0;
+    for (int high = 0; high < 16; high++) begin
+      for (int low = 0; low < 16; low++) begin
+        group_rule[high] = group_rule[high] | (vport_map[16 * high + low] & {5{intake_vport_low[low]}});
+      end
+      mapped_rule = mapped_rule | (group_rule[high] & {5{intake_vport_high[high]}});
+    end
+  end
+
   // descriptor fields
   logic [3:0]  opcode;
   logic [15:0] address;
@@ -165,7 +181,7 @@ module key_hash
     hashed.head.flow_clear = intake_config & (opcode == CFG_FLOW_CLEAR) & flow_bank_present;
     hashed.head.reg_read   = intake_config & (opcode == CFG_REG_READ);
     hashed.head.flow_index = ~intake_config | (opcode == CFG_FLOW_READ) | (opcode == CFG_FLOW_CLEAR);
-    hashed.head.rule_index = intake_config ? address[4:0] : vport_map[intake_vport];
+    hashed.head.rule_index = intake_config ? address[4:0] : mapped_rule;
     hashed.head.tag        = intake_data[169:158];
     if (intake_config) begin
       hashed.head.bank                 = flow[11:8];
@@ -194,10 +210,10 @@ module key_hash
     end
   end
 
+  // The hash register loads in every cycle, because its contents are used only behind hash_valid;
+  // the enable would sit at the end of the longest path of the block's centre.
   always_ff @(posedge clk) begin
-    if (intake_valid) begin
-      hash_entry <= hashed;
-    end
+    hash_entry <= hashed;
   end
 
   // Skid buffer, a ring of four entries. The hash register is copied into the free entry at the

@@ -92,24 +92,26 @@ module primula
   logic              intake_config;
   logic [DESC_W-1:0] intake_data;
   logic              intake_write;
-  logic [7:0]        intake_vport;
+  logic [15:0]       intake_vport_high;
+  logic [15:0]       intake_vport_low;
   logic              accepted;
 
   desc_ingress u_desc_ingress (
-    .clk          (clk),
-    .rst_n        (west_rst_n),
-    .rst_pin_n    (port_rst_n[DESC_READY]),
-    .desc_valid   (desc_valid),
-    .desc_ready   (desc_ready),
-    .desc_data    (desc_data),
-    .init_done    (init_done),
-    .stop         (stop),
-    .intake_valid (intake_valid),
-    .intake_config(intake_config),
-    .intake_data  (intake_data),
-    .intake_write (intake_write),
-    .intake_vport (intake_vport),
-    .accepted     (accepted)
+    .clk              (clk),
+    .rst_n            (west_rst_n),
+    .rst_pin_n        (port_rst_n[DESC_READY]),
+    .desc_valid       (desc_valid),
+    .desc_ready       (desc_ready),
+    .desc_data        (desc_data),
+    .init_done        (init_done),
+    .stop             (stop),
+    .intake_valid     (intake_valid),
+    .intake_config    (intake_config),
+    .intake_data      (intake_data),
+    .intake_write     (intake_write),
+    .intake_vport_high(intake_vport_high),
+    .intake_vport_low (intake_vport_low),
+    .accepted         (accepted)
   );
 
   logic [255:0][4:0] vport_map;
@@ -142,38 +144,39 @@ module primula
   key_hash #(
     .NUM_BANKS(NUM_BANKS)
   ) u_key_hash (
-    .clk             (clk),
-    .rst_n           (centre_rst_n),
-    .intake_valid    (intake_valid),
-    .intake_config   (intake_config),
-    .intake_data     (intake_data),
-    .intake_vport    (intake_vport),
-    .vport_map       (vport_map),
-    .read_data       (read_data),
-    .rules           (rules),
-    .rule_write      (rule_write),
-    .rule_index      (rule_index),
-    .rule_write_data (rule_write_data),
-    .rule_read_data  (rule_read_data),
-    .stop            (stop),
-    .cand_valid      (cand_valid),
-    .cand_traffic    (cand_traffic),
-    .cand_flow_read  (cand_flow_read),
-    .cand_flow_clear (cand_flow_clear),
-    .cand_reg_read   (cand_reg_read),
-    .cand_flow_index (cand_flow_index),
-    .cand_bank       (cand_bank),
-    .cand_row        (cand_row),
-    .cand_key_tag    (cand_key_tag),
-    .cand_rule_index (cand_rule_index),
-    .cand_rule       (cand_rule),
-    .cand_length     (cand_length),
-    .cand_address    (cand_address),
-    .cand_tag        (cand_tag),
-    .cand_timestamp  (cand_timestamp),
-    .cand_reg_address(cand_reg_address),
-    .cand_reg_data   (cand_reg_data),
-    .take            (take)
+    .clk              (clk),
+    .rst_n            (centre_rst_n),
+    .intake_valid     (intake_valid),
+    .intake_config    (intake_config),
+    .intake_data      (intake_data),
+    .intake_vport_high(intake_vport_high),
+    .intake_vport_low (intake_vport_low),
+    .vport_map        (vport_map),
+    .read_data        (read_data),
+    .rules            (rules),
+    .rule_write       (rule_write),
+    .rule_index       (rule_index),
+    .rule_write_data  (rule_write_data),
+    .rule_read_data   (rule_read_data),
+    .stop             (stop),
+    .cand_valid       (cand_valid),
+    .cand_traffic     (cand_traffic),
+    .cand_flow_read   (cand_flow_read),
+    .cand_flow_clear  (cand_flow_clear),
+    .cand_reg_read    (cand_reg_read),
+    .cand_flow_index  (cand_flow_index),
+    .cand_bank        (cand_bank),
+    .cand_row         (cand_row),
+    .cand_key_tag     (cand_key_tag),
+    .cand_rule_index  (cand_rule_index),
+    .cand_rule        (cand_rule),
+    .cand_length      (cand_length),
+    .cand_address     (cand_address),
+    .cand_tag         (cand_tag),
+    .cand_timestamp   (cand_timestamp),
+    .cand_reg_address (cand_reg_address),
+    .cand_reg_data    (cand_reg_data),
+    .take             (take)
   );
 
   // configuration and counters; the registers written here are 31 bits or less
@@ -524,13 +527,14 @@ module primula
     .reg_resp_data     (reg_resp_data),
     .reg_resp_tag      (reg_resp_tag),
     .rec_tvalid        (rec_tvalid_unit),
-    .rec_tready        (rec_tready),
+    .rec_tready        (rec_tready & port_rst_n[REC_TVALID]),
     .rec_tdata         (rec_tdata),
     .read_credit_return(read_credit_return)
   );
 
   // From the cycle after the pin register sees reset, no port completes a transfer, although the
-  // units behind these ports leave their own reset stages two cycles later.
+  // units behind these ports leave their own reset stages two cycles later. rec_tready is masked
+  // with the same flop above, so that no record counts as sent while rec_tvalid is held low.
   assign pb_req_valid = pb_req_valid_unit & port_rst_n[PB_REQ_VALID];
   assign pb_rd_tready = pb_rd_tready_unit & port_rst_n[PB_RD_TREADY];
   assign mir_tvalid   = mir_tvalid_unit & port_rst_n[MIR_TVALID];

@@ -1,7 +1,7 @@
 // Export stream of flow records and register read responses. Each quadrant of four banks has a
-// round-robin arbiter that sends one record at a time over its own bus, through a station, to a
-// landing register at the export end, and sends again when that register has been emptied. Register
-// read responses have a queue of READ_CREDITS entries of their own and go out first.
+// round-robin arbiter that sends records over its own bus, through a station, into a landing queue
+// at the export end, with one credit for each landing entry. Register read responses have a queue
+// of READ_CREDITS entries of their own and go out first. A two-item output queue drives rec_t*.
 module record_export
   import primula_pkg::*;
 #(
@@ -29,30 +29,35 @@ module record_export
   localparam int QUADRANTS = NUM_BANKS / 4;
   localparam int RECORD_BITS = $bits(flow_record_t);
 
-  // output register and the pops it allows
-  logic         out_valid;
-  flow_record_t out_record;
-  logic         out_load;
+  // A record granted in cycle t passes the station, lands at t + 2 and can leave the landing
+  // queue at once, and its credit is back at the arbiter at t + 4. Four credits per quadrant keep
+  // a quadrant's bus busy in every cycle, and each landing queue has room for all four.
+  localparam int LINK_CREDITS = 4;
+  localparam int LINK_INDEX_W = $clog2(LINK_CREDITS);
 
-  assign out_load = !out_valid || rec_tready;
+  // output queue state, and the pop of an item into it
+  logic out_space;
+  logic out_push;
 
-  // landing registers at the export end, one per quadrant bus
+  // landing queues at the export end, one per quadrant bus
   logic         [QUADRANTS-1:0] landing_valid;
-  flow_record_t [QUADRANTS-1:0] landing_record;
   logic         [QUADRANTS-1:0] landing_pop;
   logic         [QUADRANTS-1:0] credit_return;
   logic         [QUADRANTS-1:0] arrival_valid;
   flow_record_t [QUADRANTS-1:0] arrival_record;
+  flow_record_t [QUADRANTS-1:0] landing_head;
 
   for (genvar q = 0; q < QUADRANTS; q++) begin : g_quadrant
-    logic [3:0]   request;
-    logic [3:0]   grant;
-    logic [1:0]   last_grant;
-    logic         credit;
-    flow_record_t granted_record;
+    logic [3:0]              request;
+    logic [3:0]              grant;
+    logic [1:0]              last_grant;
+    logic [LINK_INDEX_W:0]   credits;
+    logic [LINK_INDEX_W:0]   credits_next;
+    logic                    credit_free;
+    flow_record_t            granted_record;
 
     // round robin, starting after the bank served last
-    assign request = bank_record_valid[4*q +: 4] & {4{credit}};
+    assign request = bank_record_valid[4*q +: 4] & {4{credit_free}};
 
     always_comb begin
       grant = '0;
@@ -74,22 +79,23 @@ module record_export
 
     assign bank_record_ready[4*q +: 4] = grant;
 
-    // one record on the bus until its landing register empties
+    // The credit count keeps a flag of its own, so that the grant and the wide station multiplexer
+    // behind it start from a flop. The flag is set from the old count, not from credits_next.
+    assign credits_next = credits - (LINK_INDEX_W + 1)'(grant != '0) + (LINK_INDEX_W + 1)'(credit_return[q]);
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         last_grant <= 2'd3;
-        credit <= 1'b1;
+        credits <= (LINK_INDEX_W + 1)'(LINK_CREDITS);
+        credit_free <= 1'b1;
       end else begin
         for (int i = 0; i < 4; i++) begin
           if (grant[i]) begin
             last_grant <= 2'(i);
           end
         end
-        if (grant != '0) begin
-          credit <= 1'b0;
-        end else if (credit_return[q]) begin
-          credit <= 1'b1;
-        end
+        credits <= credits_next;
+        credit_free <= credit_return[q] || (grant != '0 ? credits > (LINK_INDEX_W + 1)'(1) : credit_free);
       end
     end
 
@@ -103,23 +109,44 @@ module record_export
       .out_valid(arrival_valid[q]),
       .out_data (arrival_record[q])
     );
+
+    // landing queue
+    flow_record_t              landing_record [LINK_CREDITS];
+    logic [LINK_INDEX_W-1:0]   landing_write;
+    logic [LINK_INDEX_W-1:0]   landing_read;
+    logic [LINK_INDEX_W:0]     landing_count;
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        landing_write <= '0;
+        landing_read <= '0;
+        landing_count <= '0;
+      end else begin
+        landing_write <= landing_write + LINK_INDEX_W'(arrival_valid[q]);
+        landing_read <= landing_read + LINK_INDEX_W'(landing_pop[q]);
+        landing_count <= landing_count + (LINK_INDEX_W + 1)'(arrival_valid[q]) - (LINK_INDEX_W + 1)'(landing_pop[q]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (arrival_valid[q]) begin
+        landing_record[landing_write] <= arrival_record[q];
+      end
+    end
+
+    assign landing_valid[q] = landing_count != '0;
+    assign landing_head[q] = landing_record[landing_read];
+
+    landing_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+      !(arrival_valid[q] && 32'(landing_count) == LINK_CREDITS && !landing_pop[q]))
+      else $error("record_export: landing queue %0d overflow", q);
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      landing_valid <= '0;
       credit_return <= '0;
     end else begin
-      landing_valid <= (landing_valid & ~landing_pop) | arrival_valid;
       credit_return <= landing_pop;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < QUADRANTS; q++) begin
-      if (arrival_valid[q]) begin
-        landing_record[q] <= arrival_record[q];
-      end
     end
   end
 
@@ -165,7 +192,8 @@ module record_export
   flow_record_t         next_record;
 
   assign response_ready = response_count != '0;
-  assign response_pop = out_load && response_ready;
+  assign out_push = out_space && (response_ready || landing_valid != '0);
+  assign response_pop = out_push && response_ready;
 
   always_comb begin
     landing_pick = '0;
@@ -176,7 +204,7 @@ module record_export
     end
   end
 
-  assign landing_pop = response_ready ? '0 : landing_pick & {QUADRANTS{out_load}};
+  assign landing_pop = response_ready ? '0 : landing_pick & {QUADRANTS{out_push}};
 
   always_comb begin
     next_record = '0;
@@ -187,7 +215,7 @@ module record_export
     end else begin
       for (int q = 0; q < QUADRANTS; q++) begin
         if (landing_pick[q]) begin
-          next_record = landing_record[q];
+          next_record = landing_head[q];
         end
       end
     end
@@ -195,33 +223,59 @@ module record_export
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
       last_quadrant <= 2'(QUADRANTS - 1);
-      read_credit_return <= 1'b0;
     end else begin
-      if (out_load) begin
-        out_valid <= response_ready || landing_valid != '0;
-      end
       for (int q = 0; q < QUADRANTS; q++) begin
         if (landing_pop[q]) begin
           last_quadrant <= 2'(q);
         end
       end
-      read_credit_return <= out_valid
-                         && rec_tready
-                         && (out_record.kind == REC_FLOW_READ || out_record.kind == REC_REG_READ);
+    end
+  end
+
+  // Output queue of two items. rec_tready has little of the cycle left after its input delay, so
+  // it moves only the read pointer, the count and the valid flop. An item enters when the queue
+  // had room at the start of the cycle, which still allows one item per cycle.
+  flow_record_t out_record [2];
+  logic [1:0]   out_is_read;
+  logic         out_write;
+  logic         out_read;
+  logic [1:0]   out_count;
+  logic         out_valid;
+  logic         out_pop;
+
+  assign out_space = out_count != 2'd2;
+  assign out_pop = out_valid && rec_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_write <= 1'b0;
+      out_read <= 1'b0;
+      out_count <= '0;
+      out_valid <= 1'b0;
+      read_credit_return <= 1'b0;
+    end else begin
+      out_write <= out_write ^ out_push;
+      out_read <= out_read ^ out_pop;
+      out_count <= out_count + 2'(out_push) - 2'(out_pop);
+      out_valid <= out_count + 2'(out_push) - 2'(out_pop) != '0;
+      read_credit_return <= out_pop && out_is_read[out_read];
     end
   end
 
   always_ff @(posedge clk) begin
-    if (out_load) begin
-      out_record <= next_record;
+    if (out_push) begin
+      out_record[out_write] <= next_record;
+      out_is_read[out_write] <= next_record.kind == REC_FLOW_READ || next_record.kind == REC_REG_READ;
     end
   end
 
   // export format
+  flow_record_t out_head;
+
+  assign out_head = out_record[out_read];
   assign rec_tvalid = out_valid;
-  assign rec_tdata = {100'b0, out_record.state, out_record.request_tag, out_record.flow, out_record.kind};
+  assign rec_tdata = {100'b0, out_head.state, out_head.request_tag, out_head.flow, out_head.kind};
 
   response_overflow: assert property (@(posedge clk) disable iff (!rst_n)
     !(reg_resp_valid && 32'(response_count) == READ_CREDITS && !response_pop))

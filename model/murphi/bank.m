@@ -3,11 +3,11 @@
 const
   ROWS: 2;
   TAGS: 2;
-  VERSIONS: 3;
+  VERSIONS: 2;
   WB_ENTRIES: 4;
   WB_ENTER_DELAY: 3;
   READ_CREDITS: 1;
-  SLOT_DEPTH: 3;
+  SLOT_DEPTH: 2;
 
 type
   row_t: 0..ROWS-1;
@@ -292,6 +292,7 @@ var
   drain_row: row_t;
   drain_data: flow_t;
   entering: boolean;
+  superseded: boolean;
 begin
   -- B0: command, own work or init
   b0 := command;
@@ -350,6 +351,10 @@ begin
     endif;
   endif;
 
+  -- a command write at B3 is superseded by an update or clear of its row directly behind it
+  superseded := b3.valid & b3.op != AGING & b2.valid & b2.source = LOOP_AT_B2
+              & (b2.op = UPDATE | b2.op = FLOW_CLEAR);
+
   -- B2: forward mux, check against the reference, compute the result
   undefine next_b3;
   next_b3.valid := false;
@@ -399,8 +404,9 @@ begin
     reference[b2.row] := next_b3.data;
   endif;
 
-  -- B3: write-buffer insert
-  if b3.valid & b3.writes then
+  -- B3: write-buffer insert, unless the command directly behind, of the same row, writes it
+  -- too; that command took this result through the loop and carries it on
+  if b3.valid & b3.writes & !superseded then
     if b3.op = AGING then
       insert_own_write(b3.row, b3.data, drain, drain_regular);
     else
@@ -413,7 +419,12 @@ begin
     remove_oldest(drain_regular);
   endif;
 
-  -- dispatch's model: a command is assumed to read and to write
+  -- dispatch's model: a command is assumed to read and to write, and the command issued in the
+  -- previous cycle (now at B1) loses its write when this one supersedes it
+  if command.valid & (command.op = UPDATE | command.op = FLOW_CLEAR)
+     & b1.valid & b1.op != AGING & b1.row = command.row then
+    model_in_flight[1] := false;
+  endif;
   entering := model_in_flight[WB_ENTER_DELAY];
   if !command.valid & model_entered > 0 then
     model_entered := model_entered - 1;
