@@ -400,7 +400,7 @@ module copy_alloc
 
   always_ff @(posedge clk) begin
     if (rst_n && alloc_valid) begin
-      assert (alloc_ok[alloc_session]) else $error("copy started for a session without a unit");
+      assert (rst_n !== 1'b1 || (alloc_ok[alloc_session])) else $error("copy started for a session without a unit");
     end
   end
 

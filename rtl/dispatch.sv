@@ -132,7 +132,7 @@ module dispatch
         end else begin
           entered[b]   <= {2'b0, in_flight[b][2]};
         end
-        assert (occupancy[b] <= 3'(WB_ENTRIES))
+        assert (rst_n !== 1'b1 || (occupancy[b] <= 3'(WB_ENTRIES)))
           else $error("write-buffer model of bank %0d over its entries", b);
       end
     end
@@ -144,7 +144,7 @@ module dispatch
       credits_used <= '0;
     end else begin
       credits_used <= credits_used + {1'b0, take & read_op} - {1'b0, read_credit_return};
-      assert (!(read_credit_return && credits_used == 0 && !(take && read_op)))
+      assert (rst_n !== 1'b1 || (!(read_credit_return && credits_used == 0 && !(take && read_op))))
         else $error("read credit returned with none taken");
     end
   end

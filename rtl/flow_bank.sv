@@ -639,11 +639,11 @@ module flow_bank
   end
 
   // checks
-  regular_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  regular_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(push_regular && entry_valid == '1 && !drain_regular))
     else $error("flow_bank %0d: write buffer overflow", BANK);
 
-  slot_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  slot_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(slot_push && slot_full))
     else $error("flow_bank %0d: record slot overflow", BANK);
 

@@ -261,7 +261,7 @@ module key_hash
       skid_empty      <= skid_count_next == 0;
       skid_empty_copy <= skid_count_next == 0;
       stop            <= skid_count_next != 0;
-      assert (skid_count_next <= 3'(SKID_ENTRIES))
+      assert (rst_n !== 1'b1 || (skid_count_next <= 3'(SKID_ENTRIES)))
         else $error("skid buffer overflow");
     end
   end

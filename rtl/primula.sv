@@ -369,6 +369,7 @@ module primula
   logic                pb_req_valid_unit;
   logic                pb_rd_tready_unit;
   logic                mir_tvalid_unit;
+  logic                mir_tlast_unit;
   logic                open_valid;
   logic [6:0]          open_unit;
   logic [6:0]          fill_unit;
@@ -502,7 +503,7 @@ module primula
     .beat_unit   (beat_unit),
     .mir_tvalid  (mir_tvalid_unit),
     .mir_tready  (mir_tready),
-    .mir_tlast   (mir_tlast),
+    .mir_tlast   (mir_tlast_unit),
     .mir_tdata   (mir_tdata),
     .mir_tkeep   (mir_tkeep),
     .mir_tdest   (mir_tdest),
@@ -538,6 +539,7 @@ module primula
   assign pb_req_valid = pb_req_valid_unit & port_rst_n[PB_REQ_VALID];
   assign pb_rd_tready = pb_rd_tready_unit & port_rst_n[PB_RD_TREADY];
   assign mir_tvalid   = mir_tvalid_unit & port_rst_n[MIR_TVALID];
+  assign mir_tlast    = mir_tlast_unit & port_rst_n[MIR_TVALID];
   assign rec_tvalid   = rec_tvalid_unit & port_rst_n[REC_TVALID];
 
 endmodule

@@ -137,7 +137,7 @@ module record_export
     assign landing_valid[q] = landing_count != '0;
     assign landing_head[q] = landing_record[landing_read];
 
-    landing_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+    landing_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       !(arrival_valid[q] && 32'(landing_count) == LINK_CREDITS && !landing_pop[q]))
       else $error("record_export: landing queue %0d overflow", q);
   end
@@ -277,7 +277,7 @@ module record_export
   assign rec_tvalid = out_valid;
   assign rec_tdata = {100'b0, out_head.state, out_head.request_tag, out_head.flow, out_head.kind};
 
-  response_overflow: assert property (@(posedge clk) disable iff (!rst_n)
+  response_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     !(reg_resp_valid && 32'(response_count) == READ_CREDITS && !response_pop))
     else $error("record_export: register read response without room");
 

@@ -99,7 +99,7 @@ module verdict_merge
     end else begin
       copy_drop <= sample & line_copy & ~alloc_ok[line_session];
       sampled   <= sample;
-      assert ((line_valid & line_result) == |return_valid)
+      assert (rst_n !== 1'b1 || ((line_valid & line_result) == |return_valid))
         else $error("bank result out of step with the delay line");
     end
   end
