@@ -40,7 +40,8 @@ read_sdc -read_dir /opt/signoff $sdc
 # Clock gates are instantiated cells and must stay even where an enable is constant.
 set_dont_touch [get_cells -hierarchical *u_clock_gate*]
 
-synthesize
+# The inner stages guide the equivalence checker and leave the netlist unchanged.
+synthesize -stages [file dirname $netlist]/stages
 report_results
 report_results > $report_dir/synth_results.txt
 report_cell_usage > $report_dir/synth_cells.txt

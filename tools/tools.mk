@@ -19,3 +19,4 @@ EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
 EQUIV = eqcheck
 
 TOOL_VERSIONS = $(SYNTH_VERSION) $(PNR_VERSION) $(SIM_VERSION) $(EQUIV_VERSION)
+EQUIV_RUN = NUM_BANKS=$(NUM_BANKS) THREADS=$(THREADS) sh tools/equiv.sh
