@@ -110,14 +110,25 @@ set file_master [[dict get $copy_macros 0] getMaster]
 set file_width [um [$file_master getWidth]]
 set file_height [um [$file_master getHeight]]
 set pair_width [expr {2.0 * $file_width + $copy_channel_width}]
-set column_width [expr {2.0 * $pair_width}]
+
+# The register file pins stand 24 nm from the ends of the macro's own supply bars, so the router
+# reaches them cleanly only where the vertical tracks meet the pin edge as they do at the east
+# pair. The west pair therefore stands a whole number of M3, M5 and M7 track steps further west.
+proc gcd {a b} { expr {$b == 0 ? $a : [gcd $b [expr {$a % $b}]]} }
+set track_step 1
+foreach layer_name {M3 M5 M7} {
+    set pitch [[$tech findLayer $layer_name] getPitch]
+    set track_step [expr {$track_step * $pitch / [gcd $track_step $pitch]}]
+}
+set pair_pitch [expr {ceil($pair_width / [um $track_step]) * [um $track_step]}]
+set column_width [expr {$pair_pitch + $pair_width}]
 set column_left [expr {$core_right - $column_width}]
 set column_bottom [expr {($core_bottom + $core_top) / 2.0 - 2.0 * $file_height}]
 if {$column_left < $core_left + $row_length} {
     error [format "copy-buffer column at x %.2f overlaps the bank rows, which end at %.2f" $column_left [expr {$core_left + $row_length}]]
 }
 for {set column 0} {$column < 8} {incr column} {
-    set pair_left [expr {$column_left + ($column / 4) * $pair_width}]
+    set pair_left [expr {$column_left + ($column / 4) * $pair_pitch}]
     set pair_bottom [expr {$column_bottom + ($column % 4) * $file_height}]
     place_macro -macro_name [[dict get $copy_macros $column] getName] -location [list $pair_left $pair_bottom] -orientation MY
     place_macro -macro_name [[dict get $copy_macros [expr {$column + 8}]] getName] \

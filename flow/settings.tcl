@@ -21,7 +21,11 @@ foreach vt {LVT RVT SLVT} {
         $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
 }
 lappend slow_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib
+set fast_libs {}
+foreach lib $slow_libs { lappend fast_libs [string map {_SS_ _FF_} $lib] }
 set func_sdc constraints/func.sdc
+set shift_sdc constraints/scan_shift.sdc
+set rc_rules $platform_dir/rcx_patterns.rules
 set site_name asap7sc7p5t
 set row_height 0.27
 
@@ -72,6 +76,21 @@ set place_density 0.70
 set max_fanout 32
 set place_seed 1
 
+# clock tree (times in ps)
+set clock_wire_layer M5
+set clock_max_skew 25
+set clock_sink_slew 40
+set clock_cluster_size 16
+set macro_clock_pins {clk rclk wclk}
+set macro_clock_buffer BUFx12_ASAP7_75t_R
+set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+set setup_margin 5
+set hold_margin 5
+
+# routing
+set layer_adjustments {M2 0.3 M3 0.2 M4 0.1 M5 0.1 M6 0.1 M7 0.1}
+set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+
 # Every stage loads the same kit views.
 proc load_kit {} {
     global tech_lef cell_lefs macro_lefs slow_libs
@@ -79,4 +98,58 @@ proc load_kit {} {
     foreach lef $cell_lefs { read_lef $lef }
     foreach lef $macro_lefs { read_lef $lef }
     foreach lib $slow_libs { read_liberty $lib }
+}
+
+# Stages from the clock tree on time both modes at both corners, one scene each.
+proc load_timing {} {
+    global slow_libs fast_libs platform_dir
+    foreach lib $slow_libs { read_liberty $lib }
+    foreach lib $fast_libs {
+        if {$lib ni $slow_libs} { read_liberty $lib }
+    }
+    read_constraints
+    source $platform_dir/setRC.tcl
+}
+
+proc read_constraints {} {
+    global slow_libs fast_libs func_sdc shift_sdc
+    foreach {mode sdc} [list scan_shift $shift_sdc func $func_sdc] {
+        set_mode $mode
+        read_sdc $sdc
+        if {[lsearch [lmap scene [sta::scenes] {$scene name}] ${mode}_ss] < 0} {
+            define_scene ${mode}_ss -mode $mode -liberty $slow_libs
+            define_scene ${mode}_ff -mode $mode -liberty $fast_libs
+        }
+    }
+}
+
+# Slack of every scene, cell counts and threshold flavours, written for the run record.
+proc report_stage {stage} {
+    set report_dir $::env(BUILD_DIR)/reports
+    file mkdir $report_dir
+    set out [open $report_dir/${stage}_summary.txt w]
+    foreach scene [sta::scenes] {
+        set name [$scene name]
+        set setup [sta::worst_slack_scene $scene max]
+        set hold [sta::worst_slack_scene $scene min]
+        set tns [sta::total_negative_slack_scene_cmd $scene max]
+        puts $out [format "%-14s setup %8.1f ps  tns %10.1f ps  hold %8.1f ps" $name \
+            [expr {$setup * 1e12}] [expr {$tns * 1e12}] [expr {$hold * 1e12}]]
+    }
+    set flavours {L 0 R 0 SL 0}
+    set cells 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} continue
+        if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> flavour]} {
+            dict incr flavours $flavour
+            incr cells
+        }
+    }
+    puts $out "cells $cells"
+    dict for {flavour count} $flavours {
+        puts $out [format "flavour %-3s %7d %5.1f%%" $flavour $count [expr {100.0 * $count / $cells}]]
+    }
+    close $out
+    puts [read [set in [open $report_dir/${stage}_summary.txt]]][close $in]
 }

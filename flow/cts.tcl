@@ -1,0 +1,149 @@
+# Clock tree of primula, with the SRAM clock pins hung on the register tree, and timing repair
+
+source flow/settings.tcl
+set build_dir $::env(BUILD_DIR)
+
+read_db $build_dir/place.odb
+load_timing
+set_wire_rc -clock -layer $clock_wire_layer
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+set block [ord::get_db_block]
+
+# SRAM clock pins
+# The tree builder would put the macros on a tree of their own, balanced by an insertion delay
+# they don't have. Their pins are taken off clk for the build and then get one buffer each, fed
+# from two levels above the nearest leaf of the ungated register tree. The extra buffer stands
+# for the leaf level, so a macro is clocked with the registers around it.
+set macro_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getName] in $macro_clock_pins && [$iterm getNet] ne "NULL"} {
+            dict lappend macro_pins [$inst getName] $iterm
+            $iterm disconnect
+        }
+    }
+}
+puts "clock tree: [dict size $macro_pins] macros taken off the tree"
+
+# The tree is built without timing, so that no skew is spent on purpose: port budgets and the
+# port register checks count from the mean arrival.
+clock_tree_synthesis -no_timing -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew \
+    -sink_clustering_size $clock_cluster_size
+
+# Leaf buffers whose registers all lie in one bank join that bank's fence, so that they are
+# placed among their registers and not outside the fence with long wires into it.
+set moved 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match clkbuf_leaf_* [$inst getName]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set groups {}
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} continue
+        set group [[$iterm getInst] getGroup]
+        dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] 1
+    }
+    if {[dict size $groups] == 1 && [dict keys $groups] ne "none"} {
+        [$block findGroup [dict keys $groups]] addInst $inst
+        incr moved
+    }
+}
+detailed_placement
+puts "clock tree: $moved leaf buffers joined the fence of their registers"
+
+# Leaf nets of the ungated tree: nets reached from clk through buffers and inverters alone that
+# clock at least one register.
+proc ungated_leaves {root} {
+    set leaves {}
+    set pending [list $root]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        set clocks_register 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[$master isBlock]} continue
+            set name [$master getName]
+            if {[regexp {^(BUF|INV)} $name]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            } elseif {[$master isSequential] && ![string match ICG* $name]} {
+                set clocks_register 1
+            }
+        }
+        if {$clocks_register} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+set leaf_drivers {}
+foreach net [ungated_leaves [[$block findBTerm clk] getNet]] {
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} { lappend leaf_drivers [$driver getInst] }
+}
+if {![llength $leaf_drivers]} { error "no leaf of the ungated clock tree found" }
+
+set buffer_master [[ord::get_db] findMaster $macro_clock_buffer]
+set index 0
+dict for {name iterms} $macro_pins {
+    set box [[lindex $iterms 0] getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set nearest {}
+    foreach driver $leaf_drivers {
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$nearest eq {} || $distance < $nearest_distance} {
+            set nearest $driver
+            set nearest_distance $distance
+        }
+    }
+    set source [[$nearest findITerm A] getNet]
+    set upper [[$source getFirstOutput] getInst]
+    if {[regexp {^BUF} [[$upper getMaster] getName]]} { set source [[$upper findITerm A] getNet] }
+
+    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
+    set net [odb::dbNet_create $block macro_clock_net_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $source
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms { $iterm connect $net }
+    $buffer setLocation $pin_x $pin_y
+    $buffer setPlacementStatus PLACED
+    # A bank's channel is inside its fence, so its buffer joins the fence to be legalized there.
+    if {[regexp {^g_bank\\\[(\d+)\\\]} $name -> bank]} { [$block findGroup bank_$bank] addInst $buffer }
+    puts [format "clock tree: %s on %s, %.1f um from the nearest leaf" $name [$source getName] [expr {$nearest_distance / 1000.0}]]
+    incr index
+}
+global_connect
+detailed_placement
+
+# Port budgets follow the tree, so the constraints are read again now that it is built.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage cts_tree
+source scripts/clock_report.tcl
+clock_report $build_dir/reports/cts_tree_clock.txt
+
+# timing repair at both corners, with the hold buffers freed
+unset_dont_use $hold_cells
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage cts
+report_checks -path_delay max -scenes func_ss -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $build_dir/reports/cts_paths.txt
+report_checks -path_delay min -scenes {func_ff scan_shift_ff} -group_path_count 20 -endpoint_path_count 1 -digits 1 > $build_dir/reports/cts_hold_paths.txt
+report_cts -out_file $build_dir/reports/cts_tree.txt
+clock_report $build_dir/reports/cts_clock.txt
+
+write_db $build_dir/cts.odb

@@ -1,0 +1,35 @@
+# Timing ECO of primula on the routed design: repair on extracted wires, then an incremental route
+
+source flow/settings.tcl
+set build_dir $::env(BUILD_DIR)
+set report_dir $build_dir/reports
+
+read_db $build_dir/droute.odb
+set ::clock_tree_built 1
+load_timing
+set_dont_use $dont_use_cells
+unset_dont_use $hold_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
+
+extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
+write_spef $build_dir/eco_before.spef
+read_spef $build_dir/eco_before.spef
+report_stage eco_before
+
+# Every repair runs, and each changes nothing where nothing misses. Nets whose cells were added,
+# sized or moved are routed again by the incremental global and detailed route.
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+repair_timing -hold -hold_margin 0
+detailed_placement
+global_route -end_incremental
+detailed_route -output_drc $report_dir/eco_drc.rpt \
+    -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+
+extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
+write_spef $build_dir/eco.spef
+read_spef $build_dir/eco.spef
+report_stage eco
+
+write_db $build_dir/eco.odb
