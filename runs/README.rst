@@ -16,6 +16,9 @@ Run                          Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Over
 `04-grid-upper-straps`_      power grid     n/a       n/a        n/a        n/a        n/a     n/a        n/a
 `05-bank-fences`_            placement      -48.3     -174.5     +11.9      not run    not run 34,883     119,174
 `06-scan-flop-sizing`_       placement      +19.5     0.0        +22.5      not run    not run 34,895     118,988
+`07-clock-tree`_             clock tree     -58.5     -117.7     +12.6      not run    not run n/a        not read
+`08-first-route`_ (clean)    detailed route -43.4     -435       +3.1       230        0       n/a        n/a
+`08-first-route`_ (last RTL) detailed route -107.3    -27,193    +14.3      18         312     37,277     137,553
 ============================ ============== ========= ========== ========== ========== ======= ========== =========
 
 Synthesis slack is the synthesis tool's own timing of the netlist with ideal clocks and
@@ -30,3 +33,5 @@ Liberty area, in which the SRAM macros count smaller than their LEF outlines.
 .. _04-grid-upper-straps: 04-grid-upper-straps.rst
 .. _05-bank-fences: 05-bank-fences.rst
 .. _06-scan-flop-sizing: 06-scan-flop-sizing.rst
+.. _07-clock-tree: 07-clock-tree.rst
+.. _08-first-route: 08-first-route.rst
