@@ -42,7 +42,7 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 2,
+    "seconds": 4,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=latency",
@@ -55,7 +55,8 @@
       "+test=copybuf",
       "+test=reqqueue",
       "+test=reset",
-      "+test=mixed"
+      "+test=mixed",
+      "+test=corners"
     ]
   },
   "spec": "doc/interface.rst",

@@ -29,6 +29,9 @@ OP_LATENCY = 13
 OP_PHASE = 14
 OP_STALE_WAIT = 15
 OP_BANKS = 16
+OP_LOOSE = 17
+OP_LOOSE_SUM = 18
+OP_RATE = 19
 
 # stream modes for OP_MIR, OP_REC and OP_PB_REQ
 READY = 0
@@ -130,7 +133,7 @@ class Case:
         for record in records:
             self.records.append((record, select, droppable, figure, len(self.commands)))
 
-    def desc(self, flow, length, gap=0, strict=True, exact_latency=False):
+    def desc(self, flow, length, gap=0, strict=True, exact_latency=False, droppable=True):
         vport, key = flow
         address = descriptor_address(self.sequence)
         tag = self.sequence & 0xFFF
@@ -145,7 +148,7 @@ class Case:
         self.commands.append(word)
         # the specification sets no size for a bank's record slot, so any replacement record may be
         # dropped, as long as RECORD_DROPS counts it
-        self.expect_records(outcome.records, droppable=True)
+        self.expect_records(outcome.records, droppable=droppable)
         return outcome
 
     def config(self, opcode, address=0, data=0, gap=0, select=SELECT_EXACT, figure=False, value=None):
@@ -173,6 +176,39 @@ class Case:
 
     def flow_clear(self, flow_index, gap=0):
         return self.config(pm.OP_FLOW_CLEAR, flow_index, 0, gap)
+
+    def desc_at(self, flow, length, timestamp, gap=0, **options):
+        """A descriptor with its own timestamp; the time base steps no further."""
+        self.time(timestamp & pm.MASK22, 0)
+        return self.desc(flow, length, gap=gap, **options)
+
+    def rows_of_bank(self, count, bank, vport, taken):
+        """Flows on distinct rows of one bank, none on a (bank, row) in taken, which grows."""
+        flows = []
+        while len(flows) < count:
+            flow = (vport, self.random.getrandbits(104))
+            place = pm.flow_lookup(*flow, NUM_BANKS)[:2]
+            if place[0] == bank % NUM_BANKS and place not in taken:
+                taken.add(place)
+                flows.append(flow)
+        return flows
+
+    def loose(self, flow):
+        self.command(OP_LOOSE, self.flow_index(flow))
+
+    def loose_sum(self, flow, packets, length):
+        self.commands.append(OP_LOOSE_SUM | (self.flow_index(flow) << 8) | (packets << 40) | (length << 72))
+        bank, row, _ = pm.flow_lookup(*flow, NUM_BANKS)
+        self.model.flows[bank][row] = 0
+
+    def flow_on_row(self, bank, row, vport, avoid=()):
+        """A new key whose flow lands on (bank, row)."""
+        while True:
+            key = self.random.getrandbits(104)
+            if (vport, key) in avoid:
+                continue
+            if pm.flow_lookup(vport, key, NUM_BANKS)[:2] == (bank % NUM_BANKS, row):
+                return (vport, key)
 
     def flow_index(self, flow):
         bank, row, _ = pm.flow_lookup(*flow, NUM_BANKS)
@@ -647,6 +683,28 @@ def make_export():
     case.idle(100)
     case.export(READY)
     case.counters()
+
+    # replacements in every bank of the second quadrant and a few of the first, with the export
+    # stream stopped and then ready one cycle in ten, so that each landing queue stays full
+    case.phase(4)
+    case.write(pm.AGING_TIMEOUT, 0)
+    storm = []
+    for bank in list(range(4, min(8, NUM_BANKS))) * 3 + [0, 2]:
+        storm.append(case.same_row_pair(31, bank=bank))
+    for stopped in (True, False):
+        if stopped:
+            case.export(STOPPED_FOR, 400)
+        else:
+            case.export(RANDOM, 10)
+        for round_number in range(10):
+            for pair in storm:
+                case.desc(pair[round_number % 2], 90 + round_number, gap=case.random.choice([0, 1, 3]))
+            if round_number % 3 == 0:
+                case.flow_read(case.flow_index(storm[round_number][0]))
+        case.wait(200)
+    case.idle(100)
+    case.export(READY)
+    case.counters()
     return case
 
 
@@ -701,6 +759,23 @@ def make_copy_buffer():
         case.desc(slow[i] if i % 2 else fast[i % 40], 30 + i, gap=case.random.randint(0, 3), strict=False)
     case.idle()
     case.mirror(READY)
+    case.counters()
+
+    # every session rate-limited at its own interval and kept busy: each must keep its own rate
+    case.phase(4)
+    case.write(pm.RULE_BASE + 3, one_in_n(3, 1, 64))
+    case.write(pm.VPORT_MAP_BASE + 4, 3)
+    intervals = [12, 16, 21, 26]
+    for session, interval in enumerate(intervals):
+        case.write(pm.SESSION_BASE + session, interval | (2 << 16) | (8 << 24))
+    per_session = [case.random_flows(20, [vport]) for vport in (1, 2, 3, 4)]
+    case.command(OP_RATE, 0)
+    for number in range(2000):
+        case.desc(per_session[number % 4][number // 4 % 20], 100, gap=case.random.choice([0, 1]), strict=False)
+    case.command(OP_RATE, 1)
+    for session in range(4):
+        case.write(pm.SESSION_BASE + session, pm.SESSION_RESET)
+    case.idle()
     case.counters()
     return case
 
@@ -807,6 +882,35 @@ def make_reset():
     traffic(40)
     case.idle()
     case.counters()
+
+    # beats for every unit, none of them open, during the sweep and after it
+    case.phase(4)
+    case.reset(4)
+    case.command(OP_STALE, 256, 1)
+    case.idle()
+    case.command(OP_STALE, 256, 1)
+    case.idle()
+    case.counters()
+
+    # reads open at a reset are answered during the sweep; the first copies after it carry their
+    # own data, on the same unit numbers
+    case.phase(5)
+    case.write(pm.RULE_BASE + 2, one_in_n(0, 1, 128))
+    case.write(pm.VPORT_MAP_BASE + 52, 2)
+    sampled = case.random_flows(4, [52])
+    case.pb_data(80, stale_after_reset=True)
+    for flow in sampled[:2]:
+        case.desc(flow, 100)
+    case.wait(20)
+    case.reset(4)
+    case.command(OP_STALE_WAIT)
+    case.pb_data(2)
+    case.write(pm.RULE_BASE + 2, one_in_n(0, 1, 128))
+    case.write(pm.VPORT_MAP_BASE + 52, 2)
+    for flow in sampled:
+        case.desc(flow, 100)
+    case.idle()
+    case.counters()
     return case
 
 
@@ -845,8 +949,242 @@ def make_mixed():
     return case
 
 
+def make_corners():
+    case = Case("corners", 133)
+    case.start()
+    vport = 60
+    limit = 1 << 21
+
+    # aging window edges: ages around the timeout and around 2^21, where a newer timestamp starts
+    case.phase(1)
+    for base, timeout in [(0x000123, 1000), (0x3FFF80, limit - 16), (0x200040, 5), (0x1FFFC0, 0x100000)]:
+        offsets = sorted({(timeout + d) & pm.MASK22 for d in (-1, 0, 1, 2, 3)}
+                         | {(limit + d) & pm.MASK22 for d in (-4, -3, -2, -1, 0, 1, 2, 3)}
+                         | {(1 << 22) - d for d in (1, 2, 3, 8)})
+        taken = set()
+        plan = []
+        for bank in range(NUM_BANKS):
+            for offset, flow in zip(offsets, case.rows_of_bank(len(offsets), bank, vport, taken)):
+                plan.append((flow, offset))
+        case.random.shuffle(plan)
+        for number, (flow, offset) in enumerate(plan):
+            case.desc_at(flow, 64 + number % 7, base - offset)
+        case.desc_at(case.rows_of_bank(1, 0, vport, taken)[0], 64, base)
+        case.idle(10)
+        case.write(pm.AGING_TIMEOUT, timeout)
+        case.expect_records(case.model.age(base))
+        case.wait(800)
+        case.idle()
+        case.write(pm.AGING_TIMEOUT, 0)
+        case.read(pm.EVICTIONS, SELECT_EVICTIONS)
+        case.read(pm.TIME_BASE)
+        case.idle()
+        case.reset()
+
+    # timestamps run ahead of the time base that the banks see: a newer update is never evicted,
+    # and every packet leaves in some aging record
+    case.phase(2)
+    taken = set()
+    runners = []
+    for bank in range(NUM_BANKS):
+        runners += case.rows_of_bank(4, bank, vport, taken)
+    for flow in runners:
+        case.loose(flow)
+    case.write(pm.AGING_TIMEOUT, 40)
+    case.time(1000, 4)
+    sent = {flow: [0, 0] for flow in runners}
+    for number in range(900):
+        flow = runners[case.random.randrange(len(runners))] if number % 3 else runners[number // 3 % len(runners)]
+        length = 40 + number % 50
+        case.desc(flow, length, gap=case.random.choice([0, 0, 0, 1, 2]))
+        sent[flow][0] += 1
+        sent[flow][1] += length
+    case.desc_at(case.rows_of_bank(1, 1, vport, taken)[0], 64, 1000 + 4 * 900 + 5000)
+    case.wait(900)
+    case.idle()
+    for flow in runners:
+        case.loose_sum(flow, *sent[flow])
+    case.write(pm.AGING_TIMEOUT, 0)
+    case.idle()
+    case.counters(exact=(pm.REPLACEMENTS,))
+    case.idle()
+    case.reset()
+
+    # evictions in a bank that is kept busy by updates of other rows, so that the reserved buffer
+    # entry waits while their writes arrive
+    case.phase(3)
+    young_time = 50000
+    for bank in range(NUM_BANKS):
+        taken = set()
+        old = case.rows_of_bank(60, bank, vport, taken)
+        young = case.rows_of_bank(20, bank, vport, taken)
+        for flow in old:
+            case.desc_at(flow, 100, young_time - 5000)
+        case.desc_at(young[0], 100, young_time, gap=5)
+        case.write(pm.AGING_TIMEOUT, 1000)
+        case.expect_records(case.model.age(young_time))
+        for number in range(350):
+            case.desc(young[case.random.randrange(20)], 60 + number % 30,
+                      gap=case.random.choice([0, 0, 1, 1, 2, 3, 4]))
+        case.wait(400)
+        case.idle()
+        case.write(pm.AGING_TIMEOUT, 0)
+        for flow in young:
+            case.flow_read(case.flow_index(flow))
+        case.idle()
+    case.counters(exact=(pm.REPLACEMENTS,))
+    case.idle()
+    case.reset()
+
+    # one bank at the hold bound: distinct rows back to back, with one-flow streams, reads and
+    # clears between them; rows differ in single bits so that a row compare is tested bit by bit
+    case.phase(4)
+    case.time(70000, 1)
+    for bank in range(NUM_BANKS):
+        rows = []
+        while len(rows) < 8:
+            row = case.random.randrange(256) & ~0x08
+            if row not in rows and row | 0x08 not in rows:
+                rows += [row, row | 0x08]
+        rows += [rows[0] ^ 0x01, rows[0] ^ 0x10, rows[0] ^ 0x80, rows[2] ^ 0x04,
+                 rows[2] ^ 0x02, rows[2] ^ 0x20, rows[2] ^ 0x40, rows[4] ^ 0x40]
+        rows = list(dict.fromkeys(rows))
+        flows = [case.flow_on_row(bank, row, vport) for row in rows]
+        stream = flows[0]
+        rival = case.flow_on_row(bank, rows[0], vport, avoid={stream})
+
+        def burst(picks):
+            for pick in picks:
+                case.desc(pick, 64 + len(case.commands) % 40)
+
+        burst(flows[:4])
+        burst(flows[4:8] + [flows[5]])
+        case.idle(10)
+        burst(flows[:8] + flows[:8])
+        burst([stream] * 6 + flows[1:5] + [stream] * 3)
+        case.flow_read(case.flow_index(flows[1]))
+        burst(flows[6:10])
+        case.flow_read(case.flow_index(flows[9]))
+        case.flow_clear(case.flow_index(flows[3]))
+        burst([flows[3], flows[2], flows[3], stream, rival, stream, rival])
+        burst(flows[8:] + flows[:4])
+        case.idle(10)
+        for number in range(80):
+            choice = case.random.random()
+            if choice < 0.05:
+                case.flow_read(case.flow_index(flows[case.random.randrange(len(flows))]))
+            elif choice < 0.07:
+                case.flow_clear(case.flow_index(flows[case.random.randrange(len(flows))]))
+            elif choice < 0.25:
+                case.desc(stream, 70)
+            else:
+                case.desc(flows[case.random.randrange(len(flows))], 64 + number % 9)
+        case.idle(10)
+        for flow in flows:
+            case.flow_read(case.flow_index(flow))
+        case.idle(10)
+    case.read(pm.HOLD_CYCLES, SELECT_NONZERO)
+    case.counters(exact=(pm.REPLACEMENTS, pm.RECORD_DROPS))
+
+    # bank model cases, in every bank
+    case.phase(5)
+    case.idle()
+    case.reset()
+    for bank in range(NUM_BANKS):
+        # two flows on one row one cycle apart, then idle: the second write must not be lost
+        first, second = case.same_row_pair(vport, bank=bank)
+        case.desc(first, 100, gap=12)
+        case.desc(second, 200, droppable=False)
+        case.idle(8)
+        case.flow_read(case.flow_index(second))
+        case.desc(second, 300, gap=8, droppable=False)
+        case.flow_read(case.flow_index(second))
+
+        # two updates of one flow with 0 to 7 idle cycles between
+        for gap in range(8):
+            flow = case.random_flows(1, [vport], within_bank=bank)[0]
+            case.desc(flow, 111, gap=12)
+            case.desc(flow, 222, gap=gap)
+            case.flow_read(case.flow_index(flow), gap=10)
+    case.idle()
+
+    # forwarding from ops that write nothing: aging reads that evict nothing and flow reads
+    case.time(90000, 0)
+    case.write(pm.AGING_TIMEOUT, 100000)
+    pairs = [(case.flow_on_row(bank, 0, vport), case.flow_on_row(bank, 1, vport)) for bank in range(NUM_BANKS)]
+    for number in range(120):
+        row_zero, row_one = pairs[number % NUM_BANKS]
+        case.desc(row_one, 50, gap=case.random.randint(2, 30))
+        case.desc(row_zero, 60, gap=case.random.choice([0, 1]))
+        if number % 3 == 0:
+            case.flow_read(case.flow_index(row_zero), gap=case.random.randint(0, 3))
+            case.desc(row_zero, 70, gap=2)
+        case.flow_read(case.flow_index(row_zero), gap=4)
+    case.idle()
+    case.write(pm.AGING_TIMEOUT, 0)
+
+    # aging records with the export stream stopped and flow reads ahead of them
+    case.phase(6)
+    old_time = 100000
+    taken = {pm.flow_lookup(*f, NUM_BANKS)[:2] for pair in pairs for f in pair}
+    old = []
+    for bank in range(NUM_BANKS):
+        old += case.rows_of_bank(8, bank, vport, taken)
+    for flow in old:
+        case.desc_at(flow, 90, old_time)
+    case.desc_at(pairs[0][0], 90, old_time + 3000)
+    case.idle()
+    case.export(STOPPED_FOR, 500)
+    case.flow_read(case.flow_index(pairs[0][0]))
+    case.flow_read(case.flow_index(pairs[1][0]))
+    case.write(pm.AGING_TIMEOUT, 1000)
+    case.expect_records(case.model.age(old_time + 3000))
+    occupied = {(b, r) for b in range(NUM_BANKS) for r in range(pm.ROWS) if case.model.flows[b][r] & 1}
+    for bank in range(NUM_BANKS):
+        pair = case.same_row_pair(vport + 1, bank=bank)
+        while pm.flow_lookup(*pair[0], NUM_BANKS)[:2] in occupied:
+            pair = case.same_row_pair(vport + 1, bank=bank)
+        case.desc_at(pair[0], 80, old_time + 3000, gap=3)
+        case.desc_at(pair[1], 80, old_time + 3000, gap=3)
+    case.wait(1500)
+    case.idle()
+    case.write(pm.AGING_TIMEOUT, 0)
+    case.counters(exact=(pm.REPLACEMENTS,))
+
+    # an update and an eviction of one row, with two other rows keeping the macro busy; the
+    # flow's packets must all leave in its aging records
+    case.phase(7)
+    case.idle()
+    case.reset()
+    new_time = 200000
+    taken = set()
+    for bank in range(NUM_BANKS):
+        target, busy_one, busy_two = case.rows_of_bank(3, bank, vport, taken)
+        case.desc_at(busy_one, 64, new_time, gap=5)
+        case.write(pm.AGING_TIMEOUT, 1000)
+        case.loose(target)
+        packets = 0
+        length = 0
+        for round_number in range(10):
+            case.desc_at(target, 100 + round_number, new_time - 3000, gap=case.random.randint(20, 300))
+            case.desc_at(target, 200 + round_number, new_time - 3000, gap=1 + round_number % 3)
+            case.desc_at(busy_one, 64, new_time, gap=1 + round_number % 2)
+            case.desc_at(busy_two, 64, new_time)
+            packets += 2
+            length += 300 + 2 * round_number
+        case.wait(700)
+        case.idle()
+        case.loose_sum(target, packets, length)
+        case.write(pm.AGING_TIMEOUT, 0)
+        case.flow_read(case.flow_index(busy_one))
+        case.flow_read(case.flow_index(busy_two))
+        case.idle()
+    case.counters(exact=(pm.REPLACEMENTS,))
+    return case
+
+
 RUNS = [make_latency, make_workload, make_registers, make_flows, make_hold, make_aging,
-        make_export, make_copy_buffer, make_request_queue, make_reset, make_mixed]
+        make_export, make_copy_buffer, make_request_queue, make_reset, make_mixed, make_corners]
 
 
 def default_banks(root):

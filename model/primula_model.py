@@ -426,7 +426,9 @@ class Model:
                 flow = Flow(self.flows[bank][row])
                 if not flow.valid:
                     continue
-                if ((time_base - flow.last_seen) & MASK22) > self.aging_timeout:
+                # an age of 2^21 or more is a timestamp newer than the time base
+                age = (time_base - flow.last_seen) & MASK22
+                if self.aging_timeout < age < (1 << 21):
                     records.append(pack_record(REC_AGING, (bank << 8) | row, 0, flow.word()))
                     self.flows[bank][row] = 0
                     self.count(EVICTIONS)

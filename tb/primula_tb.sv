@@ -21,6 +21,9 @@ module primula_tb;
   localparam int OP_PHASE      = 14;
   localparam int OP_STALE_WAIT = 15;
   localparam int OP_BANKS      = 16;
+  localparam int OP_LOOSE      = 17;
+  localparam int OP_LOOSE_SUM  = 18;
+  localparam int OP_RATE       = 19;
 
   localparam int MODE_READY       = 0;
   localparam int MODE_STOPPED     = 1;
@@ -45,7 +48,7 @@ module primula_tb;
   localparam int EGRESS_BEATS    = 10;
 
   // limits of the bench itself
-  localparam int COMMANDS     = 8192;
+  localparam int COMMANDS     = 16384;
   localparam int KEYS         = 4096;
   localparam int RECORDS      = 4096;
   localparam int WAIT_LIMIT   = 20000;
@@ -263,6 +266,18 @@ module primula_tb;
   int bank_latency [16];
   int bank_samples [16];
 
+  // flows whose aging records are summed rather than matched one by one
+  bit          loose_flow [0:4095];
+  logic [21:0] loose_time_high = '0;
+  logic [20:0] aging_timeout_now = '0;
+  longint      loose_packets [0:4095];
+  longint      loose_bytes [0:4095];
+
+  // rate-limited sessions: cycles with a backlog of complete units, and packets in that time
+  bit          rate_window = 1'b0;
+  longint      backlog_cycles [4];
+  int          rate_packets [4];
+
   // workload window
   bit     window_open = 1'b0;
   longint window_first = -1;
@@ -320,6 +335,11 @@ module primula_tb;
 
   initial begin
     clear_copies();
+    for (int f = 0; f < 4096; f++) begin
+      loose_flow[f] = 1'b0;
+      loose_packets[f] = 0;
+      loose_bytes[f] = 0;
+    end
     for (int b = 0; b < 16; b++) begin
       bank_latency[b] = -1;
       bank_samples[b] = 0;
@@ -361,6 +381,7 @@ module primula_tb;
   job_t current_job;
   bit   presenting = 1'b0;
   int   stale_injected = 0;
+  bit   stale_every_unit = 1'b0;
 
   function automatic bit quiet();
     return owed.size() == 0 && open_copies == 0 && jobs.size() == 0 && !presenting
@@ -514,6 +535,7 @@ module primula_tb;
         end
         OP_STALE: begin
           stale_injected = int'(arg1);
+          stale_every_unit = arg2[0];
           waited = 0;
           source_state = S_STALE;
           done = 1'b1;
@@ -524,6 +546,32 @@ module primula_tb;
           done = 1'b1;
         end
         OP_LATENCY: report_latency(int'(arg1));
+        OP_LOOSE: begin
+          loose_flow[arg1[11:0]] = 1'b1;
+          loose_time_high = timestamp;
+          loose_packets[arg1[11:0]] = 0;
+          loose_bytes[arg1[11:0]] = 0;
+        end
+        OP_LOOSE_SUM: begin
+          if (loose_packets[arg1[11:0]] != longint'(arg2) || loose_bytes[arg1[11:0]] != longint'(word[111:72]))
+            fail($sformatf("flow %03x: aging records carry %0d packets and %0d bytes, expected %0d and %0d",
+                           arg1[11:0], loose_packets[arg1[11:0]], loose_bytes[arg1[11:0]], arg2, word[111:72]));
+          else
+            $display("[%0d] flow %03x: aging records carry all %0d packets", cycle, arg1[11:0], arg2);
+          loose_flow[arg1[11:0]] = 1'b0;
+        end
+        OP_RATE: begin
+          if (arg1 == 0) begin
+            rate_window = 1'b1;
+            for (int s = 0; s < 4; s++) begin
+              backlog_cycles[s] = 0;
+              rate_packets[s] = 0;
+            end
+          end else begin
+            rate_window = 1'b0;
+            check_rates();
+          end
+        end
         OP_PHASE: $display("[%0d] phase %0d", cycle, arg1);
         default: begin
           waited = 0;
@@ -533,6 +581,23 @@ module primula_tb;
           done = 1'b1;
         end
       endcase
+    end
+  endtask
+
+  // A session that always had complete units waiting must have sent one packet per interval.
+  task automatic check_rates();
+    for (int s = 0; s < 4; s++) begin
+      if (session_interval[s] > 0) begin
+        longint least;
+        least = backlog_cycles[s] / session_interval[s] - 2;
+        $display("session %0d: %0d packets in %0d cycles with a backlog, interval %0d", s, rate_packets[s],
+                 backlog_cycles[s], session_interval[s]);
+        if (backlog_cycles[s] < 10 * session_interval[s])
+          fail($sformatf("session %0d had a backlog for only %0d cycles, too few to judge its rate", s, backlog_cycles[s]));
+        if (rate_packets[s] < least)
+          fail($sformatf("session %0d sent %0d packets in %0d cycles with a backlog, expected at least %0d at interval %0d",
+                         s, rate_packets[s], backlog_cycles[s], least, session_interval[s]));
+      end
     end
   endtask
 
@@ -587,13 +652,17 @@ module primula_tb;
         if (next_owed.config_packet) begin
           logic [83:0] request;
           request = next_data[83:0];
+          if (request[3:0] == 4'd1 && request[19:4] == 16'h0300) aging_timeout_now = request[40:20];
           if (request[3:0] == 4'd1 && request[19:4] >= 16'h0200 && request[19:4] <= 16'h0203) begin
             session_interval[request[5:4]] = int'(request[35:20]);
             session_depth[request[5:4]] = request[43:36] == 0 ? 1 : int'(request[43:36]);
             session_written[request[5:4]] = cycle;
             session_packets[request[5:4]] = 0;
           end
-        end else if (window_open) begin
+        end else begin
+          if (next_data[191:170] > loose_time_high) loose_time_high = next_data[191:170];
+        end
+        if (!next_owed.config_packet && window_open) begin
           if (window_first < 0) window_first = cycle;
           window_last = cycle;
           window_accepted++;
@@ -634,9 +703,9 @@ module primula_tb;
               job_t job;
               source_random = xorshift(source_random);
               job = '0;
-              job.unit = source_random[6:0];
+              job.unit = stale_every_unit ? 7'(i) : source_random[6:0];
               job.address = source_random;
-              job.beats = source_random[12] ? 2'd2 : 2'd1;
+              job.beats = (stale_every_unit ? i >= 128 : source_random[12]) ? 2'd2 : 2'd1;
               job.stale = 1'b1;
               job.ready_cycle = 64'(cycle + i);
               jobs.push_back(job);
@@ -924,6 +993,7 @@ module primula_tb;
       for (int s = 0; s < 4; s++) last_order[s] = 0;
     end else if (!blanked && mir_tvalid && mir_tready) begin
       if (window_open) window_beats++;
+      if (rate_window && !in_packet) rate_packets[mir_tdest]++;
       beat_cycle[beats_moved % 16] = cycle;
       beats_moved++;
       if (!in_packet) begin
@@ -955,7 +1025,8 @@ module primula_tb;
               int other;
               other = (last_session + step) % 4;
               if (other == session) break;
-              if (session_interval[other] == 0) begin
+              // a settings write reaches the scheduler some cycles after its packet is accepted
+              if (session_interval[other] == 0 && decided > session_written[other] + 40) begin
                 foreach (pending[other][i]) begin
                   if (complete_cycle[pending[other][i]] + 4 <= decided) begin
                     fail($sformatf("round robin: session %0d served after %0d while session %0d had copy %0d ready",
@@ -1019,6 +1090,9 @@ module primula_tb;
         end
       end
     end
+    // Picked units stay in pending until their header leaves, so a backlog counts from four.
+    if (rate_window)
+      for (int s = 0; s < 4; s++) if (pending[s].size() >= 4) backlog_cycles[s]++;
     mir_random = xorshift(mir_random);
     mir_tready <= stream_ready(mir_mode, mir_value, mir_random);
     if (mir_mode == MODE_STOPPED_FOR && mir_value > 0) mir_value--;
@@ -1113,7 +1187,18 @@ module primula_tb;
           end
         end
       end
-      if (found < 0) begin
+      if (found < 0 && rec_tdata[3:0] == 4'd1 && loose_flow[rec_tdata[15:4]]) begin
+        logic [21:0] age;
+        // the time base has not passed the highest timestamp sent, so the flow was at most this old
+        age = loose_time_high - rec_tdata[28+38 +: 22];
+        if (age <= 22'(aging_timeout_now) || age[21])
+          fail($sformatf("flow %03x evicted with last_seen %06x, but the time base was at most %06x (timeout %0d)",
+                         rec_tdata[15:4], rec_tdata[28+38 +: 22], loose_time_high, aging_timeout_now));
+        loose_packets[rec_tdata[15:4]] += longint'(rec_tdata[115:88]);
+        loose_bytes[rec_tdata[15:4]] += longint'(rec_tdata[155:116]);
+        evictions++;
+        records_checked++;
+      end else if (found < 0) begin
         fail($sformatf("unexpected record: type %0d flow %03x request tag %03x (%064x)", rec_tdata[3:0],
                        rec_tdata[15:4], rec_tdata[27:16], rec_tdata));
       end else begin
