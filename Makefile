@@ -90,7 +90,7 @@ $(BUILD)/final.gds: $(BUILD)/final.def scripts/merge_gds.py flow/settings.tcl
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(BUILD)/final.def --out $@ > $(BUILD)/gds.log 2>&1 || { tail -20 $(BUILD)/gds.log; exit 1; }
 
 # hand-off views: GDS, LEF abstract, Liberty per corner, netlist, SPEF per corner, SDC
-VIEWS = $(BUILD)/views
+VIEWS ?= $(BUILD)/views
 CORNERS = ss ff
 
 views: $(VIEWS)/primula.gds $(VIEWS)/primula.lef $(VIEWS)/primula.v $(VIEWS)/primula.sdc \
@@ -100,13 +100,14 @@ $(VIEWS)/primula.gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/primula.lef $(VIEWS)/primula.v $(VIEWS)/primula.sdc &: $(BUILD)/finish.odb flow/views.tcl flow/settings.tcl
+$(VIEWS)/primula.lef $(VIEWS)/primula.v $(VIEWS)/primula.sdc &: $(BUILD)/finish.odb flow/views.tcl flow/settings.tcl \
+    constraints/func.sdc constraints/scan_shift.sdc
 	@mkdir -p $(VIEWS)
-	BUILD_DIR=$(BUILD) VIEW=abstract $(PNR) -log $(VIEWS)/abstract.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
+	BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS) VIEW=abstract $(PNR) -log $(VIEWS)/abstract.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/abstract.log; exit 1; }
 
-$(VIEWS)/primula_%.lib $(VIEWS)/primula_%.spef &: $(BUILD)/finish.odb flow/views.tcl flow/settings.tcl
+$(VIEWS)/primula_%.lib $(VIEWS)/primula_%.spef &: $(BUILD)/finish.odb flow/views.tcl flow/settings.tcl constraints/func.sdc
 	@mkdir -p $(VIEWS)
-	BUILD_DIR=$(BUILD) VIEW=$* $(PNR) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+	BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS) VIEW=$* $(PNR) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
 # layout picture for the README
 picture: $(BUILD)/final.def
