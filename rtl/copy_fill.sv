@@ -40,13 +40,18 @@ module copy_fill (
   localparam logic [1:0] OVERRUN    = 2'd3;
 
   logic         intake_clk;
+  logic         intake_load;
   logic         beat_accepted;
   logic         beat_valid;
+  logic         beat_dropped;
   logic         beat_last;
   logic [6:0]   beat_unit;
   logic [511:0] beat_data;
 
   logic [1:0]   unit_state [UNITS];
+  logic [1:0]   unit_state_next [UNITS];
+  logic         any_unit_open;
+  logic         any_unit_open_next;
   logic [1:0]   state;
   logic [1:0]   state_next;
   logic         unit_open;
@@ -56,9 +61,15 @@ module copy_fill (
   // intake register at the east edge
   assign beat_accepted = pb_rd_tvalid && pb_rd_tready;
 
+  // The intake gate is enabled from registers only (open_valid is registered in the allocator),
+  // because the gate's clock arrives well before the registers' clock and pb_rd_tvalid can't reach
+  // it in time. The register loads every cycle while a unit is open or opening. Otherwise the beat
+  // can only be stale, so it is counted without loading.
+  assign intake_load = any_unit_open || open_valid;
+
   clock_gate u_clock_gate_intake (
     .clk        (clk),
-    .enable     (beat_accepted),
+    .enable     (intake_load),
     .test_enable(scan_en),
     .gated_clk  (intake_clk)
   );
@@ -67,9 +78,11 @@ module copy_fill (
     if (!rst_n) begin
       pb_rd_tready <= 1'b0;
       beat_valid   <= 1'b0;
+      beat_dropped <= 1'b0;
     end else begin
       pb_rd_tready <= 1'b1;
-      beat_valid   <= beat_accepted;
+      beat_valid   <= beat_accepted && intake_load;
+      beat_dropped <= beat_accepted && !intake_load;
     end
   end
 
@@ -99,19 +112,31 @@ module copy_fill (
 
   // A request leaving on pb_req opens its unit. The open wins over a beat for the same unit in that
   // cycle, because such a beat can only be stale: the packet buffer has not seen the request yet.
+  always_comb begin
+    any_unit_open_next = 1'b0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      if (open_valid && open_unit == unit[6:0]) begin
+        unit_state_next[unit] = WAIT_FIRST;
+      end else if (beat_valid && beat_unit == unit[6:0]) begin
+        unit_state_next[unit] = state_next;
+      end else begin
+        unit_state_next[unit] = unit_state[unit];
+      end
+      any_unit_open_next = any_unit_open_next || unit_state_next[unit] != CLOSED;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int unit = 0; unit < UNITS; unit++) begin
         unit_state[unit] <= CLOSED;
       end
+      any_unit_open <= 1'b0;
     end else begin
       for (int unit = 0; unit < UNITS; unit++) begin
-        if (open_valid && open_unit == unit[6:0]) begin
-          unit_state[unit] <= WAIT_FIRST;
-        end else if (beat_valid && beat_unit == unit[6:0]) begin
-          unit_state[unit] <= state_next;
-        end
+        unit_state[unit] <= unit_state_next[unit];
       end
+      any_unit_open <= any_unit_open_next;
     end
   end
 
@@ -130,7 +155,7 @@ module copy_fill (
       stale_beat     <= 1'b0;
     end else begin
       complete_valid <= beat_closes;
-      stale_beat     <= beat_valid && !beat_kept;
+      stale_beat     <= (beat_valid && !beat_kept) || beat_dropped;
     end
   end
 

@@ -1,4 +1,4 @@
-// Mirror stream output register with a skid register, so that mir_tready drives only register enables
+// Mirror stream output register with a skid register, so that mir_tready drives only register data inputs
 module mirror_egress (
   input  logic         clk,
   input  logic         rst_n,
@@ -35,6 +35,8 @@ module mirror_egress (
   logic         output_free;
   logic         output_load;
   logic         skid_load;
+  logic         output_clock_enable;
+  logic         skid_clock_enable;
   logic         output_clk;
   logic         skid_clk;
 
@@ -42,6 +44,12 @@ module mirror_egress (
   assign output_free = !mir_tvalid || mir_tready;
   assign output_load = output_free && (skid_valid || beat_valid);
   assign skid_load   = !output_free && beat_valid && !skid_valid;
+
+  // The gate enables leave out mir_tready, because a gate's clock arrives early and the port can't
+  // reach it in time. The output register holds through its data input instead, and the skid
+  // register may load a beat that goes straight out, which is harmless while skid_valid stays low.
+  assign output_clock_enable = skid_valid || beat_valid;
+  assign skid_clock_enable   = beat_valid && !skid_valid;
 
   // control
   always_ff @(posedge clk) begin
@@ -72,27 +80,29 @@ module mirror_egress (
 
   clock_gate u_clock_gate_output (
     .clk        (clk),
-    .enable     (output_load),
+    .enable     (output_clock_enable),
     .test_enable(scan_en),
     .gated_clk  (output_clk)
   );
 
   always_ff @(posedge output_clk) begin
-    if (skid_valid) begin
-      mir_tdata   <= skid_data;
-      mir_tkeep   <= skid_keep;
-      output_unit <= skid_unit;
-    end else begin
-      mir_tdata   <= beat_data;
-      mir_tkeep   <= beat_keep;
-      output_unit <= beat_unit;
+    if (output_free) begin
+      if (skid_valid) begin
+        mir_tdata   <= skid_data;
+        mir_tkeep   <= skid_keep;
+        output_unit <= skid_unit;
+      end else begin
+        mir_tdata   <= beat_data;
+        mir_tkeep   <= beat_keep;
+        output_unit <= beat_unit;
+      end
     end
   end
 
   // skid register
   clock_gate u_clock_gate_skid (
     .clk        (clk),
-    .enable     (skid_load),
+    .enable     (skid_clock_enable),
     .test_enable(scan_en),
     .gated_clk  (skid_clk)
   );
