@@ -66,3 +66,9 @@ set_input_delay {*}$outside -max 370 $test_inputs
 set_input_delay {*}$outside -min 0 $test_inputs
 set_output_delay {*}$outside -max 370 $test_outputs
 set_output_delay {*}$outside -min 0 $test_outputs
+
+# A scan input reaches only the scan-data pin of its chain's first flop, which scan_en, held low
+# here, deselects. Its setup check is therefore false in this mode; the equivalence proof of the
+# routed netlist with scan_en at 0 shows that no scan input reaches a functional register. Hold
+# stays timed, as for every clocked port.
+set_false_path -setup -from [get_ports {scan_in[*]}]

@@ -13,9 +13,10 @@ set block [ord::get_db_block]
 
 # SRAM clock pins
 # The tree builder would put the macros on a tree of their own, balanced by an insertion delay
-# they don't have. Their pins are taken off clk for the build and then get one buffer each, fed
-# from two levels above the nearest leaf of the ungated register tree. The extra buffer stands
-# for the leaf level, so a macro is clocked with the registers around it.
+# they don't have. Their pins are taken off clk for the build and then get two buffers each,
+# fed from the net two levels above the nearest leaf of the ungated register tree. The first
+# stands beside the leaf's parent buffer and the second at the macro's pin, so the pair takes
+# the place of those two levels and keeps the long wire off both the tree and the macro pin.
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -104,19 +105,29 @@ dict for {name iterms} $macro_pins {
         }
     }
     set source [[$nearest findITerm A] getNet]
-    set upper [[$source getFirstOutput] getInst]
-    if {[regexp {^BUF} [[$upper getMaster] getName]]} { set source [[$upper findITerm A] getNet] }
+    set parent [[$source getFirstOutput] getInst]
+    if {[regexp {^BUF} [[$parent getMaster] getName]]} { set source [[$parent findITerm A] getNet] }
+    lassign [$parent getLocation] parent_x parent_y
 
-    set buffer [odb::dbInst_create $block $buffer_master macro_clock_buffer_$index]
-    set net [odb::dbNet_create $block macro_clock_net_$index]
+    set first [odb::dbInst_create $block $buffer_master macro_clock_buffer_${index}_0]
+    set middle_net [odb::dbNet_create $block macro_clock_net_${index}_0]
+    $middle_net setSigType CLOCK
+    [$first findITerm A] connect $source
+    [$first findITerm Y] connect $middle_net
+    $first setLocation $parent_x $parent_y
+    $first setPlacementStatus PLACED
+    if {[$parent getGroup] ne "NULL"} { [$parent getGroup] addInst $first }
+
+    set second [odb::dbInst_create $block $buffer_master macro_clock_buffer_${index}_1]
+    set net [odb::dbNet_create $block macro_clock_net_${index}_1]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect $source
-    [$buffer findITerm Y] connect $net
+    [$second findITerm A] connect $middle_net
+    [$second findITerm Y] connect $net
     foreach iterm $iterms { $iterm connect $net }
-    $buffer setLocation $pin_x $pin_y
-    $buffer setPlacementStatus PLACED
-    # A bank's channel is inside its fence, so its buffer joins the fence to be legalized there.
-    if {[regexp {^g_bank\\\[(\d+)\\\]} $name -> bank]} { [$block findGroup bank_$bank] addInst $buffer }
+    $second setLocation $pin_x $pin_y
+    $second setPlacementStatus PLACED
+    # A bank's channel is inside its fence, so the buffer at its pin joins the fence.
+    if {[regexp {^g_bank\\\[(\d+)\\\]} $name -> bank]} { [$block findGroup bank_$bank] addInst $second }
     puts [format "clock tree: %s on %s, %.1f um from the nearest leaf" $name [$source getName] [expr {$nearest_distance / 1000.0}]]
     incr index
 }

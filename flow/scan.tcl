@@ -92,17 +92,25 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         puts $chain_file "$chain [lindex $entry 3]"
     }
 
-    # The RTL ties scan_out low, so its tie cell goes and the port joins the last flop's output.
+    # The RTL ties scan_out low, so its tie cell and any buffer after it go, unless they drive
+    # something else, and the port joins the last flop's output.
     set out_port [$block findBTerm "scan_out\[$chain\]"]
     set tied_net [$out_port getNet]
-    if {$tied_net ne "NULL"} {
-        foreach iterm [$tied_net getITerms] {
-            set driver [$iterm getInst]
-            $iterm disconnect
-            if {[string match TIE* [[$driver getMaster] getName]]} { odb::dbInst_destroy $driver }
-        }
-        $out_port disconnect
+    $out_port disconnect
+    while {$tied_net ne "NULL"} {
+        set driver [$tied_net getFirstOutput]
+        if {[llength [$tied_net getITerms]] > 1 || [llength [$tied_net getBTerms]] > 0} break
         odb::dbNet_destroy $tied_net
+        set tied_net NULL
+        if {$driver eq "NULL"} break
+        set cell [$driver getInst]
+        set master [[$cell getMaster] getName]
+        if {[string match BUF* $master]} {
+            set tied_net [[$cell findITerm A] getNet]
+        } elseif {![string match TIE* $master]} {
+            error "scan_out\[$chain\] is driven by $master, not a tie"
+        }
+        odb::dbInst_destroy $cell
     }
     $out_port connect $previous_net
     puts "scan: chain $chain has [llength $order] flops"
