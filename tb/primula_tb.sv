@@ -875,8 +875,16 @@ module primula_tb;
 
   logic [31:0] request_random = 32'h1B873593;
   logic [31:0] data_random = 32'h85EBCA6B;
+  int          quick_answers = 0;
 
-  always @(posedge clk) begin : requests
+  // Requests and read data share one process, so that a request taken at an edge can be answered
+  // in the next cycle. The buffer does so whenever nothing else is waiting for it or on its bus,
+  // which is the case where no other unit is open.
+  always @(posedge clk) begin : packet_buffer
+    bit quick;
+    quick = 1'b0;
+
+    // request
     if (epoch_end) begin
       if (!keep_stale) jobs.delete();
     end else if (!blanked && pb_req_valid && pb_req_ready) begin
@@ -899,22 +907,23 @@ module primula_tb;
       unit_waiting[pb_req_data[46:40]] = 1'b1;
       copy_compare(id);
       request_random = xorshift(request_random);
+      quick = jobs.size() == 0 && !presenting;
       job = '0;
       job.unit = pb_req_data[46:40];
       job.address = pb_req_data[31:0];
       job.copy_id = 12'(id);
       job.beats = pb_req_data[39:32] > 64 ? 2'd2 : 2'd1;
-      job.ready_cycle = 64'(cycle + 1 + (data_delay > 0 ? request_random % (data_delay + 1) : 0));
+      if (quick)
+        job.ready_cycle = 64'(cycle);
+      else
+        job.ready_cycle = 64'(cycle + 1 + (data_delay > 0 ? request_random % (data_delay + 1) : 0));
       jobs.push_back(job);
     end
     request_random = xorshift(request_random);
     pb_req_ready <= stream_ready(req_mode, req_value, request_random);
     if (req_mode == MODE_STOPPED_FOR && req_value > 0) req_value--;
-  end
 
-  always @(posedge clk) begin : read_data
-    bit moved;
-    moved = 1'b0;
+    // read data
     if (epoch_end) begin
       if (presenting && keep_stale) jobs.push_front(current_job);
       presenting = 1'b0;
@@ -945,19 +954,19 @@ module primula_tb;
           jobs.push_back(current_job);
         end
         presenting = 1'b0;
-        moved = 1'b1;
       end
       if (!presenting && rst_n) begin
         int ready [$];
         ready.delete();
         data_random = xorshift(data_random);
         foreach (jobs[i]) if (jobs[i].ready_cycle <= 64'(cycle)) ready.push_back(i);
-        if (ready.size() > 0 && !(data_gaps && data_random[3:0] < 4)) begin
+        if (ready.size() > 0 && (quick || !(data_gaps && data_random[3:0] < 4))) begin
           int pick;
           pick = ready[data_random[31:8] % ready.size()];
           current_job = jobs[pick];
           jobs.delete(pick);
           presenting = 1'b1;
+          if (quick) quick_answers++;
           pb_rd_tvalid <= 1'b1;
           pb_rd_tdata <= buffer_beat(current_job.address, int'(current_job.sent));
           pb_rd_tid <= current_job.unit;
@@ -1223,7 +1232,8 @@ module primula_tb;
     check_records_due(COMMANDS);
     $display("verdicts %0d (largest latency %0d, %0d later than %0d), copies %0d, mirror packets %0d, records %0d",
              verdicts_checked, max_latency, late_verdicts, VERDICT_LATENCY, verdict_copies, copies_sent, records_checked);
-    $display("copy drops %0d, stale beats %0d", copy_drops, stale_beats);
+    $display("copy drops %0d, stale beats %0d, %0d requests answered in the next cycle", copy_drops, stale_beats,
+             quick_answers);
     if (verdicts_checked == 0) fail("no verdict was checked");
     if (errors == 0) begin
       $display("BENCH PASS");
