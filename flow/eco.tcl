@@ -19,9 +19,27 @@ report_stage eco_before
 # Every repair runs, and each changes nothing where nothing misses. Nets whose cells were added,
 # sized or moved are routed again by the incremental global and detailed route.
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0
-repair_timing -hold -hold_margin 0
+repair_design -case_ports
+repair_timing -setup -setup_margin 3
+repair_timing -hold -hold_margin 1
+
+# Repair can take an input port's buffer away and leave the port on logic. Each such port gets a
+# buffer again, which then drives all of its loads. A delay cell left there counts as a buffer.
+set block [ord::get_db_block]
+set port_index 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] eq "CLOCK" || [$bterm getName] eq "clk"} continue
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set loads [$net getITerms]
+    if {[llength $loads] == 0} continue
+    if {[llength $loads] == 1 && [regexp {^(BUF|HB)} [[[[lindex $loads 0] getInst] getMaster] getName]]} continue
+    insert_buffer -net [$net getName] -buffer_cell BUFx2_ASAP7_75t_R \
+        -buffer_name port_buffer_$port_index -net_name port_net_$port_index
+    puts "eco: buffer put back on port [$bterm getName]"
+    incr port_index
+}
+
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt \

@@ -81,10 +81,26 @@ set ram_master [[dict get $bank_macros 0 lo] getMaster]
 set ram_width [um [$ram_master getWidth]]
 set ram_height [um [$ram_master getHeight]]
 set tile_width [expr {2.0 * $ram_width + $bank_channel_width}]
-set row_length [expr {($bank_count / 2) * $tile_width}]
+
+# Tiles abut from the west edge. A tile whose channel would pass under the keep-out's columns
+# moves east of the keep-out with the tiles after it, since the keep-out would cut its fence's
+# mouth to a narrow strip and crowd the bank's routes around the keep-out's corner.
+set keepout_left [expr {[lindex $keepout_origin 0] * $die_width}]
+set keepout_right [expr {$keepout_left + [lindex $keepout_size 0]}]
+set tile_lefts {}
+set next_left $core_left
+for {set row_bank 0} {$row_bank < $bank_count / 2} {incr row_bank} {
+    set channel_left [expr {$next_left + $ram_width}]
+    if {$channel_left + $bank_channel_width > $keepout_left && $channel_left < $keepout_right} {
+        set next_left [expr {$keepout_right + $keepout_row_margin}]
+    }
+    lappend tile_lefts $next_left
+    set next_left [expr {$next_left + $tile_width}]
+}
+set row_length [expr {$next_left - $core_left}]
 dict for {bank halves} $bank_macros {
     set row_bank [expr {$bank % ($bank_count / 2)}]
-    set tile_left [expr {$core_left + $row_bank * $tile_width}]
+    set tile_left [lindex $tile_lefts $row_bank]
     if {$bank < $bank_count / 2} {
         set tile_bottom [expr {$core_bottom + $snap_allowance}]
     } else {
@@ -123,6 +139,12 @@ foreach layer_name {M3 M5 M7} {
 set pair_pitch [expr {ceil($pair_width / [um $track_step]) * [um $track_step]}]
 set column_width [expr {$pair_pitch + $pair_width}]
 set column_left [expr {$core_right - $column_width}]
+
+# The pairs also keep the absolute place against those tracks that routed clean: the pin edge of
+# each upright register file stands 568 nm past a multiple of the common track step.
+set pin_edge_phase 568
+set upright_left [expr {$column_left + $pair_pitch + $file_width + $copy_channel_width}]
+set column_left [expr {$column_left - [um [expr {([dbu $upright_left] - $pin_edge_phase) % $track_step}]]}]
 set column_bottom [expr {($core_bottom + $core_top) / 2.0 - 2.0 * $file_height}]
 if {$column_left < $core_left + $row_length} {
     error [format "copy-buffer column at x %.2f overlaps the bank rows, which end at %.2f" $column_left [expr {$core_left + $row_length}]]
@@ -134,16 +156,25 @@ for {set column 0} {$column < 8} {incr column} {
     place_macro -macro_name [[dict get $copy_macros [expr {$column + 8}]] getName] \
         -location [list [expr {$pair_left + $file_width + $copy_channel_width}] $pair_bottom] -orientation R0
 }
+dict for {index inst} $copy_macros {
+    if {$index < 8} continue
+    set phase [expr {[lindex [$inst getLocation] 0] % $track_step}]
+    if {$phase != $pin_edge_phase} { error "register file $index stands $phase nm past the track step, not $pin_edge_phase" }
+}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} { $inst setPlacementStatus FIRM }
 }
 
 # keep-out
-set keepout_left [expr {[lindex $keepout_origin 0] * $die_width}]
 set keepout_bottom [expr {[lindex $keepout_origin 1] * $die_height}]
-set keepout_right [expr {$keepout_left + [lindex $keepout_size 0]}]
 set keepout_top [expr {$keepout_bottom + [lindex $keepout_size 1]}]
 create_blockage -region [list $keepout_left $keepout_bottom $keepout_right $keepout_top]
+
+# Routes that pass the keep-out crowd its edges, where M2 and M4 end, so global placement puts
+# no cells in a band around it and leaves those tracks to the routes. The band is soft, so the
+# taps in it stay legal and legalization may still use it.
+create_blockage -region [list [expr {$keepout_left - $keepout_halo}] [expr {$keepout_bottom - $keepout_halo}] \
+    [expr {$keepout_right + $keepout_halo}] [expr {$keepout_top + $keepout_halo}]] -soft
 foreach layer_name $keepout_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer_name] \
         [dbu $keepout_left] [dbu $keepout_bottom] [dbu $keepout_right] [dbu $keepout_top]

@@ -38,6 +38,23 @@ define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 
+# Nothing under the keep-out draws current, and routes that cross it have only M5 to M7, so the
+# straps stop at its row gap. Obstructions held there during pdngen cut them, and go after it.
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set gap_left [expr {int(([lindex $keepout_origin 0] * [$die xMax] / $dbu - $keepout_row_margin) * $dbu)}]
+set gap_bottom [expr {int(([lindex $keepout_origin 1] * [$die yMax] / $dbu - $keepout_row_margin) * $dbu)}]
+set gap_right [expr {$gap_left + int(([lindex $keepout_size 0] + 2.0 * $keepout_row_margin) * $dbu)}]
+set gap_top [expr {$gap_bottom + int(([lindex $keepout_size 1] + 2.0 * $keepout_row_margin) * $dbu)}]
+set strap_cuts {}
+foreach layer_name {M5 M6} {
+    lappend strap_cuts [odb::dbObstruction_create $block [$tech findLayer $layer_name] $gap_left $gap_bottom $gap_right $gap_top]
+}
+
 pdngen
+
+foreach cut $strap_cuts { odb::dbObstruction_destroy $cut }
 
 write_db $build_dir/grid.odb

@@ -13,7 +13,8 @@ unset_dont_use $hold_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Capacity is held back most on the lower layers, where pin access and the rails crowd the
-# tracks. The route must end without overflow, so no -allow_congestion.
+# tracks. M6 keeps all of its own, since it is the only east-west layer over the keep-out. The
+# route must end without overflow, so no -allow_congestion.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -22,14 +23,15 @@ global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_stage groute_before_repair
 
-# repair on the global routes
-global_route -start_incremental
-repair_design
+# Repair on the global routes, then a whole new route. An incremental route of the repaired nets
+# left a few edges over capacity near the keep-out, where the full route's congestion passes
+# clear them.
+repair_design -case_ports
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental
 check_placement -verbose
+global_route -congestion_report_file $report_dir/groute_congestion.rpt -verbose
 
 estimate_parasitics -global_routing
 report_stage groute

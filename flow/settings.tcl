@@ -47,7 +47,8 @@ set copy_channel_width 6.28
 set keepout_origin {0.35 0.45}
 set keepout_size {30.0 30.0}
 set keepout_layers {M1 M2 M3 M4}
-set keepout_row_margin 0.54
+set keepout_row_margin 2.16
+set keepout_halo 6.0
 set fence_density 0.70
 set fence_least_area 800.0
 set fence_least_gap 4.0
@@ -88,7 +89,7 @@ set setup_margin 5
 set hold_margin 5
 
 # routing
-set layer_adjustments {M2 0.2 M3 0.15 M4 0.05 M5 0.1 M6 0.1 M7 0.1}
+set layer_adjustments {M2 0.2 M3 0.15 M4 0.05 M5 0.1 M6 0.0 M7 0.1}
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 
 # Every stage loads the same kit views.
