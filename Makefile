@@ -11,7 +11,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
-.PHONY: synth floorplan scan taps grid place cts groute droute eco finish gds views ci-flow ci-route \
+.PHONY: synth floorplan scan taps grid place cts groute droute eco finish gds views bus-plan ci-flow ci-route \
     check-floorplan check-floorplan-selftest check-route check-route-selftest equiv picture FORCE
 .DELETE_ON_ERROR:
 
@@ -112,6 +112,11 @@ $(VIEWS)/primula_%.lib $(VIEWS)/primula_%.spef &: $(BUILD)/finish.odb flow/views
 # layout picture for the README
 picture: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# routed bus plan: width, layers, repeaters, wire length and worst setup slack of every hop
+bus-plan: $(BUILD)/final.def
+	BUILD_DIR=$(BUILD) $(PNR) -log $(BUILD)/bus_plan.log scripts/bus_plan.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/bus_plan.log; exit 1; }
+	@cat $(BUILD)/reports/bus_plan.txt
 
 # checks
 check-floorplan: $(BUILD)/place.def
