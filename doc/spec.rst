@@ -272,6 +272,13 @@ transfer between clocks. The tree is built from the pin at the south centre. Eac
 gate (``u_clock_gate``), and so does each 512-bit register group of the copy path. The macro clock
 pins are balanced with the register tree, and both clocks of each copy-buffer macro are ``clk``.
 
+A bank's gate is open during reset and the init sweep, while aging is on, and while the bank holds
+an operation in B0 to B3, a write-buffer entry (the reserved one included) or a record in its slot.
+The intake gate of the copy fill is open while any unit waits for data and in the cycle after a
+request leaves on ``pb_req``. The output and skid gates of the mirror egress open only for a beat
+or skid data to load. Every gate enable comes from registers, so no input port meets a gate's
+early clock. The gates only save power, so a gate left open changes nothing at the ports.
+
 ``rst_n`` is registered at the pin and spread through two more stages, one copy per region (west,
 centre, each bank, copy path). From the cycle after the pin register sees ``rst_n`` low,
 ``desc_ready``, ``verdict_valid``, ``pb_req_valid``, ``pb_rd_tready``, ``mir_tvalid`` and
