@@ -278,6 +278,7 @@ Bits       Field          Meaning
 [155:28]   state          the 128-bit flow state as it was in the row (types 1 to 3)
 [43:28]    address        register address (type 4)
 [107:44]   data           register value (type 4)
+[255:156]  reserved       always 0
 =========  =============  ===================================================================
 
 Bits not named for a type are 0. An aging record and a replacement record carry the flow's state
