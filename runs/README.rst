@@ -19,13 +19,16 @@ Run                          Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Over
 `07-clock-tree`_             clock tree     -58.5     -117.7     +12.6      not run    not run n/a        not read
 `08-first-route`_ (clean)    detailed route -43.4     -435       +3.1       230        0       n/a        n/a
 `08-first-route`_ (last RTL) detailed route -107.3    -27,193    +14.3      18         312     37,277     137,553
+`09-clean-route`_ (run a)    detailed route +0.8      0.0        +1.6       16         0       n/a        139,549
+`09-clean-route`_ (run g)    detailed route +20.6     0.0        +2.8       0          0       37,049     133,368
 ============================ ============== ========= ========== ========== ========== ======= ========== =========
 
 Synthesis slack is the synthesis tool's own timing of the netlist with ideal clocks and
 fan-out wire loads, before any repair, so it reads far worse than the placed figure. Hold at
-placement is read with ideal clocks and means little before the tree. Global routing is not
-part of these runs, so overflow and DRC counts are not available yet. Area at synthesis is the
-Liberty area, in which the SRAM macros count smaller than their LEF outlines.
+placement is read with ideal clocks and means little before the tree. Routed rows give the worst
+hold of both corners and the global route's overflow after its first route. Area at synthesis is
+the Liberty area, in which the SRAM macros count smaller than their LEF outlines; area after
+routing is the placer's design area (cells and macros, no fill).
 
 .. _01-bank-count: 01-bank-count.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -35,3 +38,4 @@ Liberty area, in which the SRAM macros count smaller than their LEF outlines.
 .. _06-scan-flop-sizing: 06-scan-flop-sizing.rst
 .. _07-clock-tree: 07-clock-tree.rst
 .. _08-first-route: 08-first-route.rst
+.. _09-clean-route: 09-clean-route.rst
