@@ -7,3 +7,8 @@ CHECK_THREADS ?= 4
 CHECK_SIM = poppy sim --threads $(CHECK_THREADS)
 GATE_SIM = $(CHECK_SIM) -nospecify
 ZERO_START_SIM = $(CHECK_SIM) --x-initial 0
+
+# equivalence on a copy of the routed netlist with one gate changed, which must be found
+.PHONY: equiv-selftest
+equiv-selftest: $(BUILD)/final.def
+	$(EQUIV_RUN) --selftest $(BUILD) $(RTL_FILES)
