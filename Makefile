@@ -138,7 +138,7 @@ equiv: $(BUILD)/final.def
 # The whole flow through detailed routing, its checks and the equivalence of the routed netlist.
 ci-route:
 	@start=$$(date +%s); \
-	$(MAKE) $(BUILD)/final.def && $(MAKE) check-route-selftest check-route && $(MAKE) equiv; \
+	$(MAKE) $(BUILD)/final.def && $(MAKE) check-route-selftest check-route && $(MAKE) equiv equiv-selftest; \
 	status=$$?; echo "ci-route: $$(( ($$(date +%s) - start) / 60 )) minutes, exit $$status"; exit $$status
 
 ci-flow: $(BUILD)/place.def

@@ -2,9 +2,8 @@
 
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
-# The routed stages (make ci-route) are left out until routing is clean; see the README.
-CI_STEPS = ci-bench ci-flow check-floorplan-selftest scan-test reset-check design-figures \
-           latency-check checks-selftest
+CI_STEPS = ci-bench ci-flow check-floorplan-selftest ci-route scan-test-final reset-check \
+           design-figures-final latency-check checks-selftest
 
 .PHONY: ci ci-bench
 
