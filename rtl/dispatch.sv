@@ -54,6 +54,7 @@ module dispatch
 );
 
   localparam int BANK_BITS = $clog2(NUM_BANKS);
+  localparam int COUNT_BITS = $clog2(WB_ENTRIES + 1);
 
   // The issue register is followed by a station, the bank and a return station, which the delay
   // line covers.
@@ -73,21 +74,21 @@ module dispatch
   // hold decision
   logic                      bank_op;
   logic                      read_op;
-  logic [NUM_BANKS-1:0][2:0] occupancy;
-  logic [NUM_BANKS-1:0][2:0] entered;
-  logic [NUM_BANKS-1:0][2:0] in_flight;
-  logic [NUM_BANKS-1:0]      full;
-  logic [NUM_BANKS-1:0]      issue_to;
-  logic                      supersede;
-  logic [1:0]                credits_used;
-  logic                      credits_out;
+  logic [NUM_BANKS-1:0][COUNT_BITS-1:0] occupancy;
+  logic [NUM_BANKS-1:0][COUNT_BITS-1:0] entered;
+  logic [NUM_BANKS-1:0][2:0]            in_flight;
+  logic [NUM_BANKS-1:0]                 full;
+  logic [NUM_BANKS-1:0]                 issue_to;
+  logic                                 supersede;
+  logic [1:0]                           credits_used;
+  logic                                 credits_out;
 
   assign bank_op     = cand_traffic | cand_flow_read | cand_flow_clear;
   assign read_op     = cand_flow_read | cand_reg_read;
   assign credits_out = credits_used == 2'(READ_CREDITS);
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_full
-    assign full[b] = occupancy[b] == 3'(WB_ENTRIES);
+    assign full[b] = occupancy[b] == COUNT_BITS'(WB_ENTRIES);
   end
 
   assign hold = cand_valid & ((bank_op & full[cand_bank[BANK_BITS-1:0]]) | (read_op & credits_out));
@@ -122,17 +123,17 @@ module dispatch
       for (int b = 0; b < NUM_BANKS; b++) begin
         in_flight[b] <= {in_flight[b][1], in_flight[b][0] & ~(issue_to[b] & supersede), issue_to[b]};
         if (issue_to[b] & supersede) begin
-          entered[b]   <= entered[b] + {2'b0, in_flight[b][2]};
+          entered[b]   <= entered[b] + COUNT_BITS'(in_flight[b][2]);
         end else if (issue_to[b]) begin
-          occupancy[b] <= occupancy[b] + 3'd1;
-          entered[b]   <= entered[b] + {2'b0, in_flight[b][2]};
+          occupancy[b] <= occupancy[b] + COUNT_BITS'(1);
+          entered[b]   <= entered[b] + COUNT_BITS'(in_flight[b][2]);
         end else if (entered[b] != 0) begin
-          occupancy[b] <= occupancy[b] - 3'd1;
-          entered[b]   <= entered[b] + {2'b0, in_flight[b][2]} - 3'd1;
+          occupancy[b] <= occupancy[b] - COUNT_BITS'(1);
+          entered[b]   <= entered[b] + COUNT_BITS'(in_flight[b][2]) - COUNT_BITS'(1);
         end else begin
-          entered[b]   <= {2'b0, in_flight[b][2]};
+          entered[b]   <= COUNT_BITS'(in_flight[b][2]);
         end
-        assert (rst_n !== 1'b1 || (occupancy[b] <= 3'(WB_ENTRIES)))
+        assert (rst_n !== 1'b1 || (occupancy[b] <= COUNT_BITS'(WB_ENTRIES)))
           else $error("write-buffer model of bank %0d over its entries", b);
       end
     end

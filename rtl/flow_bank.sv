@@ -29,6 +29,7 @@ module flow_bank
 );
 
   localparam int SLOT_ENTRIES = READ_CREDITS + 1;
+  localparam int ENTRY_BITS = $clog2(WB_ENTRIES);
   localparam logic [3:0] BANK_INDEX = 4'(BANK);
 
   typedef struct packed {
@@ -160,8 +161,8 @@ module flow_bank
   logic [WB_ENTRIES-1:0] entry_valid;
   logic [7:0]            entry_row [WB_ENTRIES];
   flow_state_t           entry_state [WB_ENTRIES];
-  logic [1:0]            head;
-  logic [1:0]            tail;
+  logic [ENTRY_BITS-1:0] head;
+  logic [ENTRY_BITS-1:0] tail;
   logic                  reserved_valid;
   logic [7:0]            reserved_row;
   flow_state_t           reserved_state;
@@ -216,15 +217,19 @@ module flow_bank
   logic                  op_read;
 
   assign regular_any = entry_valid != '0;
+
+  // We compare the buffer with the command row alone, because the buffer is always empty when an
+  // aging read issues. The stages ahead are compared with both rows and b0_valid selects after the
+  // compare, which keeps the row mux off the path to the macro pins.
   assign op_row = b0_valid ? b0_row : scan_row;
-  assign match_b1 = b1_valid && b1_row == op_row;
-  assign match_b2 = b2_valid && b2_row == op_row;
-  assign match_b3 = b3_valid && b3_row == op_row;
-  assign match_reserved = reserved_valid && reserved_row == op_row;
+  assign match_b1 = b1_valid && (b0_valid ? b1_row == b0_row : b1_row == scan_row);
+  assign match_b2 = b2_valid && (b0_valid ? b2_row == b0_row : b2_row == scan_row);
+  assign match_b3 = b3_valid && (b0_valid ? b3_row == b0_row : b3_row == scan_row);
+  assign match_reserved = reserved_valid && reserved_row == b0_row;
 
   always_comb begin
     for (int i = 0; i < WB_ENTRIES; i++) begin
-      match_entry[i] = entry_valid[i] && entry_row[i] == op_row;
+      match_entry[i] = entry_valid[i] && entry_row[i] == b0_row;
     end
   end
 
@@ -243,36 +248,44 @@ module flow_bank
   assign op_valid = b0_valid || issue_aging;
   assign op_read = op_valid && !match_any;
 
-  // newest buffered copy
-  flow_state_t newest_copy;
+  // newest copy, from B3 or the single buffer entry of the row
+  logic [STATE_W-1:0] buffered_copy;
+  flow_state_t        newest_copy;
 
   always_comb begin
-    newest_copy = reserved_state;
+    buffered_copy = match_reserved ? reserved_state : '0;
     for (int i = 0; i < WB_ENTRIES; i++) begin
-      if (match_entry[i]) begin
-        newest_copy = entry_state[i];
-      end
-    end
-    if (match_reserved) begin
-      newest_copy = reserved_state;
-    end
-    if (match_b3) begin
-      newest_copy = b3_new;
+      buffered_copy = buffered_copy | (match_entry[i] ? entry_state[i] : '0);
     end
   end
+
+  assign newest_copy = match_b3 ? b3_new : buffered_copy;
 
   // drain, oldest regular entry first, the reserved entry only behind them
   logic        drain;
   logic        drain_regular;
   logic        drain_reserved;
+  logic [7:0]  oldest_row;
+  flow_state_t oldest_state;
   logic [7:0]  drain_row;
   flow_state_t drain_state;
+
+  always_comb begin
+    oldest_row = entry_row[0];
+    oldest_state = entry_state[0];
+    for (int i = 1; i < WB_ENTRIES; i++) begin
+      if (head == ENTRY_BITS'(i)) begin
+        oldest_row = entry_row[i];
+        oldest_state = entry_state[i];
+      end
+    end
+  end
 
   assign drain = init_done && !op_read && (regular_any || reserved_valid);
   assign drain_regular = drain && regular_any;
   assign drain_reserved = drain && !regular_any;
-  assign drain_row = regular_any ? entry_row[head] : reserved_row;
-  assign drain_state = regular_any ? entry_state[head] : reserved_state;
+  assign drain_row = regular_any ? oldest_row : reserved_row;
+  assign drain_state = regular_any ? oldest_state : reserved_state;
 
   // macros, one 128-bit store
   logic         ram_enable;
@@ -520,12 +533,16 @@ module flow_bank
   assign result.valid = b3_command;
   assign result.sample = b3_sample;
 
-  // B3 write into the buffer: merge with a held row unless that entry drains now
+  // B3 write into the buffer: merge with the entry of its row, or push
   logic                  command_write;
   logic [WB_ENTRIES-1:0] merge_entry;
   logic                  merge_reserved;
+  logic                  merge_oldest;
+  logic                  keep_oldest;
   logic                  push_regular;
   logic                  push_reserved;
+  logic                  retire_regular;
+  logic                  retire_reserved;
 
   assign command_write = b3_valid && b3_writes && !(b2_valid && b2_supersedes);
 
@@ -533,20 +550,30 @@ module flow_bank
   // has two entries and the drain order cannot put the older copy last.
   always_comb begin
     for (int i = 0; i < WB_ENTRIES; i++) begin
-      merge_entry[i] = (command_write || b3_kill)
-                    && entry_valid[i]
-                    && entry_row[i] == b3_row
-                    && !(drain_regular && head == 2'(i));
+      merge_entry[i] = (command_write || b3_kill) && entry_valid[i] && entry_row[i] == b3_row;
     end
   end
 
-  assign merge_reserved = command_write
-                       && merge_entry == '0
-                       && reserved_valid
-                       && reserved_row == b3_row
-                       && !drain_reserved;
+  assign merge_reserved = command_write && merge_entry == '0 && reserved_valid && reserved_row == b3_row;
   assign push_regular = command_write && merge_entry == '0 && !merge_reserved;
-  assign push_reserved = b3_kill && merge_entry == '0;
+
+  always_comb begin
+    merge_oldest = 1'b0;
+    for (int i = 0; i < WB_ENTRIES; i++) begin
+      if (head == ENTRY_BITS'(i)) begin
+        merge_oldest = merge_entry[i];
+      end
+    end
+  end
+
+  // The drain decision comes late from the B0 compare, so no data enable waits for it. A command
+  // write may merge into the entry that drains in the same cycle. The macro then gets the old
+  // copy, and the entry stays for another drain. An eviction that meets its draining entry still
+  // takes the reserved entry and lets the drained one go, because dispatch counts no own work.
+  assign keep_oldest = command_write && merge_oldest;
+  assign retire_regular = drain_regular && !keep_oldest;
+  assign retire_reserved = drain_reserved && !merge_reserved;
+  assign push_reserved = b3_kill && (merge_entry == '0 || (drain_regular && merge_oldest));
 
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
@@ -556,21 +583,21 @@ module flow_bank
       reserved_valid <= 1'b0;
     end else begin
       for (int i = 0; i < WB_ENTRIES; i++) begin
-        if (push_regular && tail == 2'(i)) begin
+        if (push_regular && tail == ENTRY_BITS'(i)) begin
           entry_valid[i] <= 1'b1;
-        end else if (drain_regular && head == 2'(i)) begin
+        end else if (retire_regular && head == ENTRY_BITS'(i)) begin
           entry_valid[i] <= 1'b0;
         end
       end
-      if (drain_regular) begin
-        head <= head + 2'd1;
+      if (retire_regular) begin
+        head <= 32'(head) == WB_ENTRIES - 1 ? '0 : head + ENTRY_BITS'(1);
       end
       if (push_regular) begin
-        tail <= tail + 2'd1;
+        tail <= 32'(tail) == WB_ENTRIES - 1 ? '0 : tail + ENTRY_BITS'(1);
       end
       if (push_reserved) begin
         reserved_valid <= 1'b1;
-      end else if (drain_reserved) begin
+      end else if (retire_reserved) begin
         reserved_valid <= 1'b0;
       end
     end
@@ -578,14 +605,15 @@ module flow_bank
 
   always_ff @(posedge bank_clk) begin
     for (int i = 0; i < WB_ENTRIES; i++) begin
-      if (push_regular && tail == 2'(i)) begin
+      if (push_regular && tail == ENTRY_BITS'(i)) begin
         entry_row[i] <= b3_row;
         entry_state[i] <= b3_new;
       end else if (merge_entry[i]) begin
         entry_state[i] <= b3_new;
       end
     end
-    if (push_reserved) begin
+    // the reserved entry is always free when an eviction reaches B3
+    if (b3_kill) begin
       reserved_row <= b3_row;
       reserved_state <= b3_new;
     end else if (merge_reserved) begin
@@ -640,7 +668,7 @@ module flow_bank
 
   // checks
   regular_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
-    !(push_regular && entry_valid == '1 && !drain_regular))
+    !(push_regular && entry_valid == '1 && !retire_regular))
     else $error("flow_bank %0d: write buffer overflow", BANK);
 
   slot_overflow: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)

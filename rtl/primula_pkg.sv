@@ -26,7 +26,7 @@ package primula_pkg;
   localparam int BANK_LATENCY = 4;
 
   // write buffer entries that dispatch accounts for, and cycles from B0 to the write entering it
-  localparam int WB_ENTRIES     = 4;
+  localparam int WB_ENTRIES     = 6;
   localparam int WB_ENTER_DELAY = 3;
 
   // read responses in flight at once (flow and register reads), each with room reserved

@@ -4,7 +4,7 @@ const
   ROWS: 2;
   TAGS: 2;
   VERSIONS: 2;
-  WB_ENTRIES: 4;
+  WB_ENTRIES: 6;
   WB_ENTER_DELAY: 3;
   READ_CREDITS: 1;
   SLOT_DEPTH: 2;
@@ -172,21 +172,29 @@ begin
   endif;
 end;
 
--- A write never merges into the entry that drains in the same cycle, because the drain
--- takes the entry's old data to the macro and the merged data would be lost.
-procedure insert_command_write(r: row_t; f: flow_t; drain: boolean; drain_regular: boolean);
+-- A command write may merge into the entry that drains in the same cycle. The drain takes the
+-- entry's old data to the macro, so that entry is kept (kept_draining) and drains again later.
+function draining_entry(i: entry_index_t; drain: boolean; drain_regular: boolean): boolean;
+begin
+  return drain & drain_regular & i = 0;
+end;
+
+procedure insert_command_write(r: row_t; f: flow_t; drain: boolean; drain_regular: boolean;
+                               var kept_draining: boolean);
 var merged: boolean; placed: boolean;
 begin
   merged := false;
   for i: entry_index_t do
-    if !merged & buffer[i].valid & buffer[i].row = r & !(drain & drain_regular & i = 0) then
+    if !merged & buffer[i].valid & buffer[i].row = r then
       buffer[i].data := f;
       merged := true;
+      if draining_entry(i, drain, drain_regular) then kept_draining := true; endif;
     endif;
   endfor;
-  if !merged & reserved.valid & reserved.row = r & !(drain & !drain_regular) then
+  if !merged & reserved.valid & reserved.row = r then
     reserved.data := f;
     merged := true;
+    if drain & !drain_regular then kept_draining := true; endif;
   endif;
   if !merged then
     placed := false;
@@ -203,13 +211,14 @@ begin
 end;
 
 -- Own work merges into a regular entry of its row like a command write, so that a row never
--- has two entries and the drain order can't put an older copy last.
+-- has two entries and the drain order can't put an older copy last. It never keeps a draining
+-- entry, which dispatch's model has already counted as drained, and takes the reserved entry.
 procedure insert_own_write(r: row_t; f: flow_t; drain: boolean; drain_regular: boolean);
 var merged: boolean;
 begin
   merged := false;
   for i: entry_index_t do
-    if !merged & buffer[i].valid & buffer[i].row = r & !(drain & drain_regular & i = 0) then
+    if !merged & buffer[i].valid & buffer[i].row = r & !draining_entry(i, drain, drain_regular) then
       buffer[i].data := f;
       merged := true;
     endif;
@@ -293,6 +302,7 @@ var
   drain_data: flow_t;
   entering: boolean;
   superseded: boolean;
+  kept_draining: boolean;
 begin
   -- B0: command, own work or init
   b0 := command;
@@ -406,17 +416,18 @@ begin
 
   -- B3: write-buffer insert, unless the command directly behind, of the same row, writes it
   -- too; that command took this result through the loop and carries it on
+  kept_draining := false;
   if b3.valid & b3.writes & !superseded then
     if b3.op = AGING then
       insert_own_write(b3.row, b3.data, drain, drain_regular);
     else
-      insert_command_write(b3.row, b3.data, drain, drain_regular);
+      insert_command_write(b3.row, b3.data, drain, drain_regular, kept_draining);
     endif;
   endif;
   -- drain to the macro
   if drain then
     memory[drain_row] := drain_data;
-    remove_oldest(drain_regular);
+    if !kept_draining then remove_oldest(drain_regular); endif;
   endif;
 
   -- dispatch's model: a command is assumed to read and to write, and the command issued in the
