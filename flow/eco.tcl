@@ -20,8 +20,6 @@ report_stage eco_before
 # sized or moved are routed again by the incremental global and detailed route.
 global_route -start_incremental
 repair_design -case_ports
-repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 1
 
 # Repair can take an input port's buffer away and leave the port on logic. Each such port gets a
 # buffer again, which then drives all of its loads. A delay cell left there counts as a buffer.
@@ -39,6 +37,13 @@ foreach bterm [$block getBTerms] {
     puts "eco: buffer put back on port [$bterm getName]"
     incr port_index
 }
+
+repair_timing -setup -setup_margin 3
+repair_timing -hold -hold_margin 1
+
+# Hold cells are weak, and one that drives a long wire can break the slew limit, so the
+# electrical repair runs again behind them.
+repair_design -case_ports
 
 detailed_placement
 global_route -end_incremental

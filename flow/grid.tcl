@@ -15,6 +15,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The M8 and M9 straps carry the supply in from the bumps above the block, and the block's
 # supply pins are on M9. M6 and M8 both run east to west, so M6 joins the grid at the M9 straps.
 # Cuts above M6 are spread wider than pdngen's default, which breaks the via spacing rules there.
+# The M9 straps are no wider than M7 may be, since the stack from M6 leaves an M7 pad as wide as
+# the strap.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
@@ -29,7 +31,7 @@ add_pdn_stripe -grid core -layer M9 -width $width -pitch $pitch -offset $offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $upper_cut_pitch
+add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
 # macro grid

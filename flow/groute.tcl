@@ -13,7 +13,7 @@ unset_dont_use $hold_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Capacity is held back most on the lower layers, where pin access and the rails crowd the
-# tracks. M6 keeps all of its own, since it is the only east-west layer over the keep-out. The
+# tracks. M5 to M7 keep nearly all of their own, since only they pass over the keep-out. The
 # route must end without overflow, so no -allow_congestion.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment

@@ -67,9 +67,10 @@ set tap_halo 1.08
 set rail_width 0.018
 set m5_strap {0.12 5.4 0.300}
 set m6_strap {0.288 5.4 0.513}
-set m8_strap {1.6 27.0 5.0}
-set m9_strap {1.6 27.0 5.0}
+set m8_strap {1.6 13.5 5.0}
+set m9_strap {0.544 13.5 5.0}
 set macro_grid_halo 1.0
+set stack_cut_pitch {0.34 0.08}
 set upper_cut_pitch 0.114
 
 # placement
@@ -89,7 +90,7 @@ set setup_margin 5
 set hold_margin 5
 
 # routing
-set layer_adjustments {M2 0.2 M3 0.15 M4 0.05 M5 0.1 M6 0.0 M7 0.1}
+set layer_adjustments {M2 0.2 M3 0.15 M4 0.05 M5 0.05 M6 0.0 M7 0.05}
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 
 # Every stage loads the same kit views.
