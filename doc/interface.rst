@@ -186,7 +186,7 @@ Bank contention
 Each bank writes its updates through a small write buffer and never stalls. Dispatch, at the centre
 of the block, keeps a conservative count of each bank's write buffer and holds a descriptor when
 its bank might not take it. While a descriptor is held, the descriptors behind it wait too, and
-``desc_ready`` falls a few cycles later. No descriptor is lost. A hold needs five or more updates
+``desc_ready`` falls a few cycles later. No descriptor is lost. A hold needs seven or more updates
 to one bank within a few cycles, so random traffic over many flows is seldom held. The count of held
 cycles is in ``HOLD_CYCLES``.
 
@@ -385,7 +385,7 @@ Aging against an update of the same row            applied in the order they rea
                                                    next packet starts a new flow without a replacement record
 Flow read or clear against updates                 sees every update accepted before it and none after
 Register write against traffic                     descriptors accepted after the write use the new value
-Five or more updates to one bank within 8 cycles   dispatch may hold; nothing is lost, verdicts stay in order
+Seven or more updates to one bank in 10 cycles     dispatch may hold; nothing is lost, verdicts stay in order
 Read with the export stream stopped                held at dispatch until room is reserved; never lost
 Full copy buffer or session reserve reached        copy dropped and counted; the descriptor is not delayed
 Full request queue                                 copy dropped and counted

@@ -7,7 +7,7 @@ one with a 40-bit verdict exactly 12 cycles later. Flow state lives in ``NUM_BAN
 256x64 SRAMs (eight as built). A sampling rule per flow decides which packets are copied, the copies are fetched
 from the packet buffer into a 16 KB copy buffer, and a scheduler sends them to four rate-limited
 mirror sessions. Idle bank cycles age flows out, and flow records leave on an export stream. The
-block is one flat level in ASAP7 at 1.35 GHz. As built with eight banks it has about 108,000
+block is one flat level in ASAP7 at 1.35 GHz. As built with eight banks it has about 124,000
 cells after synthesis and 32 macros; the plan's sixteen banks would have 48.
 
 What is seen at the ports (formats, registers, outcomes) is in the Primula-MSU interface
@@ -26,7 +26,7 @@ Name                 Value  Meaning
 ===================  =====  ==========================================================
 VERDICT_LATENCY      12     acceptance edge to the edge that samples the verdict
 BANK_LATENCY         4      bank input register to bank result register
-WB_ENTRIES           4      write-buffer entries that dispatch accounts for
+WB_ENTRIES           6      write-buffer entries that dispatch accounts for
 WB_ENTER_DELAY       3      cycles from B0 to the write entering the buffer
 READ_CREDITS         2      flow and register reads in flight, each with room reserved
 record slot          3      entries per bank (READ_CREDITS + 1)
@@ -131,11 +131,18 @@ a command for bank *b* when
     *e* + (commands to *b* in flight) + 1 > WB_ENTRIES.
 
 The real buffer drains at least as often (skipped reads free the macro) and holds at most one
-entry per row (writes merge), so it never holds more than *e*. For example, take commands to five
-rows of one bank in five consecutive cycles. The fifth finds *e* = 1 and three in flight, so
-1 + 3 + 1 > 4 and it is held. The held cycle has no command, so *e* drains once, and the fifth
-command leaves one cycle late. With 1,024 random flows a hold needs about five descriptors for one bank within a few
-cycles, so the workload should see none.
+entry per row (writes merge), so it never holds more than *e*. For example, take commands to seven
+rows of one bank in seven consecutive cycles. The seventh finds *e* = 3 and three in flight, so
+3 + 3 + 1 > 6 and it is held. The held cycle has no command, so *e* drains once, and the seventh
+command leaves one cycle late. A hold therefore needs at least seven commands to one bank, and
+seven within ten cycles can be held, because idle cycles before the first write has entered do not
+drain.
+
+The depth of six sets how often random traffic is held. We ran dispatch's count alone on one
+descriptor per cycle over 1,024 random flows and eight banks, for four million cycles. With four
+entries it held once in about 600 cycles, which cost the workload 4 of its 3,072 cycles. With six
+it holds once in about 28,000 cycles, and at sixteen banks far more rarely. The workload's highest
+count is five, so it sees no hold, with one entry to spare.
 
 A stream of one flow would still fill the count, because its commands skip their reads and the
 count never drains. We therefore drop a write that is certain to be overwritten. When the command
@@ -146,11 +153,15 @@ When it issues an update or clear to bank *b* whose row equals that of the comma
 *b* in the previous cycle, it clears that command's bit in the shift register. Both sides decide
 from the same two commands, so the count stays exact and conservative, and a stream of one flow,
 or of two flows that alternate on one row, runs at one update per cycle without a hold. Two flows
-on different rows of one bank, sent alternately, are still held after four commands.
+on different rows of one bank, sent alternately, are still held after six commands.
 
-Writes merge with an entry that already holds their row, with one exception: an entry that drains
-in the same cycle takes its old data to the macro and is freed, so the write takes a new entry
-instead. Writes of the bank's own work merge by the same rule.
+A write merges with the entry that already holds its row, also when that entry drains in the same
+cycle. The drain then takes the old data to the macro, and the entry stays to drain again with the
+new data. The real buffer keeps as many entries as if the drained entry had been freed and the
+write had taken a new one, so dispatch's count is not affected. The drain decision comes late in
+B0, from the row compares, and this rule keeps it off the 128-bit data enables of the buffer. The
+bank's own work is the exception. An eviction whose row's entry drains in the same cycle lets that
+entry go and takes the reserved entry, because dispatch's count has no place for own work.
 
 Forwarding
 ^^^^^^^^^^
@@ -178,7 +189,7 @@ Own work
 
 The bank's own work is the init sweep after reset and the aging scanner. It uses the macro only in
 a B0 cycle with no command, and the aging scanner only when the regular buffer is empty. Its write
-goes to a fifth entry that is reserved for it, or merges into a regular entry of its row. Only one
+goes to one more entry that is reserved for it, or merges into a regular entry of its row. Only one
 own-work write is outstanding, from its read until it drains, and the reserved entry drains only
 when the regular buffer is empty. Dispatch's count therefore never sees own work.
 
@@ -484,15 +495,17 @@ data belongs to the copy being sent, and that the copy path can always empty.
 ==============  =============================================  ==========  ======  ======
 Run             Size                                           States      Time    Result
 ==============  =============================================  ==========  ======  ======
-bank_rows2      2 rows, 2 flows, 4 entries, 1 credit, slot 2   1,311,378   130 s   pass
-bank_rows3      3 rows, 2 flows, 2 entries, 1 credit, slot 2   2,437,051   150 s   pass
-copy            4 units, 2 sessions, reserve 1, queue 2        194,058     12 s    pass
+bank_rows2      2 rows, 2 flows, 4 entries, 1 credit, slot 2   1,342,812   149 s   pass
+bank_rows3      3 rows, 2 flows, 2 entries, 1 credit, slot 2   2,447,311   167 s   pass
+copy            4 units, 2 sessions, reserve 1, queue 2        194,058     13 s    pass
 ==============  =============================================  ==========  ======  ======
 
 The times are for two threads, and they include the liveness check, which takes about half of each
-bank run. Every model was also seen to fail, since each case below was a counterexample of a first
-version, and the script fails on a model with an error, a constant it can't set, a missing file or a run past
-five minutes.
+bank run. The design's six entries at two rows also pass (2,915,678 states in 297 s on four
+threads), but that run is too long for the script. At two rows the buffer never holds more than two
+entries, so six entries differ from four only in the range of dispatch's count. Every model was
+also seen to fail, since each case below was a counterexample of a first version, and the script
+fails on a model with an error, a constant it can't set, a missing file or a run past five minutes.
 
 Each case is written up for the testbench in ``tests/cases/`` and the design was changed as stated.
 
@@ -506,7 +519,7 @@ Each case is written up for the testbench in ``tests/cases/`` and the design was
      - Case file
    * - Write merges into the draining entry
      - Two flows on one row, one cycle apart, then idle. The second write merges into the first's entry in the cycle that entry drains.
-     - A write never merges into the entry that drains in the same cycle.
+     - A command write merges, and the draining entry stays for another drain. An eviction takes the reserved entry and the drained entry is freed.
      - ``murphi_bank_merge_drain.txt``
    * - Forwarded copy drains before B2
      - Two updates of one flow three cycles apart. The first write drains in an idle cycle between, and the second, which skipped its read, finds nothing at B2.
@@ -544,9 +557,10 @@ Both models are small, and the cases below are covered by the testbench or by re
   and neither are the 8-cycle lag of the time base and the wrap of the 22-bit age.
 * A row never has more than one buffer entry (the model checks this), so at two rows the real
   buffer holds at most two entries, and the three-row run uses a two-entry buffer, so a hold rule that is one entry too loose was not caught within five minutes. The count
-  is checked against the real buffer, not against the four-entry bound. The case of the eviction
+  is checked against the real buffer, not against the six-entry bound. The case of the eviction
   behind an older write needs three rows and four entries, a size that does not finish in five
-  minutes, so it was found by a longer run and is not part of ``run_models.sh``.
+  minutes, so it was found by a longer run and is not part of ``run_models.sh``. Three rows with
+  three, four or six entries do not finish within ten minutes on four threads.
 * The bank model uses one read credit and a two-entry slot (READ_CREDITS + 1, as in the design),
   and it has no register reads, other banks, quadrant arbiters or export queue. Its export stream
   takes the oldest slot item.
