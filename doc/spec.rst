@@ -336,17 +336,20 @@ keep-out                    lower left at (0.35 *W*, 0.45 *H*)     (136, 88) um 
 ==========================  =====================================  ==============  ==============
 
 The 8-bank column is the outline that the floorplan stage made from the first complete netlist
-(core 342.36 x 170.10 um, 57.95% before taps), and the cell area follows from it. The outline is
-frozen at RTL freeze.
+(core 342.36 x 170.10 um, 57.95% before taps), and the cell area follows from it. The outline at
+RTL freeze is given below.
 
 At 16 banks, banks 0 to 7 form the south row and banks 8 to 15 the north row, west to east, flush
 with the core edge and abutting. At 8 banks, banks 0 to 3 form the south row and 4 to 7 the north
-row, each flush with the west end of the core, because eight tiles in one row and the copy-buffer
-column would not fit in 342 um. The quadrants of the record arbiters follow the bank index (banks 0
+row, from the west end of the core, because eight tiles in one row and the copy-buffer column
+would not fit in 342 um. A tile whose channel would pass under the keep-out moves east of it with
+the tiles after it, since the keep-out would cut its fence to a narrow strip. At eight banks the
+fourth tile of each row therefore stands just east of the keep-out. The quadrants of the record arbiters follow the bank index (banks 0
 to 3, 4 to 7, and so on). In each tile ``u_ram_lo`` is mirrored (MY) and ``u_ram_hi`` is not (R0), so
 their pins on the left edge face a 9 um channel that holds the macro drivers and the read-data
-register. The rest of the bank, about 780 um2 with its 1,214 flops, is in a fence of about 800 um2
-in the middle band at the channel's mouth. Hash, dispatch root, merge and configuration sit in the
+register. The rest of the bank is in a fence at the channel's mouth, sized from the bank's own
+cell area (scan flops counted) at 70% density. At RTL freeze that is about 1,460 um2 of cells in
+about 2,090 um2 of fence per bank. Hash, dispatch root, merge and configuration sit in the
 middle band just east of the keep-out, near the centroid of the banks. The copy buffer is in the
 east column, with the mirror output at its north end and the record export and request queue at
 its south end. The keep-out carries a placement blockage and a routing blockage on M1 to M4.
@@ -354,6 +357,27 @@ its south end. The keep-out carries a placement blockage and a routing blockage 
 Pins on the north and south edges use M5 and M7, pins on the east and west edges M4 and M6, and a
 pin over a macro uses the upper of the two. The macros block M1 to M4 only, so M5 to M7 cross the
 bank rows and the keep-out.
+
+RTL freeze
+----------
+
+The RTL is frozen at the six-entry write buffer. From here on an RTL change needs a reason from a
+report, a review finding or a failing test, and its commit names that reason. The outline is fixed
+from the netlist of the frozen RTL, 123,665 cells and 33,544 registers after synthesis, whose cells
+take 20,863.2 um2 as scan flops beside 15,730.2 um2 of macros.
+
+==========  ====================  =========================
+Item        Width x height (um)   Derivation
+==========  ====================  =========================
+die         358.56 x 179.28       *W* = 2 *H*
+core        356.40 x 177.12       1.08 um inside the die
+==========  ====================  =========================
+
+Utilization is then 57.97%. The floorplan stage derives this outline from the netlist it is given,
+so a later netlist of another size would move it.
+
+The block is one flat level with no partitions, so there is no hierarchy whose timing has to be
+joined. Its hand-off timing views (``make views``) model the whole block at each corner.
 
 Timing budgets
 --------------
