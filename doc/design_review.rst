@@ -92,14 +92,15 @@ of the protocol models are in the specification, "What the models decided".
      - serious
      - Bank logic sits in a fence of about 800 um2 at the channel's mouth, tiles abut, and the
        copy buffer moves to a column east of the bank rows.
-     - Runs 02 and 05 (placement with fences). Planned: fence densities and placed slack after
-       routing, and the layout picture.
+     - Runs 02 and 05 (placement with fences). Run 10: fences sized at 70% hold 73.1 to 74.7% of
+       their area in cells after routing, placed setup slack +28.0 ps, routed +1.0 ps at SS; the
+       layout picture is in the README.
    * - DR-10
      - Sixteen 150-bit record buses with two stations each need 4,800 flops against a
        4,000-cell budget, and 2,400 wires meet at the south edge.
      - serious
      - Records are arbitrated within each quadrant and carried on one bus per quadrant.
-     - Run 01 (cells by unit). Planned: routed bus plan with hop lengths and slack.
+     - Run 01 (cells by unit). Run 10: routed bus plan below (``make bus-plan``).
    * - DR-11
      - With only M1 rails under the logic and M8 parallel to them, each rail reached the grid
        through a via stack at an M9 strap, and about 8.5 mV of the 21 mV budget was gone before
@@ -107,7 +108,8 @@ of the protocol models are in the specification, "What the models decided".
      - serious
      - M1 and M2 rails, M5 and M6 straps over the cells and the macros, M8 and M9 straps from the
        bumps. IR drop is checked on the placed design before freeze.
-     - Run 04 (grid). Planned: static IR drop on the placed design, then at sign-off.
+     - Run 04 (grid). Sign-off, run 10: see "IR drop per rail" below. The limit is missed at the
+       copy-buffer column.
    * - DR-12
      - The 4,672 macro inputs need about 50 ps of hold each, two to five buffers, and scan shift
        adds more, so the block can grow by about 25,000 cells after the flow with no room planned
@@ -115,13 +117,14 @@ of the protocol models are in the specification, "What the models decided".
      - moderate
      - Hold buffers are budgeted after synthesis and placed in the fences, HB delay cells are
        allowed, and the synthesis count sets ``NUM_BANKS``.
-     - Run 01 (``NUM_BANKS`` = 8 from the synthesis count). Planned: cell count after routing.
+     - Run 01 (``NUM_BANKS`` = 8 from the synthesis count). Run 10: 123,665 cells after
+       synthesis and 147,795 after routing, under the 170,000 ceiling.
    * - DR-13
      - The scanner reads an expired row while dispatch's count is zero. Updates to seven other
        rows follow, each with a read, so nothing drains. The eviction write enters in cycle 3 and
        four update writes in cycles 4 to 7: five writes for four entries.
      - serious
-     - A fifth entry reserved for own work, one own-work write outstanding, own work only while
+     - One more entry, beyond the regular ones, reserved for own work, one own-work write outstanding, own work only while
        the regular buffer is empty, and the reserved entry drains only when the regular buffer is
        empty.
      - Bank model (a variant that puts own work in the regular buffer goes above dispatch's
@@ -143,3 +146,65 @@ of the protocol models are in the specification, "What the models decided".
        beyond its reserve takes only units that no other session's unused reserve needs.
      - Copy model (free units always cover the unused reserves). Testbench case ``copybuf`` (a
        rate-limited session must not take the units of another).
+
+Routed bus plan
+---------------
+
+From ``make bus-plan`` on the routed design of run 10 (eight banks). A hop is the wiring between
+two register stages of a bus, or between a port and its register. Width is the smaller of the
+launching and capturing bit counts. Main layers carry at least 15% of the hop's wire. Repeaters
+are the buffers and inverters on the hop's paths, and slack is the worst setup slack at SS in the
+functional mode of paths launched by the hop's first stage. No hop is longer than the planned
+200 um between stations, so every bus meets the plan with the stations it has.
+
+============== ================== ===== =========== ========= ============ ========= ==========
+Bus            Hop                Width Main layers Repeaters Longest (um) Mean (um) Slack (ps)
+============== ================== ===== =========== ========= ============ ========= ==========
+descriptor     ports to intake    193   M4 M6       447       140.3        37.4      15.8
+descriptor     intake to hash     121   M3 M4 M5 M6 641       127.5        9.5       11.3
+dispatch       issue to station   166   M3 M4 M5    137       67.7         7.5       57.1
+dispatch       station to B0      236   M4 M6       597       158.7        49.8      90.1
+time base      timer to station   43    M2 M3 M4    43        49.2         15.3      404.1
+time base      station to bank    86    M2 M4 M6    204       127.7        57.5      101.7
+result return  B3 to station      4     M2 M3 M4 M6 16        88.9         23.9      267.3
+result return  station to merge   4     M2 M3 M4 M6 150       120.1        3.6       91.1
+verdict        line to station    29    M4 M6       41        120.1        16.6      146.3
+verdict        station to output  41    M4 M6       46        122.4        20.8      235.9
+verdict        output to ports    41    M4 M6       99        152.2        41.9      76.7
+packet request line to grant      45    M2 M3 M4 M7 50        81.4         7.2       195.0
+packet request grant to queue     60    M3 M4 M5    169       118.5        10.4      133.7
+packet request queue to output    59    M2 M3 M4    10        23.3         2.8       311.3
+packet request output to ports    65    M4          66        82.5         18.2      87.6
+packet data    ports to intake    521   M6          21        90.3         7.2       1.0
+packet data    intake to write    520   M3 M4 M6    566       74.3         5.7       222.7
+packet data    write to macros    521   M3 M4 M5 M6 555       136.5        6.6       83.7
+mirror         read to output     512   M3 M5 M7    172       105.2        12.2      117.6
+mirror         output to ports    580   M5 M7       611       120.8        15.8      45.2
+records        slot to station    307   M4 M6       3020      127.6        11.0      35.9
+records        station to landing 314   M3 M4 M5    617       127.3        13.8      111.8
+records        landing to output  314   M3 M4 M6    164       90.5         8.3       175.2
+records        output to ports    157   M4 M6       580       116.8        22.0      55.3
+============== ================== ===== =========== ========= ============ ========= ==========
+
+The tightest hops end at the intake registers (descriptor and packet data), whose input budgets
+count from the registers' mean clock arrival. The packet data and mirror hops carry most of the
+hold cells (1,261 and 581), as DR-12 expected for paths into and out of the copy buffer.
+
+IR drop per rail
+----------------
+
+Static drop from the sign-off command at the workload's power (323.8 mW on run 09's RTL), with
+the block fed at its M9 supply pins.
+
+==========================================  ==============  ==============
+Layout                                      VDD             VSS
+==========================================  ==============  ==============
+run 09, M8 and M9 straps every 27 um        5.46%           9.70%
+run 09's RTL, M8 and M9 every 13.5 um       7.06%           5.20%
+run 10 (frozen RTL), M8 and M9 every 13.5   6.73%           not finished
+==========================================  ==============  ==============
+
+Every worst point is at the copy-buffer column, where each register file reaches the grid through
+one or two M5 strap pairs over its M4 supply bars. The limit is 3% (21 mV), so DR-11 stays open;
+runs/10 gives the cause and the planned macro grid.
+
