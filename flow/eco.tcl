@@ -20,6 +20,7 @@ report_stage eco_before
 # sized or moved are routed again by the incremental global and detailed route.
 global_route -start_incremental
 repair_design -case_ports
+repair_scan_enable
 
 # Repair can take an input port's buffer away and leave the port on logic. Each such port gets a
 # buffer again, which then drives all of its loads. A delay cell left there counts as a buffer.

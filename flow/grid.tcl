@@ -34,8 +34,18 @@ add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M9} -cut_pitch $stack_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $upper_cut_pitch
 
-# macro grid
-# The core grid's M5 straps run over the macros and pick up their M4 supply bars.
+# macro grids
+# Each register file draws about five times a cell row's current per area, and the core grid's
+# M5 straps cross its M4 bars only once or twice for each net. Its own M5 straps cross them every
+# 1.08 um and join the core grid's M6.
+define_pdn_grid -name register_files -voltage_domains CORE -macro -cells fakeregfile_128x64 \
+    -halo [lrepeat 4 $macro_grid_halo] -grid_over_boundary
+lassign $register_file_m5_strap width pitch offset
+add_pdn_stripe -grid register_files -layer M5 -width $width -pitch $pitch -offset $offset
+add_pdn_connect -grid register_files -layers {M4 M5}
+add_pdn_connect -grid register_files -layers {M5 M6}
+
+# The core grid's M5 straps run over the SRAMs and pick up their M4 supply bars.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default \
     -halo [lrepeat 4 $macro_grid_halo]
 add_pdn_connect -grid macros -layers {M4 M5}

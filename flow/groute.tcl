@@ -13,8 +13,10 @@ unset_dont_use $hold_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 # Capacity is held back most on the lower layers, where pin access and the rails crowd the
-# tracks. M5 to M7 keep nearly all of their own, since only they pass over the keep-out. The
-# route must end without overflow, so no -allow_congestion.
+# tracks. M5 to M7 keep nearly all of their own, since only they pass over the keep-out. M4 and
+# M6 keep all of theirs, since the dense M6 straps leave fewer horizontal tracks to the routes
+# that climb over the keep-out from its sides. The route must end without overflow, so no
+# -allow_congestion.
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -27,6 +29,7 @@ report_stage groute_before_repair
 # left a few edges over capacity near the keep-out, where the full route's congestion passes
 # clear them.
 repair_design -case_ports
+repair_scan_enable
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -66,9 +66,12 @@ set tap_halo 1.08
 # power grid (width, pitch, offset in um)
 set rail_width 0.018
 set m5_strap {0.12 5.4 0.300}
-set m6_strap {0.288 5.4 0.513}
+# The M6 straps and the M9 straps each stand twice as dense as the rest, which the register-file
+# column needs to keep its static drop under the limit.
+set m6_strap {0.288 2.7 0.513}
 set m8_strap {1.6 13.5 5.0}
-set m9_strap {0.544 13.5 5.0}
+set m9_strap {0.544 6.75 5.0}
+set register_file_m5_strap {0.12 1.08 0.300}
 set macro_grid_halo 1.0
 set stack_cut_pitch {0.34 0.08}
 set upper_cut_pitch 0.114
@@ -90,7 +93,7 @@ set setup_margin 5
 set hold_margin 5
 
 # routing
-set layer_adjustments {M2 0.2 M3 0.15 M4 0.05 M5 0.05 M6 0.0 M7 0.05}
+set layer_adjustments {M2 0.2 M3 0.15 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 
 # Every stage loads the same kit views.
@@ -122,6 +125,21 @@ proc read_constraints {} {
             define_scene ${mode}_ss -mode $mode -liberty $slow_libs
             define_scene ${mode}_ff -mode $mode -liberty $fast_libs
         }
+    }
+}
+
+# Both modes hold scan_en by case analysis, so timing sees no transition on its buffer tree and
+# the electrical repair leaves weak cells on long wires there. The tree is repaired with scan_en
+# free in both modes, and held again afterwards.
+proc repair_scan_enable {} {
+    foreach mode {scan_shift func} {
+        set_mode $mode
+        unset_case_analysis [get_ports scan_en]
+    }
+    repair_design
+    foreach {mode value} {scan_shift 1 func 0} {
+        set_mode $mode
+        set_case_analysis $value [get_ports scan_en]
     }
 }
 
