@@ -36,24 +36,63 @@ clock_tree_synthesis -no_timing -max_skew $clock_max_skew -max_sink_slew $clock_
 
 # Leaf buffers whose registers all lie in one bank join that bank's fence, so that they are
 # placed among their registers and not outside the fence with long wires into it.
-set moved 0
-foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![string match clkbuf_leaf_* [$inst getName]]} continue
+proc fence_of_loads {inst} {
     set output [$inst findITerm Y]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} { return NULL }
     set groups {}
     foreach iterm [[$output getNet] getITerms] {
         if {$iterm eq $output} continue
         set group [[$iterm getInst] getGroup]
         dict set groups [expr {$group eq "NULL" ? "none" : [$group getName]}] 1
     }
-    if {[dict size $groups] == 1 && [dict keys $groups] ne "none"} {
-        [$block findGroup [dict keys $groups]] addInst $inst
+    if {[dict size $groups] != 1 || [dict keys $groups] eq "none"} { return NULL }
+    return [[ord::get_db_block] findGroup [dict keys $groups]]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match clkbuf_leaf_* [$inst getName]]} continue
+    set fence [fence_of_loads $inst]
+    if {$fence ne "NULL"} {
+        $fence addInst $inst
         incr moved
     }
 }
 detailed_placement
 puts "clock tree: $moved leaf buffers joined the fence of their registers"
+
+# The tree builder legalizes its own buffers, and one above the leaves that it wanted inside a
+# fence lands outside it, far away if there is no room at the fence's edge (a BUFx24 above a
+# bank's leaves stood 120 um from them). A buffer that drives only one fence's buffers and lies
+# more than 30 um from their centre joins the fence at that centre.
+set reach [expr {30.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set rejoined 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match clkbuf_* [$inst getName]]} continue
+    set fence [fence_of_loads $inst]
+    if {$fence eq "NULL"} continue
+    set output [$inst findITerm Y]
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [[$output getNet] getITerms] {
+        if {$iterm eq $output} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    set centre_x [expr {int($sum_x / $count)}]
+    set centre_y [expr {int($sum_y / $count)}]
+    lassign [$inst getLocation] x y
+    if {abs($x - $centre_x) + abs($y - $centre_y) <= $reach} continue
+    $fence addInst $inst
+    $inst setLocation $centre_x $centre_y
+    puts "clock tree: [$inst getName] joins [$fence getName] at its loads, [format %.1f [expr {(abs($x - $centre_x) + abs($y - $centre_y)) / [[ord::get_db_tech] getDbUnitsPerMicron]}]] um away"
+    incr rejoined
+}
+if {$rejoined} { detailed_placement }
+puts "clock tree: $rejoined buffers above the leaves joined the fence of their loads"
 
 # Leaf nets of the ungated tree: nets reached from clk through buffers and inverters alone that
 # clock at least one register.

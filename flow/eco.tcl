@@ -39,8 +39,10 @@ foreach bterm [$block getBTerms] {
     incr port_index
 }
 
+# The sign-off run read hold at FF 1 to 3 ps below this stage's own figure, so hold is repaired
+# to a margin of 4 ps.
 repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 1
+repair_timing -hold -hold_margin 4
 
 # Hold cells are weak, and one that drives a long wire can break the slew limit, so the
 # electrical repair runs again behind them.
