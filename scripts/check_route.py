@@ -121,8 +121,12 @@ def check(build, pending):
     # global route overflow, after the last incremental route too
     text = read(os.path.join(build, "groute.log"), faults, "overflow")
     if text is not None:
-        totals = re.findall(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", text, re.M)
-        excess = re.findall(r"exceed the adjusted capacity by (\d+) tracks", text)
+        total_lines = list(re.finditer(r"^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)", text, re.M))
+        totals = [line.group(1) for line in total_lines]
+        # The router reports edges over the adjusted capacity just ahead of each route's table,
+        # so only those after the route before the last count.
+        last_route = text[total_lines[-2].end():] if len(total_lines) > 1 else text
+        excess = re.findall(r"exceed the adjusted capacity by (\d+) tracks", last_route)
         if not totals:
             faults.append(("overflow", "no overflow total in groute.log"))
         elif int(totals[-1]):
