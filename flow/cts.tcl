@@ -63,8 +63,8 @@ puts "clock tree: $moved leaf buffers joined the fence of their registers"
 
 # The tree builder legalizes its own buffers, and one above the leaves that it wanted inside a
 # fence lands outside it, far away if there is no room at the fence's edge (a BUFx24 above a
-# bank's leaves stood 120 um from them). A buffer that drives only one fence's buffers and lies
-# more than 30 um from their centre joins the fence at that centre.
+# bank's leaves stood 101 um from their centre). A buffer that drives only one fence's buffers
+# and lies more than 30 um from their centre joins the fence at that centre.
 set reach [expr {30.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
 set rejoined 0
 foreach inst [$block getInsts] {
