@@ -2,6 +2,10 @@
 include = "signoff/primula.limits.toml"
 design = "design.json"
 
+# The timing audit follows each of the 1,699 ports through 148,000 cells, about 90 minutes a mode
+# on this machine, past the 60 minutes that the default allows.
+patience = 6
+
 [files]
 synth = "build/primula/synth.v"
 def = "build/primula/final.def"
