@@ -92,15 +92,15 @@ of the protocol models are in the specification, "What the models decided".
      - serious
      - Bank logic sits in a fence of about 800 um2 at the channel's mouth, tiles abut, and the
        copy buffer moves to a column east of the bank rows.
-     - Runs 02 and 05 (placement with fences). Run 10: fences sized at 70% hold 73.1 to 74.7% of
-       their area in cells after routing, placed setup slack +28.0 ps, routed +1.0 ps at SS; the
+     - Runs 02 and 05 (placement with fences). Run 11: fences sized at 70% hold 73.3 to 75.0% of
+       their area in cells after routing, placed setup slack +21.5 ps, routed +2.5 ps at SS; the
        layout picture is in the README.
    * - DR-10
      - Sixteen 150-bit record buses with two stations each need 4,800 flops against a
        4,000-cell budget, and 2,400 wires meet at the south edge.
      - serious
      - Records are arbitrated within each quadrant and carried on one bus per quadrant.
-     - Run 01 (cells by unit). Run 10: routed bus plan below (``make bus-plan``).
+     - Run 01 (cells by unit). Run 11: routed bus plan below (``make bus-plan``).
    * - DR-11
      - With only M1 rails under the logic and M8 parallel to them, each rail reached the grid
        through a via stack at an M9 strap, and about 8.5 mV of the 21 mV budget was gone before
@@ -108,8 +108,9 @@ of the protocol models are in the specification, "What the models decided".
      - serious
      - M1 and M2 rails, M5 and M6 straps over the cells and the macros, M8 and M9 straps from the
        bumps. IR drop is checked on the placed design before freeze.
-     - Run 04 (grid). Sign-off, run 10: see "IR drop per rail" below. The limit is missed at the
-       copy-buffer column.
+     - Run 04 (grid). Run 11: M6 straps every 2.7 um, M9 every 6.75 um and an M5 grid over each
+       register file; the sign-off run reads 2.18% on VDD and 1.83% on VSS (see "IR drop per
+       rail" below).
    * - DR-12
      - The 4,672 macro inputs need about 50 ps of hold each, two to five buffers, and scan shift
        adds more, so the block can grow by about 25,000 cells after the flow with no room planned
@@ -117,8 +118,8 @@ of the protocol models are in the specification, "What the models decided".
      - moderate
      - Hold buffers are budgeted after synthesis and placed in the fences, HB delay cells are
        allowed, and the synthesis count sets ``NUM_BANKS``.
-     - Run 01 (``NUM_BANKS`` = 8 from the synthesis count). Run 10: 123,665 cells after
-       synthesis and 147,795 after routing, under the 170,000 ceiling.
+     - Run 01 (``NUM_BANKS`` = 8 from the synthesis count). Run 11: 123,665 cells after
+       synthesis and 148,168 after routing, under the 170,000 ceiling.
    * - DR-13
      - The scanner reads an expired row while dispatch's count is zero. Updates to seven other
        rows follow, each with a read, so nothing drains. The eviction write enters in cycle 3 and
@@ -150,7 +151,7 @@ of the protocol models are in the specification, "What the models decided".
 Routed bus plan
 ---------------
 
-From ``make bus-plan`` on the routed design of run 10 (eight banks). A hop is the wiring between
+From ``make bus-plan`` on the routed design of run 11 (eight banks). A hop is the wiring between
 two register stages of a bus, or between a port and its register. Width is the smaller of the
 launching and capturing bit counts. Main layers carry at least 15% of the hop's wire. Repeaters
 are the buffers and inverters on the hop's paths, and slack is the worst setup slack at SS in the
@@ -160,51 +161,53 @@ functional mode of paths launched by the hop's first stage. No hop is longer tha
 ============== ================== ===== =========== ========= ============ ========= ==========
 Bus            Hop                Width Main layers Repeaters Longest (um) Mean (um) Slack (ps)
 ============== ================== ===== =========== ========= ============ ========= ==========
-descriptor     ports to intake    193   M4 M6       447       140.3        37.4      15.8
-descriptor     intake to hash     121   M3 M4 M5 M6 641       127.5        9.5       11.3
-dispatch       issue to station   166   M3 M4 M5    137       67.7         7.5       57.1
-dispatch       station to B0      236   M4 M6       597       158.7        49.8      90.1
-time base      timer to station   43    M2 M3 M4    43        49.2         15.3      404.1
-time base      station to bank    86    M2 M4 M6    204       127.7        57.5      101.7
-result return  B3 to station      4     M2 M3 M4 M6 16        88.9         23.9      267.3
-result return  station to merge   4     M2 M3 M4 M6 150       120.1        3.6       91.1
-verdict        line to station    29    M4 M6       41        120.1        16.6      146.3
-verdict        station to output  41    M4 M6       46        122.4        20.8      235.9
-verdict        output to ports    41    M4 M6       99        152.2        41.9      76.7
-packet request line to grant      45    M2 M3 M4 M7 50        81.4         7.2       195.0
-packet request grant to queue     60    M3 M4 M5    169       118.5        10.4      133.7
-packet request queue to output    59    M2 M3 M4    10        23.3         2.8       311.3
-packet request output to ports    65    M4          66        82.5         18.2      87.6
-packet data    ports to intake    521   M6          21        90.3         7.2       1.0
-packet data    intake to write    520   M3 M4 M6    566       74.3         5.7       222.7
-packet data    write to macros    521   M3 M4 M5 M6 555       136.5        6.6       83.7
-mirror         read to output     512   M3 M5 M7    172       105.2        12.2      117.6
-mirror         output to ports    580   M5 M7       611       120.8        15.8      45.2
-records        slot to station    307   M4 M6       3020      127.6        11.0      35.9
-records        station to landing 314   M3 M4 M5    617       127.3        13.8      111.8
-records        landing to output  314   M3 M4 M6    164       90.5         8.3       175.2
-records        output to ports    157   M4 M6       580       116.8        22.0      55.3
+descriptor     ports to intake    193   M4 M6       497       141.6        34.4      34.0
+descriptor     intake to hash     121   M3 M4 M5 M6 574       113.7        9.6       30.8
+dispatch       issue to station   166   M3 M4 M5    137       68.6         8.3       79.3
+dispatch       station to B0      236   M4 M6       609       162.7        49.1      97.9
+time base      timer to station   43    M2 M3 M4    43        48.9         14.9      428.6
+time base      station to bank    86    M2 M4 M6    212       142.5        55.3      122.2
+result return  B3 to station      4     M2 M4       16        87.4         21.0      168.1
+result return  station to merge   4     M2 M3 M4 M6 147       176.7        3.6       104.3
+verdict        line to station    29    M4 M6       39        176.7        18.8      207.8
+verdict        station to output  41    M4 M6       45        121.7        21.8      242.5
+verdict        output to ports    41    M4 M6       98        140.8        40.6      90.5
+packet request line to grant      45    M3 M4 M6    47        176.7        7.7       178.3
+packet request grant to queue     60    M3 M4 M5    146       124.3        11.0      149.1
+packet request queue to output    59    M2 M3 M4    14        23.1         2.8       295.5
+packet request output to ports    65    M4 M6       64        67.5         13.0      28.8
+packet data    ports to intake    521   M6          98        90.5         7.4       3.7
+packet data    intake to write    520   M3 M4 M6    569       86.8         6.2       233.5
+packet data    write to macros    521   M3 M4 M5 M6 558       138.7        6.7       112.5
+mirror         read to output     512   M3 M5 M7    121       101.8        11.8      92.3
+mirror         output to ports    580   M3 M5 M7    610       118.0        11.4      2.5
+records        slot to station    307   M4 M6       3030      123.1        11.0      74.7
+records        station to landing 314   M3 M4 M5    595       120.4        13.6      136.1
+records        landing to output  314   M3 M4 M6    75        88.7         8.4       192.0
+records        output to ports    157   M6 M7       551       144.6        22.0      46.7
 ============== ================== ===== =========== ========= ============ ========= ==========
 
-The tightest hops end at the intake registers (descriptor and packet data), whose input budgets
-count from the registers' mean clock arrival. The packet data and mirror hops carry most of the
-hold cells (1,261 and 581), as DR-12 expected for paths into and out of the copy buffer.
+The tightest hops are the mirror output to its ports (2.5 ps) and the packet data intake (3.7 ps),
+whose port budgets count from the registers' mean clock arrival. The packet data and mirror hops
+carry most of the hold cells (1,183 at the packet data intake, 979 into the macros and 1,332 at
+the mirror ports), as DR-12 expected for paths into and out of the copy buffer.
 
 IR drop per rail
 ----------------
 
-Static drop from the sign-off command at the workload's power (323.8 mW on run 09's RTL), with
-the block fed at its M9 supply pins.
+Static drop from the sign-off command at the workload's power, with the block fed at its M9
+supply pins. The register files draw about 9.6 mW each in that run (their Liberty clock energy
+and the specification's 2.0 mW estimate), so the copy-buffer column is the block's hot spot.
 
-==========================================  ==============  ==============
-Layout                                      VDD             VSS
-==========================================  ==============  ==============
-run 09, M8 and M9 straps every 27 um        5.46%           9.70%
-run 09's RTL, M8 and M9 every 13.5 um       7.06%           5.20%
-run 10 (frozen RTL), M8 and M9 every 13.5   6.73%           not finished
-==========================================  ==============  ==============
+==================================================  ==============  ==============
+Layout                                              VDD             VSS
+==================================================  ==============  ==============
+run 09, M8 and M9 straps every 27 um                5.46%           9.70%
+run 09's RTL, M8 and M9 every 13.5 um               7.06%           5.20%
+run 10 (frozen RTL), M8 and M9 every 13.5 um        6.73%           not finished
+run 11, M6 2.7 um, M9 6.75 um, register-file M5     2.18%           1.83%
+==================================================  ==============  ==============
 
-Every worst point is at the copy-buffer column, where each register file reaches the grid through
-one or two M5 strap pairs over its M4 supply bars. The limit is 3% (21 mV), so DR-11 stays open;
-runs/10 gives the cause and the planned macro grid.
-
+The limit is 3% (21 mV). Run 11's worst points are still at the copy-buffer column (15.3 mV on
+VDD beside the east register files, 12.8 mV on VSS at a macro clock buffer there); runs/11 gives
+the grid trials.

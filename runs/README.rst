@@ -22,6 +22,7 @@ Run                          Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Over
 `09-clean-route`_ (run a)    detailed route +0.8      0.0        +1.6       16         0       n/a        139,549
 `09-clean-route`_ (run g)    detailed route +20.6     0.0        +2.8       0          0       37,049     133,368
 `10-first-signoff`_         sign-off       +1.5      0.0        +0.2       0          0       38,783     147,795
+`11-grid-and-tree`_         sign-off       +13.9     0.0        +1.3       1          0       38,833     148,168
 ============================ ============== ========= ========== ========== ========== ======= ========== =========
 
 Synthesis slack is the synthesis tool's own timing of the netlist with ideal clocks and
@@ -41,3 +42,4 @@ routing is the placer's design area (cells and macros, no fill).
 .. _08-first-route: 08-first-route.rst
 .. _09-clean-route: 09-clean-route.rst
 .. _10-first-signoff: 10-first-signoff.rst
+.. _11-grid-and-tree: 11-grid-and-tree.rst
