@@ -134,5 +134,6 @@ audit behind sdc, exceptions, constrained and clocks had followed 1,163 of the 1
 the functional mode when the 60-minute limit stopped it, so those four checks gave no verdict.
 The configuration now gives it six times the default time.
 
-A run of those four checks alone, with the longer limit, had not finished when this record was
-written.
+A run of those four checks alone, with the longer limit, finished the functional mode's audit in
+68 minutes and had the scan-shift mode's still to do when this record was written, so their
+verdict is still open.
