@@ -40,9 +40,10 @@ foreach bterm [$block getBTerms] {
 }
 
 # The sign-off run read hold at FF 1 to 3 ps below this stage's own figure, so hold is repaired
-# to a margin of 4 ps.
+# to a margin of 4 ps. Hold repair keeps 5 ps of setup slack where it adds delay: with none kept,
+# the routed hold cells on an input port's path left setup at SS 3.2 ps short in run 12.
 repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 4
+repair_timing -hold -hold_margin 4 -setup_margin 5
 
 # Hold cells are weak, and one that drives a long wire can break the slew limit, so the
 # electrical repair runs again behind them.
