@@ -108,6 +108,21 @@ Fence fill after routing                  73.3 to 75.0%
 
 Slack and the other figures are the flow's own, on extracted parasitics after the ECO stage.
 
+Hand-off views
+--------------
+
+``make views`` wrote the views of this layout: GDS, LEF abstract, netlist, SDC, and Liberty and
+SPEF for SS and FF, each corner's Liberty in a session of its own, from a copy of the functional
+constraints without ``set_driving_cell``. The fast model keeps the fast delays: the clock to
+``verdict_valid`` table reads 336 to 409 ps in the FF Liberty and 601 to 750 ps in the SS Liberty.
+
+The SS session reports setup at -12.9 ps on the output ``mir_tdata[383]``. The cause is the
+reference for the port budget. That session's timer counts the budget from the reference
+register's early clock arrival (369.3 ps of an early-to-late range of 369.3 to 431.2 ps), while
+the budget is defined from the mean clock arrival. The sign-off run reads +46.7 ps on the same
+port. The Liberty arcs themselves run from the clock port to the outputs, so the reference
+register has no effect on them.
+
 Sign-off
 --------
 
