@@ -92,15 +92,16 @@ of the protocol models are in the specification, "What the models decided".
      - serious
      - Bank logic sits in a fence of about 800 um2 at the channel's mouth, tiles abut, and the
        copy buffer moves to a column east of the bank rows.
-     - Runs 02 and 05 (placement with fences). Run 11: fences sized at 70% hold 73.3 to 75.0% of
-       their area in cells after routing, placed setup slack +21.5 ps, routed +2.5 ps at SS; the
-       layout picture is in the README.
+     - Runs 02 and 05 (placement with fences). Run 13: fences sized at 70% hold 73.3 to 74.8% of
+       their area in cells after routing, placed setup slack +21.5 ps (run 11's placement), routed
+       +3.1 ps at SS in the flow's timing and +13.1 ps in the sign-off run; the layout picture is
+       in the README.
    * - DR-10
      - Sixteen 150-bit record buses with two stations each need 4,800 flops against a
        4,000-cell budget, and 2,400 wires meet at the south edge.
      - serious
      - Records are arbitrated within each quadrant and carried on one bus per quadrant.
-     - Run 01 (cells by unit). Run 11: routed bus plan below (``make bus-plan``).
+     - Run 01 (cells by unit). Run 13: routed bus plan below (``make bus-plan``).
    * - DR-11
      - With only M1 rails under the logic and M8 parallel to them, each rail reached the grid
        through a via stack at an M9 strap, and about 8.5 mV of the 21 mV budget was gone before
@@ -109,8 +110,8 @@ of the protocol models are in the specification, "What the models decided".
      - M1 and M2 rails, M5 and M6 straps over the cells and the macros, M8 and M9 straps from the
        bumps. IR drop is checked on the placed design before freeze.
      - Run 04 (grid). Run 11: M6 straps every 2.7 um, M9 every 6.75 um and an M5 grid over each
-       register file; the sign-off run reads 2.18% on VDD and 1.83% on VSS (see "IR drop per
-       rail" below).
+       register file. The sign-off run on run 13's layout reads 2.17% on VDD and 1.86% on VSS
+       (see "IR drop per rail" below).
    * - DR-12
      - The 4,672 macro inputs need about 50 ps of hold each, two to five buffers, and scan shift
        adds more, so the block can grow by about 25,000 cells after the flow with no room planned
@@ -118,8 +119,8 @@ of the protocol models are in the specification, "What the models decided".
      - moderate
      - Hold buffers are budgeted after synthesis and placed in the fences, HB delay cells are
        allowed, and the synthesis count sets ``NUM_BANKS``.
-     - Run 01 (``NUM_BANKS`` = 8 from the synthesis count). Run 11: 123,665 cells after
-       synthesis and 148,168 after routing, under the 170,000 ceiling.
+     - Run 01 (``NUM_BANKS`` = 8 from the synthesis count). Run 13: 123,665 cells after
+       synthesis and 148,739 after routing, under the 170,000 ceiling.
    * - DR-13
      - The scanner reads an expired row while dispatch's count is zero. Updates to seven other
        rows follow, each with a read, so nothing drains. The eviction write enters in cycle 3 and
@@ -151,7 +152,7 @@ of the protocol models are in the specification, "What the models decided".
 Routed bus plan
 ---------------
 
-From ``make bus-plan`` on the routed design of run 11 (eight banks). A hop is the wiring between
+From ``make bus-plan`` on the routed design of run 13 (eight banks). A hop is the wiring between
 two register stages of a bus, or between a port and its register. Width is the smaller of the
 launching and capturing bit counts. Main layers carry at least 15% of the hop's wire. Repeaters
 are the buffers and inverters on the hop's paths, and slack is the worst setup slack at SS in the
@@ -161,36 +162,36 @@ functional mode of paths launched by the hop's first stage. No hop is longer tha
 ============== ================== ===== =========== ========= ============ ========= ==========
 Bus            Hop                Width Main layers Repeaters Longest (um) Mean (um) Slack (ps)
 ============== ================== ===== =========== ========= ============ ========= ==========
-descriptor     ports to intake    193   M4 M6       497       141.6        34.4      34.0
-descriptor     intake to hash     121   M3 M4 M5 M6 574       113.7        9.6       30.8
-dispatch       issue to station   166   M3 M4 M5    137       68.6         8.3       79.3
-dispatch       station to B0      236   M4 M6       609       162.7        49.1      97.9
-time base      timer to station   43    M2 M3 M4    43        48.9         14.9      428.6
-time base      station to bank    86    M2 M4 M6    212       142.5        55.3      122.2
-result return  B3 to station      4     M2 M4       16        87.4         21.0      168.1
-result return  station to merge   4     M2 M3 M4 M6 147       176.7        3.6       104.3
-verdict        line to station    29    M4 M6       39        176.7        18.8      207.8
-verdict        station to output  41    M4 M6       45        121.7        21.8      242.5
-verdict        output to ports    41    M4 M6       98        140.8        40.6      90.5
-packet request line to grant      45    M3 M4 M6    47        176.7        7.7       178.3
-packet request grant to queue     60    M3 M4 M5    146       124.3        11.0      149.1
-packet request queue to output    59    M2 M3 M4    14        23.1         2.8       295.5
-packet request output to ports    65    M4 M6       64        67.5         13.0      28.8
-packet data    ports to intake    521   M6          98        90.5         7.4       3.7
-packet data    intake to write    520   M3 M4 M6    569       86.8         6.2       233.5
-packet data    write to macros    521   M3 M4 M5 M6 558       138.7        6.7       112.5
-mirror         read to output     512   M3 M5 M7    121       101.8        11.8      92.3
-mirror         output to ports    580   M3 M5 M7    610       118.0        11.4      2.5
-records        slot to station    307   M4 M6       3030      123.1        11.0      74.7
-records        station to landing 314   M3 M4 M5    595       120.4        13.6      136.1
-records        landing to output  314   M3 M4 M6    75        88.7         8.4       192.0
-records        output to ports    157   M6 M7       551       144.6        22.0      46.7
+descriptor     ports to intake    193   M4 M6       446       146.8        35.4      13.5
+descriptor     intake to hash     121   M3 M4 M5 M6 564       135.3        9.6       9.6
+dispatch       issue to station   166   M3 M4 M5    137       68.5         8.3       69.1
+dispatch       station to B0      236   M4 M6       603       156.4        48.9      61.5
+time base      timer to station   43    M2 M3 M4    43        50.4         15.0      426.6
+time base      station to bank    86    M4 M6       213       129.9        55.3      102.1
+result return  B3 to station      4     M2 M3 M4    16        88.1         20.9      185.4
+result return  station to merge   4     M2 M3 M4 M6 145       175.1        3.5       80.0
+verdict        line to station    29    M4 M6       38        175.1        18.8      229.1
+verdict        station to output  41    M4 M6       47        121.0        21.6      224.8
+verdict        output to ports    41    M4 M5 M6    104       118.7        40.3      30.0
+packet request line to grant      45    M3 M4 M6    46        175.1        7.7       163.2
+packet request grant to queue     60    M3 M4 M5    147       123.2        10.9      146.0
+packet request queue to output    59    M2 M3 M4    10        23.0         3.0       324.1
+packet request output to ports    65    M2 M4 M6    64        63.7         12.9      37.2
+packet data    ports to intake    521   M6          18        90.1         7.7       4.0
+packet data    intake to write    520   M3 M4 M6    564       89.2         5.9       223.4
+packet data    write to macros    521   M3 M4 M5 M6 558       136.0        6.5       81.4
+mirror         read to output     512   M3 M5 M7    123       99.5         11.1      20.0
+mirror         output to ports    580   M3 M5 M7    608       119.6        12.1      4.3
+records        slot to station    307   M4 M6       3002      118.2        11.1      30.6
+records        station to landing 314   M3 M4 M5    591       122.7        13.6      121.8
+records        landing to output  314   M3 M4 M6    68        91.5         8.7       180.0
+records        output to ports    157   M4 M6       561       127.5        22.5      63.5
 ============== ================== ===== =========== ========= ============ ========= ==========
 
-The tightest hops are the mirror output to its ports (2.5 ps) and the packet data intake (3.7 ps),
-whose port budgets count from the registers' mean clock arrival. The packet data and mirror hops
-carry most of the hold cells (1,183 at the packet data intake, 979 into the macros and 1,332 at
-the mirror ports), as DR-12 expected for paths into and out of the copy buffer.
+The tightest hops are the packet data intake (4.0 ps) and the mirror output to its ports
+(4.3 ps), whose port budgets count from the registers' mean clock arrival. The packet data and
+mirror hops carry most of the hold cells (1,133 at the packet data intake, 974 into the macros
+and 1,196 at the mirror ports), as DR-12 expected for paths into and out of the copy buffer.
 
 IR drop per rail
 ----------------
@@ -206,8 +207,9 @@ run 09, M8 and M9 straps every 27 um                5.46%           9.70%
 run 09's RTL, M8 and M9 every 13.5 um               7.06%           5.20%
 run 10 (frozen RTL), M8 and M9 every 13.5 um        6.73%           not finished
 run 11, M6 2.7 um, M9 6.75 um, register-file M5     2.18%           1.83%
+run 13, the same grid                               2.17%           1.86%
 ==================================================  ==============  ==============
 
 The limit is 3% (21 mV). Run 11's worst points are still at the copy-buffer column (15.3 mV on
 VDD beside the east register files, 12.8 mV on VSS at a macro clock buffer there); runs/11 gives
-the grid trials.
+the grid trials. Run 13 reads 15.2 mV on VDD and 13.0 mV on VSS.
