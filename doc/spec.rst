@@ -281,7 +281,10 @@ Clock, reset and test
 There is one clock, ``clk``, and so one clock domain. There is no reset of one domain alone and no
 transfer between clocks. The tree is built from the pin at the south centre. Each bank has a clock
 gate (``u_clock_gate``), and so does each 512-bit register group of the copy path. The macro clock
-pins are balanced with the register tree, and both clocks of each copy-buffer macro are ``clk``.
+pins are balanced with the register tree, and both clocks of each copy-buffer macro are ``clk``. Port
+budgets count from the mean clock arrival at the registers, so every register on a port path
+stays within 5% of the period of that mean. The clock-tree stage moves a register that lands more
+than 20 ps from the mean onto a leaf nearer the mean behind the same gate.
 
 A bank's gate is open during reset and the init sweep, while aging is on, and while the bank holds
 an operation in B0 to B3, a write-buffer entry (the reserved one included) or a record in its slot.
