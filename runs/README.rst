@@ -21,8 +21,10 @@ Run                          Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Over
 `08-first-route`_ (last RTL) detailed route -107.3    -27,193    +14.3      18         312     37,277     137,553
 `09-clean-route`_ (run a)    detailed route +0.8      0.0        +1.6       16         0       n/a        139,549
 `09-clean-route`_ (run g)    detailed route +20.6     0.0        +2.8       0          0       37,049     133,368
-`10-first-signoff`_         sign-off       +1.5      0.0        +0.2       0          0       38,783     147,795
-`11-grid-and-tree`_         sign-off       +13.9     0.0        +1.3       1          0       38,833     148,168
+`10-first-signoff`_          sign-off       +1.5      0.0        +0.2       0          0       38,783     147,795
+`11-grid-and-tree`_          sign-off       +13.9     0.0        +1.3       1          0       38,833     148,168
+`12-port-registers`_         detailed route -3.2      -3.2       +4.7       0          0       not read   not read
+`13-eco-setup-margin`_       sign-off       +13.1     0.0        +1.6       0          0       38,798     148,739
 ============================ ============== ========= ========== ========== ========== ======= ========== =========
 
 Synthesis slack is the synthesis tool's own timing of the netlist with ideal clocks and
@@ -43,3 +45,5 @@ routing is the placer's design area (cells and macros, no fill).
 .. _09-clean-route: 09-clean-route.rst
 .. _10-first-signoff: 10-first-signoff.rst
 .. _11-grid-and-tree: 11-grid-and-tree.rst
+.. _12-port-registers: 12-port-registers.rst
+.. _13-eco-setup-margin: 13-eco-setup-margin.rst
