@@ -99,3 +99,20 @@ min = 1.0
 [[goal]]
 figure = "bench_verdict_latency_cycles"
 max = 14
+
+# one mirror beat per cycle while complete copies wait, from FIGURE mirror_burst_rate
+[[goal]]
+figure = "bench_mirror_burst_rate"
+min = 1.0
+
+# outline frozen at RTL freeze: die 358.56 x 179.28 um, 2:1, from 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 64250
+max = 64300
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.999
+max = 2.001
