@@ -143,8 +143,8 @@ Bits        Field        Meaning
 [21:17]     rule         rule index of the flow's latest packet
 [37:22]     countdown    packets left until the next 1-in-N sample
 [59:38]     last_seen    timestamp of the latest packet
-[87:60]     packets      packet count, modulo 2^28
-[127:88]    bytes        byte count, modulo 2^40
+[87:60]     packets      packets since the flow started or since its last interim record
+[127:88]    bytes        bytes since the flow started or since its last interim record
 ==========  ===========  ==========================================================
 
 A traffic descriptor updates its row. It hits when the row is valid and its key tag equals the
@@ -266,16 +266,16 @@ the scheduler picks it. An interval of 0 means no limit. Writing ``SESSION[s]`` 
 Export stream
 -------------
 
-``rec_tdata`` carries four kinds of item, one per transfer.
+``rec_tdata`` carries five kinds of item, one per transfer.
 
 =========  =============  ===================================================================
 Bits       Field          Meaning
 =========  =============  ===================================================================
 [3:0]      type           1 aging eviction, 2 replacement, 3 flow read response,
-                          4 register read response
-[15:4]     flow           flow index (types 1 to 3), else 0
+                          4 register read response, 5 interim record
+[15:4]     flow           flow index (types 1, 2, 3 and 5), else 0
 [27:16]    request_tag    tag of the configuration packet (types 3 and 4), else 0
-[155:28]   state          the 128-bit flow state as it was in the row (types 1 to 3)
+[155:28]   state          the 128-bit flow state as it was in the row (types 1, 2, 3 and 5)
 [43:28]    address        register address (type 4)
 [107:44]   data           register value (type 4)
 [255:156]  reserved       always 0
@@ -283,23 +283,51 @@ Bits       Field          Meaning
 
 Bits not named for a type are 0. An aging record and a replacement record carry the flow's state
 before it left. A flow read response carries the row as it stood after every earlier descriptor.
+An interim record carries the row as the scanner read it, with the counts since the flow started
+or since its previous interim record, and the flow stays in its row with both counts at 0 (see
+`Aging`_).
 
-Read responses are never lost: dispatch reserves room for each read before it enters a bank, and
-holds the read while no room is free. A replacement record that finds its bank's record slot full
-is dropped and counted in ``RECORD_DROPS``. Aging reads are issued only when the record slot has
-room, so aging records are never dropped; with the export stream stopped, aging pauses.
+Read responses are never lost, because dispatch reserves room for each read before it enters a
+bank and holds the read while no room is free. Aging and interim records are never lost either,
+because the scanner waits for room and the row keeps its state until it has it. A replacement
+record that finds no room in its bank's record slot is dropped and counted in ``RECORD_DROPS``. This
+happens only while the export stream is stopped or over-subscribed. With ``rec_tready`` high, a
+single bank can send one replacement record per cycle without a drop, for example from two flows
+that alternate on one row. A drop needs another item in the same cycle of that bank's quadrant or
+of the stream (a record of another bank or a register read response). With ``rec_tready`` held low
+from an idle start, one bank's first eight records are kept and every later replacement record is
+dropped until the stream moves.
 
 Aging
 -----
 
 The time base ``TIME_BASE`` is a 22-bit count of ticks. Each accepted traffic descriptor loads it
 with its timestamp. Between descriptors it advances by one every ``TICK_CYCLES`` cycles, and a value
-of 0 stops it. When ``AGING_TIMEOUT`` is not 0, each bank scans its rows in order in cycles that
-updates leave free, and evicts a valid flow whose age ``(TIME_BASE - last_seen) mod 2^22`` exceeds
-the timeout: the row becomes invalid and an aging record (type 1) leaves. The bank sees the time
-base up to 8 cycles late, so a flow's own timestamp can be newer than the bank's time base. An age
-of 2^21 or more is therefore taken as negative, and such a flow is not evicted. The timeout must be
-below 2^21. A full scan of an idle bank takes about 260 cycles.
+of 0 stops it. After the init sweep each bank scans its rows in order in cycles that updates leave
+free, whatever the value of ``AGING_TIMEOUT``. A full scan of an idle bank takes about 260 cycles.
+
+When ``AGING_TIMEOUT`` is not 0, the scan evicts a valid flow whose age
+``(TIME_BASE - last_seen) mod 2^22`` exceeds the timeout. The row becomes invalid and an aging record
+(type 1) leaves. The bank sees the time base up to 8 cycles late, so a flow's own timestamp can be
+newer than the bank's time base. An age of 2^21 or more is therefore taken as negative, and such a
+flow is not evicted. The timeout must be below 2^21.
+
+The scan also keeps the counters from wrapping. When it finds bit 27 of packets or bit 39 of bytes
+set in a valid flow that it does not evict, an interim record (type 5) leaves with the row as read,
+and the row keeps its valid bit, key tag, rule, countdown and last seen time with packets and bytes
+set to 0. A flow that is due for eviction and has a top bit set leaves one aging record (type 1) and
+no interim record. Every packet of a flow is counted in exactly one of its records, so its totals
+are the sum of its interim records and its last aging or replacement record. For example, an
+interim record of 2^27 + 5 packets followed by an aging record of 10 packets means 2^27 + 15
+packets. A flow read (type 3) returns the counts since the last interim record.
+
+A byte count needs at least 33,556,480 packets (24.9 ms at one per cycle) to go from its top bit
+to a wrap, and a packet count 2^27. No count wraps while the bank gets at least 256 free cycles for
+the scan in every 33,556,480 cycles. A bank that receives a command in every cycle, or one in every
+second cycle on distinct rows, or whose record slot stays full because the export stream is
+stopped, gets no free cycles. If such traffic lasts that long, a wrap is possible and is not
+reported. A row whose aging read is directly followed by a command of the same row is not checked in
+that pass and waits for the next one.
 
 Configuration
 -------------
@@ -349,7 +377,7 @@ Address         Name            Type  Fields                                    
 0x0402          REPLACEMENTS    ro    flows replaced by another flow                      0
 0x0403          COPY_DROPS      ro    sampled descriptors that got no copy unit           0
 0x0404          STALE_BEATS     ro    read-data beats discarded                           0
-0x0405          RECORD_DROPS    ro    replacement records dropped                         0
+0x0405          RECORD_DROPS    ro    replacement records dropped for want of slot room   0
 0x0406          EVICTIONS       ro    flows evicted by aging                              0
 0x0407          COPIES_SENT     ro    mirror packets sent                                 0
 0x0408          SAMPLED         ro    traffic descriptors with sample set                 0
@@ -390,6 +418,12 @@ Read with the export stream stopped                held at dispatch until room i
 Full copy buffer or session reserve reached        copy dropped and counted; the descriptor is not delayed
 Full request queue                                 copy dropped and counted
 Full record slot                                   replacement record dropped and counted; aging waits
+Replacements at one per cycle in one bank          every record leaves while ``rec_tready`` is high
+                                                   and no other record or response competes
+Aging read finds a counter's top bit set           interim record (type 5), counts cleared, flow stays
+Same, and the flow is due for eviction             one aging record (type 1) with the whole counts
+Counter check against an update of the same row    applied in the order they reach the bank; each packet
+                                                   is counted in exactly one record
 Read data for a unit that is not open              beat discarded and counted
 Two units complete in one cycle                    the order between them in their session is free
 Reset in mid-traffic                               all in flight is discarded; owed verdicts are lost

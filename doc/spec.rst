@@ -29,7 +29,7 @@ BANK_LATENCY         4      bank input register to bank result register
 WB_ENTRIES           6      write-buffer entries that dispatch accounts for
 WB_ENTER_DELAY       3      cycles from B0 to the write entering the buffer
 READ_CREDITS         2      flow and register reads in flight, each with room reserved
-record slot          3      entries per bank (READ_CREDITS + 1)
+record slot          4      entries per bank (READ_CREDITS + 2)
 UNITS                128    copy units of 128 bytes (two beats)
 request queue        8      read requests waiting for pb_req_ready
 skid buffer          4      descriptors held at the centre while dispatch holds
@@ -193,6 +193,17 @@ goes to one more entry that is reserved for it, or merges into a regular entry o
 own-work write is outstanding, from its read until it drains, and the reserved entry drains only
 when the regular buffer is empty. Dispatch's count therefore never sees own work.
 
+An aging read writes its row back in two cases: an eviction, which leaves the row invalid, and a
+counter clear after an interim record, which leaves the row with packets and bytes at 0 (see
+`Counter check`_). Both are the same kind of own-work write, decided at B2 and written at
+B3, and the rules above apply to the counter clear unchanged. The read issues only with the regular
+buffer and the reserved entry empty. At B2 the op needs the reserved entry free and no own-work
+write of the op ahead still at B3, exactly as for an eviction, and without that the row is left
+as it is and the scanner returns to it. At B3 the clear takes the reserved entry, or merges into the
+regular entry of its row when an earlier command of that row still has one. An own-work write
+followed by seven updates to other rows is thus covered by the reserved entry whichever of the two
+writes it is, and an op that takes its copy from B3 or the buffer sees the cleared counters.
+
 After reset every bank writes zeros to its 256 rows, one per cycle, and raises ``init_done``. The
 intake keeps ``desc_ready`` low until every bank is done.
 
@@ -209,12 +220,20 @@ at a random point of its count. This matters because about 22% of 1,024 active f
 Records and read credits
 ------------------------
 
-A bank's record slot holds three records. A flow read response always enters it. A replacement
-record enters only when more than READ_CREDITS entries are free, and is dropped and counted
-otherwise, because an update can't wait. An aging read starts only when the slot and the regular
-buffer are empty. Its eviction is decided at B2 against the slot as it then stands. With no room
-beyond READ_CREDITS the row is left as it is and the scanner returns to it, so an aging record is
-never dropped and aging pauses while the export stream is stopped.
+A bank's record slot holds four records (READ_CREDITS + 2). A flow read response always enters it.
+Any other record (replacement, aging or interim) enters only when more than READ_CREDITS entries
+are free at the start of the cycle, that is when the slot holds at most one record. A replacement
+record without room is dropped and counted, because an update can't wait. An aging read starts only
+when the slot and the regular buffer are empty, and its eviction or interim record is decided at
+B2 against the slot as it then stands. With no room beyond READ_CREDITS the row is left as it is
+and the scanner returns to it, so aging and interim records are never dropped, and the scanner
+pauses while the export stream is stopped.
+
+The slot can't overflow. A read credit comes back only when its response has left on the rec port,
+so the read responses in a bank's slot and those still on their way to it are never more than
+READ_CREDITS. A record that is not a read enters with at most one record ahead of it, which leaves
+the slot with at most two records, *r* of them reads, and at most READ_CREDITS - *r* reads can
+follow. That makes at most four.
 
 Room for read responses is reserved where the read is issued. Dispatch holds a flow read or
 register read (configuration opcodes 2 and 3) while all READ_CREDITS credits are taken, and
@@ -230,9 +249,53 @@ read pointer, count and valid flop, and an item enters the queue when it had roo
 the cycle. At 16 banks the workload makes about 0.12 replacement records per cycle, well within
 one record per cycle.
 
-A replacement record enters its slot only when the slot is empty (three entries, READ_CREDITS
-free), and a record pushed at B2 can leave at the earliest in the next cycle, so back-to-back
-replacements in one bank still lose every second record even while ``rec_tready`` is high.
+Slot depth
+^^^^^^^^^^
+
+A record is pushed into the slot at the edge that ends B2. The quadrant arbiter sees it in the next
+cycle and grants it in that cycle when the quadrant has a landing credit and the round robin reaches
+the bank, and the record leaves the slot at the end of that cycle. The admission of the next record
+at B2 is decided from the slot's count at the start of the same cycle, which still holds the leaving
+record, because the grant comes back from the quadrant too late to enter the B2 decision. A bank
+that pushes one record per cycle therefore needs an entry for the record that leaves, an entry for
+the record that enters and READ_CREDITS entries kept for reads, or READ_CREDITS + 2 = 4 entries.
+With three entries such a bank loses every second record while ``rec_tready`` is high.
+
+One record per cycle is the most a bank can make, because one op passes B2 per cycle, and dispatch
+lets a bank reach it without a hold. Two flows that alternate on one row replace each other with
+every packet, and each update supersedes the write of the update before it, so dispatch's count
+never grows (see `Write buffer and dispatch's count`_). Commands to distinct rows are held at the
+seventh in a row and then run at one in two cycles at most.
+
+For example, take flows A and B on row 5 of bank 2, sent alternately at one per cycle with
+``rec_tready`` high and no other records in the block. In cycle *t* the update of B is at B2 and
+replaces A. The quadrant has all four credits, and a credit is back four cycles after its grant, so
+it grants its bank in every cycle.
+
+=========  =============  ======  ===============================  ===============================
+Cycle      At B2          Record  3 entries (slot, record)         4 entries (slot, record)
+=========  =============  ======  ===============================  ===============================
+*t*        B replaces A   1 (A)   0, enters                        0, enters
+*t* + 1    A replaces B   2 (B)   1 (record 1 leaves), dropped     1 (record 1 leaves), enters
+*t* + 2    B replaces A   3 (A)   0, enters                        1 (record 2 leaves), enters
+*t* + 3    A replaces B   4 (B)   1 (record 3 leaves), dropped     1 (record 3 leaves), enters
+=========  =============  ======  ===============================  ===============================
+
+With four entries the slot holds one record at the start of every cycle and nothing is lost. The
+depth is also a power of two, so the slot's 2-bit pointers wrap by themselves and no read of the
+slot can index past its end.
+
+The drain keeps up with one record per cycle while ``rec_tready`` is high and nothing else asks for
+the same cycle of the quadrant bus or of the export stream: a record of another bank of the
+quadrant, a record from another quadrant's landing queue, or a register read response, which goes
+out first. These are the cases in which the export stream is over-subscribed. A lost cycle in a
+stream of one record per cycle lifts the slot to two records, and the next replacement record is
+dropped and counted.
+
+With ``rec_tready`` held low, a bank's records fill the two-item output queue, the four entries of
+its quadrant's landing queue and two entries of its slot. Starting from an empty export path with no
+reads, the first eight records of one bank are kept, and every later replacement record is dropped
+and counted in ``RECORD_DROPS`` until the stream moves again.
 
 Copy path
 ---------
@@ -275,6 +338,65 @@ a station and may be up to 8 cycles late. The timeout is limited to less than 2^
 22-bit range, so a flow idle for longer than the timeout is evicted well before its age can wrap. An
 idle bank scans its 256 rows in about 260 cycles.
 
+Counter check
+^^^^^^^^^^^^^
+
+The packet counter has 28 bits and wraps after 2^28 updates, 0.2 s for one flow at one packet per
+cycle. The byte counter has 40 bits and wraps after 2^40 bytes, about 110 s of a flow at 80 Gb/s.
+A long-lived flow would then leave a record with wrong counts, so the scanner also watches the
+counters. When an
+aging read finds bit 27 of packets or bit 39 of bytes set and does not evict the flow, the bank
+sends an interim record (type 5) that carries the row as it was read, and writes the row back with
+packets and bytes at 0. Valid, key tag, rule, countdown and last-seen time stay as they were, so the
+flow keeps its row and its place in the 1-in-*N* count. The write is own work (see `Own work`_).
+When the flow is due for eviction as well, it leaves one aging record (type 1) with its whole counts
+and no interim record.
+
+The counts add up exactly. The aging op passes B2 at one point in the stream of updates of its row.
+Every update before it is in the interim record, and every update after it takes its copy from B3
+or the buffer, with the counters at 0, and is counted in the next record of the flow. A flow's
+totals are therefore the sum of its interim records and its final record (aging or replacement).
+For example, a flow whose interim record says 2^27 + 5 packets and 5,000,000,000 bytes, followed by
+ten packets of 100 bytes and eviction, leaves an aging record of 10 packets and 1,000 bytes, and its
+totals are 2^27 + 15 packets and 5,000,001,000 bytes. An aging record right after an interim record
+can carry 0 packets and 0 bytes. A flow read returns the counts since the last interim record, and a
+flow clear discards them.
+
+The scanner runs whenever the init sweep is done, also with ``AGING_TIMEOUT`` at 0. It then
+only checks the counters and evicts nothing. A scanner that stopped with aging off would let the
+counters wrap.
+
+Scan rate and the wrap window
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The scanner reads one row in every cycle in which B0 has no command, the regular buffer, the
+reserved entry and the record slot are empty, and the op at B1 is not on the scan row. A pass is
+256 such cycles, about 260 cycles in an idle bank. A row whose aging op is directly followed by a
+command of the same row is not checked in that pass (the command takes the row through the loop,
+so the op writes nothing) and waits for the next one.
+
+From the update that sets a top bit to a wrap, the flow needs at least 2^27 more updates for the
+packet counter. For the byte counter it needs at least 2^39 - 16,382 bytes (the setting update may
+have passed 2^39 by up to 16,382), at no more than 16,383 bytes per packet, which is at least
+33,556,480 updates. Each update takes a cycle of the flow's bank, so a wrap is found in time when
+the bank makes a full pass within 33,556,480 cycles (24.9 ms). An idle bank needs about 260.
+
+The scanner only gets the cycles that traffic leaves, so this bound holds only for banks that get
+256 scanner cycles in that window. Two kinds of traffic to one bank leave none: a command in every
+cycle (one flow, or two flows on one row, at one packet per cycle), and commands to distinct rows in
+every second cycle, where each free cycle drains the write of an earlier command. The scanner also
+waits while records fill the slot, for example while the export stream is stopped. A bank that gets
+half of all descriptors or more in this way for 24.9 ms, while one of its flows receives 2^25
+packets of the largest size, can still wrap a byte counter, and nothing reports it. The
+specification does not cover that case.
+
+The directed test of the counter check does not send 2^27 packets. After the init sweep the
+testbench writes a flow's row straight into the arrays of the two macro models (``u_ram_lo`` and
+``u_ram_hi`` of the bank), with packets or bytes just below their top bit, while the bank holds no
+op, buffer entry or record for that row. The reference model gets the same row. The test then sends
+packets of that flow until a top bit is set and checks the interim record and the totals. No
+configuration opcode writes a row.
+
 Clock, reset and test
 ---------------------
 
@@ -286,8 +408,8 @@ budgets count from the mean clock arrival at the registers, so every register on
 stays within 5% of the period of that mean. The clock-tree stage moves a register that lands more
 than 20 ps from the mean onto a leaf nearer the mean behind the same gate.
 
-A bank's gate is open during reset and the init sweep, while aging is on, and while the bank holds
-an operation in B0 to B3, a write-buffer entry (the reserved one included) or a record in its slot.
+A bank's gate is open during reset and the init sweep, and after the sweep it stays open, because
+the scanner runs in every free cycle whatever the timeout (see `Counter check`_).
 The intake gate of the copy fill is open while any unit waits for data and in the cycle after a
 request leaves on ``pb_req``. The output and skid gates of the mirror egress open only for a beat
 or skid data to load. Every gate enable comes from registers, so no input port meets a gate's
@@ -581,16 +703,18 @@ Both models are small, and the cases below are covered by the testbench or by re
   modulo 3 when the dropped write of a superseded command let streams of one row run without a
   hold, which took both bank runs past five minutes.
 * Aging expiry is a free choice at B2, so the time base, the tick and the timeout are not modelled,
-  and neither are the 8-cycle lag of the time base and the wrap of the 22-bit age.
+  and neither are the 8-cycle lag of the time base and the wrap of the 22-bit age. The counter check
+  and its interim record and counter clear are not modelled either, and no model run covers them.
 * A row never has more than one buffer entry (the model checks this), so at two rows the real
   buffer holds at most two entries, and the three-row run uses a two-entry buffer, so a hold rule that is one entry too loose was not caught within five minutes. The count
   is checked against the real buffer, not against the six-entry bound. The case of the eviction
   behind an older write needs three rows and four entries, a size that does not finish in five
   minutes, so it was found by a longer run and is not part of ``run_models.sh``. Three rows with
   three, four or six entries do not finish within ten minutes on four threads.
-* The bank model uses one read credit and a two-entry slot (READ_CREDITS + 1, as in the design),
-  and it has no register reads, other banks, quadrant arbiters or export queue. Its export stream
-  takes the oldest slot item.
+* The bank model uses one read credit and a two-entry slot (READ_CREDITS + 1, the depth before the
+  slot grew to READ_CREDITS + 2), and it has no register reads, other banks, quadrant arbiters or
+  export queue. Its export stream takes the oldest slot item. It has not been run with the
+  four-entry slot.
 * The fixed latency from dispatch to the bank, the broadcast and return trees, the skid buffer and
   the stop to ``desc_ready`` are not modelled. Commands arrive at B0 or are held.
 * Reset is one step in both models, not the four-cycle pipeline, and the bank's rows start with
