@@ -283,13 +283,13 @@ Bits       Field          Meaning
 
 Bits not named for a type are 0. An aging record and a replacement record carry the flow's state
 before it left. A flow read response carries the row as it stood after every earlier descriptor.
-An interim record carries the row as the scanner read it, with the counts since the flow started
-or since its previous interim record, and the flow stays in its row with both counts at 0 (see
-`Aging`_).
+An interim record carries the row as the scan or a traffic descriptor read it, with the counts
+since the flow started or since its previous interim record (see `Interim records`_).
 
 Read responses are never lost, because dispatch reserves room for each read before it enters a
-bank and holds the read while no room is free. Aging and interim records are never lost either,
-because the scanner waits for room and the row keeps its state until it has it. A replacement
+bank and holds the read while no room is free. Aging records are never lost either, because the
+scanner waits for room and the row keeps its state until it has it. An interim record that finds no
+room is not sent, and its counts stay in the row for a later record. A replacement
 record that finds no room in its bank's record slot is dropped and counted in ``RECORD_DROPS``. This
 happens only while the export stream is stopped or over-subscribed. With ``rec_tready`` high, a
 single bank can send one replacement record per cycle without a drop, for example from two flows
@@ -303,31 +303,45 @@ Aging
 
 The time base ``TIME_BASE`` is a 22-bit count of ticks. Each accepted traffic descriptor loads it
 with its timestamp. Between descriptors it advances by one every ``TICK_CYCLES`` cycles, and a value
-of 0 stops it. After the init sweep each bank scans its rows in order in cycles that updates leave
-free, whatever the value of ``AGING_TIMEOUT``. A full scan of an idle bank takes about 260 cycles.
+of 0 stops it. When ``AGING_TIMEOUT`` is not 0, each bank scans its rows in order in cycles that
+updates leave free, and evicts a valid flow whose age ``(TIME_BASE - last_seen) mod 2^22`` exceeds
+the timeout. The row becomes invalid and an aging record (type 1) leaves. The bank sees the time
+base up to 8 cycles late, so a flow's own timestamp can be newer than the bank's time base. An age
+of 2^21 or more is therefore taken as negative, and such a flow is not evicted. The timeout must be
+below 2^21. A full scan of an idle bank takes about 260 cycles. The scan also checks the counters of
+the flows that it does not evict (see `Interim records`_).
 
-When ``AGING_TIMEOUT`` is not 0, the scan evicts a valid flow whose age
-``(TIME_BASE - last_seen) mod 2^22`` exceeds the timeout. The row becomes invalid and an aging record
-(type 1) leaves. The bank sees the time base up to 8 cycles late, so a flow's own timestamp can be
-newer than the bank's time base. An age of 2^21 or more is therefore taken as negative, and such a
-flow is not evicted. The timeout must be below 2^21.
+Interim records
+---------------
 
-The scan also keeps the counters from wrapping. When it finds bit 27 of packets or bit 39 of bytes
-set in a valid flow that it does not evict, an interim record (type 5) leaves with the row as read,
-and the row keeps its valid bit, key tag, rule, countdown and last seen time with packets and bytes
-set to 0. A flow that is due for eviction and has a top bit set leaves one aging record (type 1) and
-no interim record. Every packet of a flow is counted in exactly one of its records, so its totals
-are the sum of its interim records and its last aging or replacement record. For example, an
-interim record of 2^27 + 5 packets followed by an aging record of 10 packets means 2^27 + 15
-packets. A flow read (type 3) returns the counts since the last interim record.
+An interim record (type 5) keeps a flow's counters from wrapping. It is sent when bit 27 of packets
+or bit 39 of bytes, the top bits, is found set in a valid flow that stays in its row.
 
-A byte count needs at least 33,556,480 packets (24.9 ms at one per cycle) to go from its top bit
-to a wrap, and a packet count 2^27. No count wraps while the bank gets at least 256 free cycles for
-the scan in every 33,556,480 cycles. A bank that receives a command in every cycle, or one in every
-second cycle on distinct rows, or whose record slot stays full because the export stream is
-stopped, gets no free cycles. If such traffic lasts that long, a wrap is possible and is not
-reported. A row whose aging read is directly followed by a command of the same row is not checked in
-that pass and waits for the next one.
+A traffic descriptor that hits and reads a row with a top bit set sends an interim record with the
+row as it was before this packet. It then writes the row as any hit does, except that packets is 1
+and bytes is the descriptor's length. The record needs room in the record slot, exactly as a
+replacement record does. Without room the descriptor is counted as usual, the top bit stays set,
+and the flow's next descriptor tries again. Such a deferred record is not a drop and is not counted
+in ``RECORD_DROPS``. A descriptor that replaces a flow sends only the replacement record, which
+carries the whole counts.
+
+When aging is on, the scan makes the same check on a valid flow that it does not evict. The interim
+record carries the row as read, and the row keeps its valid bit, key tag, rule, countdown and last
+seen time with packets and bytes set to 0. A flow that is due for eviction and has a top bit set
+leaves one aging record (type 1) and no interim record.
+
+Every packet of a flow is counted in exactly one of its records, so its totals are the sum of its
+interim records and its last aging or replacement record. For example, an interim record of 2^27
+packets from the scan, an interim record of 2^27 + 1 packets from a descriptor and an aging record
+of 10 packets mean 2^28 + 11 packets. The descriptor that sent the second interim record is one of
+the 10. A flow read (type 3) returns the counts since the last interim record. Only one interim
+record leaves each time a top bit is set.
+
+A byte count needs at least 33,556,480 packets to go from its top bit to a wrap, and a packet count
+2^27. Each of those packets tries to send the interim record, so a count can wrap only if the flow
+receives that many packets while its bank's record slot never has room. That means the export
+stream was stopped or over-subscribed for that long, at least 24.9 ms at one packet per cycle. Such
+a wrap is not reported.
 
 Configuration
 -------------
@@ -420,10 +434,19 @@ Full request queue                                 copy dropped and counted
 Full record slot                                   replacement record dropped and counted; aging waits
 Replacements at one per cycle in one bank          every record leaves while ``rec_tready`` is high
                                                    and no other record or response competes
+Hit that reads a counter's top bit set             interim record (type 5) with the row before the
+                                                   packet; the counts start from this packet
+Same, with no room in the record slot              counted as usual; the next packet of the flow
+                                                   tries again; nothing dropped or counted
+Replacement of a flow with a top bit set           only the replacement record, with the whole counts
 Aging read finds a counter's top bit set           interim record (type 5), counts cleared, flow stays
 Same, and the flow is due for eviction             one aging record (type 1) with the whole counts
-Counter check against an update of the same row    applied in the order they reach the bank; each packet
-                                                   is counted in exactly one record
+Interim record against a flow read or clear        applied in the order they reach the bank; a read
+                                                   returns the counts since the last interim record
+                                                   ahead of it; a clear ahead leaves nothing to report
+Scan and descriptor check one row back to back     one interim record; the later op finds the counts
+                                                   started again, or the scan leaves the check to the
+                                                   descriptor directly behind it
 Read data for a unit that is not open              beat discarded and counted
 Two units complete in one cycle                    the order between them in their session is free
 Reset in mid-traffic                               all in flight is discarded; owed verdicts are lost

@@ -108,8 +108,8 @@ Stage  Work
 B0     input register; compare of the row with B1, B2, B3 and the buffer; macro read, drain,
        aging read or init write; copy of a forwarded row from B3 or the buffer
 B1     macro access (218 ps typical); copy of a forwarded row from B3
-B2     read-data register; 2:1 mux with the B3 result; tag check, counters, countdown, threshold
-       compare; record slot push
+B2     read-data register; 2:1 mux with the B3 result; tag check, counters and their top bits,
+       countdown, threshold compare; record slot push
 B3     result register; write-buffer insert; result to the return tree
 =====  ==========================================================================================
 
@@ -179,8 +179,8 @@ B3 or buffer          at B0, into the op's data register
 none                  macro read data, registered at B2
 ====================  ============================================================
 
-Only the loop is read at B2. It holds the 2:1 forward mux and the 40-bit byte add, so it closes in
-one cycle beside the macros. Every other copy is taken while its source still exists, because a
+Only the loop is read at B2. It holds the 2:1 forward mux, the 40-bit byte add and the counter
+select behind it (see `Counter check`_), so it closes in one cycle beside the macros. Every other copy is taken while its source still exists, because a
 buffer entry can drain, and an op that writes nothing leaves no entry (see `What the models
 decided`_).
 
@@ -202,7 +202,9 @@ write of the op ahead still at B3, exactly as for an eviction, and without that 
 as it is and the scanner returns to it. At B3 the clear takes the reserved entry, or merges into the
 regular entry of its row when an earlier command of that row still has one. An own-work write
 followed by seven updates to other rows is thus covered by the reserved entry whichever of the two
-writes it is, and an op that takes its copy from B3 or the buffer sees the cleared counters.
+writes it is, and an op that takes its copy from B3 or the buffer sees the cleared counters. An
+update that sends an interim record is not own work. Its own write carries the new counts, so
+neither the reserved entry nor dispatch's count is involved.
 
 After reset every bank writes zeros to its 256 rows, one per cycle, and raises ``init_done``. The
 intake keeps ``desc_ready`` low until every bank is done.
@@ -223,15 +225,18 @@ Records and read credits
 A bank's record slot holds four records (READ_CREDITS + 2). A flow read response always enters it.
 Any other record (replacement, aging or interim) enters only when more than READ_CREDITS entries
 are free at the start of the cycle, that is when the slot holds at most one record. A replacement
-record without room is dropped and counted, because an update can't wait. An aging read starts only
-when the slot and the regular buffer are empty, and its eviction or interim record is decided at
-B2 against the slot as it then stands. With no room beyond READ_CREDITS the row is left as it is
-and the scanner returns to it, so aging and interim records are never dropped, and the scanner
-pauses while the export stream is stopped.
+record without room is dropped and counted, because an update can't wait. An update's interim
+record without room is not sent, and the update counts as usual, so the flow's next update tries
+again and nothing is lost (see `Counter check`_). An aging read starts only when the slot and the
+regular buffer are empty, and its eviction or interim record is decided at B2 against the slot as
+it then stands. With no room beyond READ_CREDITS the row is left as it is and the scanner returns
+to it, so aging records are never dropped, and the scanner pauses while the export stream is
+stopped.
 
 The slot can't overflow. A read credit comes back only when its response has left on the rec port,
 so the read responses in a bank's slot and those still on their way to it are never more than
-READ_CREDITS. A record that is not a read enters with at most one record ahead of it, which leaves
+READ_CREDITS. An op pushes at most one record, since an update that replaces its flow sends no
+interim record. A record that is not a read enters with at most one record ahead of it, which leaves
 the slot with at most two records, *r* of them reads, and at most READ_CREDITS - *r* reads can
 follow. That makes at most four.
 
@@ -343,28 +348,69 @@ Counter check
 
 The packet counter has 28 bits and wraps after 2^28 updates, 0.2 s for one flow at one packet per
 cycle. The byte counter has 40 bits and wraps after 2^40 bytes, about 110 s of a flow at 80 Gb/s.
-A long-lived flow would then leave a record with wrong counts, so the scanner also watches the
-counters. When an
-aging read finds bit 27 of packets or bit 39 of bytes set and does not evict the flow, the bank
-sends an interim record (type 5) that carries the row as it was read, and writes the row back with
-packets and bytes at 0. Valid, key tag, rule, countdown and last-seen time stay as they were, so the
-flow keeps its row and its place in the 1-in-*N* count. The write is own work (see `Own work`_).
-When the flow is due for eviction as well, it leaves one aging record (type 1) with its whole counts
-and no interim record.
+A long-lived flow would then leave a record with wrong counts. The bank therefore checks the top
+bits, bit 27 of packets and bit 39 of bytes, in two places, in every update that keeps its flow and
+in every aging read. When a top bit is set, an interim record (type 5) leaves with the state as
+read and the counts start again, while the flow keeps its row and its place in the 1-in-*N* count.
 
-The counts add up exactly. The aging op passes B2 at one point in the stream of updates of its row.
-Every update before it is in the interim record, and every update after it takes its copy from B3
-or the buffer, with the counters at 0, and is counted in the next record of the flow. A flow's
-totals are therefore the sum of its interim records and its final record (aging or replacement).
-For example, a flow whose interim record says 2^27 + 5 packets and 5,000,000,000 bytes, followed by
-ten packets of 100 bytes and eviction, leaves an aging record of 10 packets and 1,000 bytes, and its
-totals are 2^27 + 15 packets and 5,000,001,000 bytes. An aging record right after an interim record
-can carry 0 packets and 0 bytes. A flow read returns the counts since the last interim record, and a
-flow clear discards them.
+An update that hits (same key tag, no replacement) and finds a top bit set in the state it reads at
+B2 sends the interim record with that state, which is the flow before this packet. It writes the
+row as any hit does, except that packets is 1 and bytes is the packet's length, the counts that a
+new flow starts with. The record enters the slot under the replacement record's rule (more than
+READ_CREDITS entries free). Without room the update counts as usual and the top bit stays set, so
+the flow's next update tries again. Nothing is dropped, and ``RECORD_DROPS`` does not count a
+deferred interim record. An update that misses sends only its replacement record, which carries the
+old flow's whole counts whatever its top bits. The update's own write carries the new counts, so
+its interim record needs no write of its own and the write buffer rules are unchanged.
 
-The scanner runs whenever the init sweep is done, also with ``AGING_TIMEOUT`` at 0. It then
-only checks the counters and evicts nothing. A scanner that stopped with aging off would let the
-counters wrap.
+When ``AGING_TIMEOUT`` is not 0, an aging read that finds a top bit set in a valid flow that it does
+not evict sends an interim record with the row as read, and writes the row back with packets and
+bytes at 0. Valid, key tag, rule, countdown and last-seen time stay as they were. The write is own
+work (see `Own work`_). When the flow is due for eviction as well, it leaves one aging record
+(type 1) with its whole counts and no interim record. The scanner's check finds a flow that has
+gone idle with a top bit set, and the update's check covers a flow whose bank is too busy to be
+scanned.
+
+The update's check sits on the B2 loop, which closes in one cycle (see `Forwarding`_). The counters
+already pass a 2:1 mux after the adder, which takes the sum on a hit and the packet's own counts on
+a miss. The check only widens that mux's select, which now takes the packet's own counts on a miss
+or on a hit with a top bit set and room in the slot. The top bits come straight from the read state
+(the read-data register or the forward mux) and the slot's count is a register, so the select is
+ready well before the 40-bit sum and the path through the adder keeps its depth.
+
+Every packet is counted in exactly one record. An update's interim record holds every packet before
+that update, and the update's own packet starts the new counts. The scanner's interim record holds
+every update that passed B2 before the aging op, and every later update takes its copy from B3 or
+the buffer, with the counters at 0. A flow's totals are therefore the sum of its interim records
+and its final record (aging or replacement). A flow read returns the counts since the last interim
+record ahead of it, and a flow clear discards them.
+
+Only one interim record leaves each time a top bit is set, because the op that sends it also starts
+the counts again and every later op of the row takes that result through forwarding. When the
+scanner reaches a row in the cycle before an update of the same row, the aging op makes no check
+(see `Scan rate and the wrap window`_) and the update makes it instead. An aging read that follows
+an update's interim record takes the new counts from B3 or the buffer and finds the top bits clear.
+
+For example, take a flow of 100-byte packets in a bank with aging on. Its bytes stay far below
+their top bit and follow the packets, so the table shows packets only. The flow has received
+2^27 - 1 packets when the example starts.
+
+======  =============================  ===============  ===================  =================
+Step    Op at B2                       Packets read     Record               Packets written
+======  =============================  ===============  ===================  =================
+1       update                         2^27 - 1         none                 2^27
+2       aging read                     2^27             interim, 2^27        0
+3       2^27 updates, one per cycle    0 to 2^27 - 1    none                 1 to 2^27
+4       update, no room in the slot    2^27             none (deferred)      2^27 + 1
+5       update                         2^27 + 1         interim, 2^27 + 1    1
+6       nine updates                   1 to 9           none                 2 to 10
+7       aging read, flow due           10               aging, 10            row invalid
+======  =============================  ===============  ===================  =================
+
+The flow receives 2^28 + 11 packets, and its records add up to 2^27 + (2^27 + 1) + 10, the same
+number. The packet of step 5 is in the aging record and not in the interim record that step 5
+sends. In steps 3 to 6 the bank has a command in every cycle and the scanner gets no cycle, so only
+the update's check keeps the counter from wrapping.
 
 Scan rate and the wrap window
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -373,29 +419,30 @@ The scanner reads one row in every cycle in which B0 has no command, the regular
 reserved entry and the record slot are empty, and the op at B1 is not on the scan row. A pass is
 256 such cycles, about 260 cycles in an idle bank. A row whose aging op is directly followed by a
 command of the same row is not checked in that pass (the command takes the row through the loop,
-so the op writes nothing) and waits for the next one.
+so the op writes nothing) and waits for the next one. A bank with a command in every cycle, or one
+in every second cycle on distinct rows, gets no scan cycles, and neither does a bank whose slot
+holds records. The wrap bound does not rest on the scan, because every update of a flow makes the
+check itself.
 
 From the update that sets a top bit to a wrap, the flow needs at least 2^27 more updates for the
 packet counter. For the byte counter it needs at least 2^39 - 16,382 bytes (the setting update may
 have passed 2^39 by up to 16,382), at no more than 16,383 bytes per packet, which is at least
-33,556,480 updates. Each update takes a cycle of the flow's bank, so a wrap is found in time when
-the bank makes a full pass within 33,556,480 cycles (24.9 ms). An idle bank needs about 260.
+33,556,480 updates. Each of these updates sends the interim record unless its bank's slot has no
+room as it passes B2. A counter can therefore wrap only if the flow receives at least 33,556,480
+more packets (2^27 for the packet counter) while its bank's slot never has room, which means that
+the export stream was stopped or over-subscribed for that long. At one packet per cycle that is at
+least 24.9 ms. Such a wrap is not reported.
 
-The scanner only gets the cycles that traffic leaves, so this bound holds only for banks that get
-256 scanner cycles in that window. Two kinds of traffic to one bank leave none: a command in every
-cycle (one flow, or two flows on one row, at one packet per cycle), and commands to distinct rows in
-every second cycle, where each free cycle drains the write of an earlier command. The scanner also
-waits while records fill the slot, for example while the export stream is stopped. A bank that gets
-half of all descriptors or more in this way for 24.9 ms, while one of its flows receives 2^25
-packets of the largest size, can still wrap a byte counter, and nothing reports it. The
-specification does not cover that case.
-
-The directed test of the counter check does not send 2^27 packets. After the init sweep the
+The directed tests of the counter check do not send 2^27 packets. After the init sweep the
 testbench writes a flow's row straight into the arrays of the two macro models (``u_ram_lo`` and
-``u_ram_hi`` of the bank), with packets or bytes just below their top bit, while the bank holds no
-op, buffer entry or record for that row. The reference model gets the same row. The test then sends
-packets of that flow until a top bit is set and checks the interim record and the totals. No
-configuration opcode writes a row.
+``u_ram_hi`` of the bank), with packets or bytes at or just below their top bit, while the bank
+holds no op, buffer entry or record for that row. The reference model gets the same row. One test
+turns aging on with a timeout longer than the test and leaves the flow idle until the scanner sends
+its interim record. Another keeps aging off and sends packets of the flow, first with
+``rec_tready`` held low after eight replacement records from other rows of the bank have filled the
+export path, so that the update's record is deferred, and then with the stream moving. Both check
+every record, the totals and ``RECORD_DROPS`` against the reference model. No configuration opcode
+writes a row.
 
 Clock, reset and test
 ---------------------
@@ -408,8 +455,8 @@ budgets count from the mean clock arrival at the registers, so every register on
 stays within 5% of the period of that mean. The clock-tree stage moves a register that lands more
 than 20 ps from the mean onto a leaf nearer the mean behind the same gate.
 
-A bank's gate is open during reset and the init sweep, and after the sweep it stays open, because
-the scanner runs in every free cycle whatever the timeout (see `Counter check`_).
+A bank's gate is open during reset and the init sweep, while aging is on, and while the bank holds
+an operation in B0 to B3, a write-buffer entry (the reserved one included) or a record in its slot.
 The intake gate of the copy fill is open while any unit waits for data and in the cycle after a
 request leaves on ``pb_req``. The output and skid gates of the mirror egress open only for a beat
 or skid data to load. Every gate enable comes from registers, so no input port meets a gate's
@@ -704,7 +751,10 @@ Both models are small, and the cases below are covered by the testbench or by re
   hold, which took both bank runs past five minutes.
 * Aging expiry is a free choice at B2, so the time base, the tick and the timeout are not modelled,
   and neither are the 8-cycle lag of the time base and the wrap of the 22-bit age. The counter check
-  and its interim record and counter clear are not modelled either, and no model run covers them.
+  is not in the model yet, and no model run covers it. The model is to be extended with the
+  scanner's interim record and counter clear, an own-work write decided at B2 as an eviction is.
+  The update's interim record is a record push at B2 under the replacement record's rule with no
+  write of its own, so in the model it behaves like a replacement record.
 * A row never has more than one buffer entry (the model checks this), so at two rows the real
   buffer holds at most two entries, and the three-row run uses a two-entry buffer, so a hold rule that is one entry too loose was not caught within five minutes. The count
   is checked against the real buffer, not against the six-entry bound. The case of the eviction
@@ -713,8 +763,9 @@ Both models are small, and the cases below are covered by the testbench or by re
   three, four or six entries do not finish within ten minutes on four threads.
 * The bank model uses one read credit and a two-entry slot (READ_CREDITS + 1, the depth before the
   slot grew to READ_CREDITS + 2), and it has no register reads, other banks, quadrant arbiters or
-  export queue. Its export stream takes the oldest slot item. It has not been run with the
-  four-entry slot.
+  export queue. Its export stream takes the oldest slot item. It is to be extended to the
+  four-entry slot (READ_CREDITS + 2, three entries at one credit), and no run with that slot has
+  been made yet.
 * The fixed latency from dispatch to the bank, the broadcast and return trees, the skid buffer and
   the stop to ``desc_ready`` are not modelled. Commands arrive at B0 or are held.
 * Reset is one step in both models, not the four-cycle pipeline, and the bank's rows start with
