@@ -21,6 +21,11 @@ REC_AGING = 1
 REC_REPLACEMENT = 2
 REC_FLOW_READ = 3
 REC_REG_READ = 4
+REC_INTERIM = 5
+
+# counter widths; a set top bit calls for an interim record
+PACKET_BITS = 28
+BYTE_BITS = 40
 
 # sampling modes
 MODE_OFF = 0
@@ -149,6 +154,9 @@ class Flow:
         return (self.valid | (self.key_tag << 1) | (self.rule << 17) | (self.countdown << 22)
                 | (self.last_seen << 38) | (self.packets << 60) | (self.bytes << 88))
 
+    def top_set(self):
+        return bool(self.packets >> (PACKET_BITS - 1) or self.bytes >> (BYTE_BITS - 1))
+
 
 def pack_verdict(tag, sample=0, copied=0, session=0, copy_id=0, flow=0):
     return tag | (sample << 12) | (copied << 13) | (session << 14) | (copy_id << 16) | (flow << 28)
@@ -212,12 +220,20 @@ class Model:
     Copy units follow one of two policies. With drain_free set, every unit is back in the free list
     before the next descriptor (mirror stream and packet buffer never hold a unit for long). With it
     clear, units stay held until drain() is called, which is how a stopped mirror stream behaves.
+
+    counter_check turns on the interim records of traffic descriptors and of the aging scan. It is
+    off by default, because the case generator applies the check with helpers of its own.
+    record_room tells whether the bank of the next traffic descriptor has room in its record slot.
+    Without room a replacement record is dropped and counted, and an interim record waits for the
+    flow's next descriptor.
     """
 
     def __init__(self, num_banks=16):
         self.num_banks = num_banks
         self.drain_free = True
         self.queue_room = True
+        self.counter_check = False
+        self.record_room = True
         self.reset()
 
     def reset(self):
@@ -339,12 +355,20 @@ class Model:
 
         if hit:
             flow = Flow(stored.word())
-            flow.packets = (flow.packets + 1) & ((1 << 28) - 1)
-            flow.bytes = (flow.bytes + length) & ((1 << 40) - 1)
+            if self.counter_check and stored.top_set() and self.record_room:
+                outcome.records.append(pack_record(REC_INTERIM, flow_index, 0, stored.word()))
+                flow.packets = 1
+                flow.bytes = length
+            else:
+                flow.packets = (flow.packets + 1) & ((1 << PACKET_BITS) - 1)
+                flow.bytes = (flow.bytes + length) & ((1 << BYTE_BITS) - 1)
             countdown = stored.countdown
         else:
             if stored.valid:
-                outcome.records.append(pack_record(REC_REPLACEMENT, flow_index, 0, stored.word()))
+                if self.record_room:
+                    outcome.records.append(pack_record(REC_REPLACEMENT, flow_index, 0, stored.word()))
+                else:
+                    self.count(RECORD_DROPS)
                 self.count(REPLACEMENTS)
             flow = Flow()
             flow.valid = 1
@@ -415,7 +439,8 @@ class Model:
     # aging
 
     def age(self, time_base=None):
-        """Evict every valid flow older than the timeout at this time base, as a full scan would."""
+        """Evict every valid flow older than the timeout at this time base, as a full scan would, and
+        with the counter check on, send an interim record for every other flow with a top bit set."""
         if time_base is None:
             time_base = self.time_base
         records = []
@@ -426,16 +451,26 @@ class Model:
                 flow = Flow(self.flows[bank][row])
                 if not flow.valid:
                     continue
+                flow_index = (bank << 8) | row
                 # an age of 2^21 or more is a timestamp newer than the time base
                 age = (time_base - flow.last_seen) & MASK22
                 if self.aging_timeout < age < (1 << 21):
-                    records.append(pack_record(REC_AGING, (bank << 8) | row, 0, flow.word()))
+                    records.append(pack_record(REC_AGING, flow_index, 0, flow.word()))
                     self.flows[bank][row] = 0
                     self.count(EVICTIONS)
+                elif self.counter_check and flow.top_set():
+                    records.append(pack_record(REC_INTERIM, flow_index, 0, flow.word()))
+                    flow.packets = 0
+                    flow.bytes = 0
+                    self.flows[bank][row] = flow.word()
         return records
 
     def flow_state(self, flow_index):
         return self.flows[(flow_index >> 8) & (self.num_banks - 1)][flow_index & 0xFF]
+
+    def load_flow(self, flow_index, word):
+        """Puts a row straight into the table, as the testbench does through the macro models."""
+        self.flows[(flow_index >> 8) & (self.num_banks - 1)][flow_index & 0xFF] = word
 
 
 def self_test():
@@ -458,6 +493,43 @@ def self_test():
     assert samples[first:first + 7] == [1, 0, 0, 1, 0, 0, 1]
     state = Flow(model.flow_state(bits(model.descriptor(pack_descriptor(0x1234, 5, 1, 0, 0, 9)).verdict, 28, 12)))
     assert state.packets == 11 and state.bytes == 1001 and state.last_seen == 9
+
+    # the counter example of the specification: a flow of 100-byte packets that reaches the top
+    # bit of its packet count, with aging on
+    model = Model()
+    model.counter_check = True
+    model.register_write(AGING_TIMEOUT, 1000)
+    bank, row, key_tag = flow_lookup(5, 0x1234)
+    flow_index = (bank << 8) | row
+    packet = pack_descriptor(0x1234, 5, 100, 0, 0, 50)
+    start = Flow()
+    start.valid = 1
+    start.key_tag = key_tag
+    start.last_seen = 50
+    start.packets = (1 << 27) - 1
+    start.bytes = 100 * start.packets
+    model.load_flow(flow_index, start.word())
+    records = model.descriptor(packet).records
+    records += model.age(60)
+    assert [bits(r, 0, 4) for r in records] == [REC_INTERIM]
+    # step 3, 2^27 updates from the cleared counts, put in directly
+    middle = Flow(model.flow_state(flow_index))
+    assert middle.valid and middle.packets == 0 and middle.bytes == 0
+    middle.packets = 1 << 27
+    middle.bytes = 100 << 27
+    model.load_flow(flow_index, middle.word())
+    model.record_room = False
+    records += model.descriptor(packet).records
+    model.record_room = True
+    for _ in range(10):
+        records += model.descriptor(packet).records
+    records += model.age(50 + 1001)
+    kinds = [bits(r, 0, 4) for r in records]
+    packets = [Flow(r >> 28).packets for r in records]
+    assert kinds == [REC_INTERIM, REC_INTERIM, REC_AGING]
+    assert packets == [1 << 27, (1 << 27) + 1, 10]
+    assert sum(packets) == (1 << 28) + 11
+    assert model.counters[RECORD_DROPS] == 0
     print("model self-test passed")
 
 
