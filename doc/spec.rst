@@ -287,8 +287,9 @@ Cycle      At B2          Record  3 entries (slot, record)         4 entries (sl
 =========  =============  ======  ===============================  ===============================
 
 With four entries the slot holds one record at the start of every cycle and nothing is lost. The
-depth is also a power of two, so the slot's 2-bit pointers wrap by themselves and no read of the
-slot can index past its end.
+bank model checks this with a stream that takes an item in every cycle (see `What the models
+decided`_). The depth is also a power of two, so the slot's 2-bit pointers wrap by themselves and
+no read of the slot can index past its end.
 
 The drain keeps up with one record per cycle while ``rec_tready`` is high and nothing else asks for
 the same cycle of the quadrant bus or of the export stream: a record of another bank of the
@@ -383,7 +384,8 @@ that update, and the update's own packet starts the new counts. The scanner's in
 every update that passed B2 before the aging op, and every later update takes its copy from B3 or
 the buffer, with the counters at 0. A flow's totals are therefore the sum of its interim records
 and its final record (aging or replacement). A flow read returns the counts since the last interim
-record ahead of it, and a flow clear discards them.
+record ahead of it, and a flow clear discards them. The bank model checks this with each flow's
+counters reduced to one top bit.
 
 Only one interim record leaves each time a top bit is set, because the op that sends it also starts
 the counts again and every later op of the row takes that result through forwarding. When the
@@ -671,39 +673,66 @@ What the models decided
 -----------------------
 
 Two Murphi models check the bank pipeline and the copy path's messages. ``scripts/run_models.sh``
-runs them with rumur (the bank at two sizes), and each run must end within five minutes.
+runs them with rumur (the bank in four set-ups), and each run must end within five minutes.
 
 The bank model follows one bank cycle by cycle: B0 to B3, the macro, the write buffer with its
 reserved entry, dispatch's count and hold, the dropped write of a command that the next one
-supersedes (on both sides), forwarding, flow reads and clears, the aging scanner, the
-init sweep, reset, the record slot, the export stream and read credits. A reference copy of every row
-is updated as each op passes B2. It checks that the data an op takes at B2 equals the reference, that
-the newest copy of every row (B3, buffer or macro) equals the reference, that the real buffer never
-holds more than dispatch's *e*, that it never overflows, that no read waits, that no read response
-is lost, that only one own-work write is outstanding, that a row never has two buffer entries, and
-that from every state the bank can drain
-(liveness). The copy model follows the messages of the copy path (allocate, request, beat with its
+supersedes (on both sides), forwarding, flow reads and clears, the aging scanner with its evictions
+and counter clears, the counter check of updates, the init sweep, reset, the record slot, the export
+stream and read credits. A reference copy of every row is updated as each op passes B2. It checks
+that the data an op takes at B2 equals the reference, that the newest copy of every row (B3, buffer
+or macro) equals the reference, that the real buffer never holds more than dispatch's *e*, that it
+never overflows, that no read waits, that no read response is lost, that only one own-work write is
+outstanding, that a row never has two buffer entries, that every count is in exactly one record,
+that no record is refused while the stream keeps up, and that from every state the bank can drain
+(liveness).
+
+In the model a flow's counters are one top bit. An update that hits a row with the bit clear may
+set it, a free choice that stands for the packets or bytes that take a counter there. A ghost bit per
+row says that the row's counts have reached a top bit and no record has carried them yet. An update
+that sets the top bit sets it, and every record of the row clears it, and the row's top bit must
+always equal it. A top bit left in a row whose counts a record has carried would report them twice,
+and a top bit cleared without a record would lose them. As in the RTL, an aging op keeps the row as
+read at B3 and applies its eviction or counter clear only to the copies taken from B3 and to the
+buffer, so the loop gives the row as read.
+
+The export stream of the model takes the oldest item that the slot held at the start of the cycle,
+so a record leaves one cycle after its push at the earliest, as at the quadrant arbiter. Two
+constants set the runs. ``TOP_BITS`` at 0 keeps the counters below their top bits, and
+``STREAM_STOPS`` at 0 makes the stream take an item in every cycle that begins with one. With the
+stream kept moving, a record that finds no room is an error.
+
+The copy model follows the messages of the copy path (allocate, request, beat with its
 unit, complete, schedule, mirror beat, free, reset and stale beats), and treats any message that the
 unit's state does not expect as an error. It checks unit ownership and the held counts, the reserve
 rule, that each ready list holds its session's complete units in completion order, that the mirrored
 data belongs to the copy being sent, and that the copy path can always empty.
 
-==============  =============================================  ==========  ======  ======
-Run             Size                                           States      Time    Result
-==============  =============================================  ==========  ======  ======
-bank_rows2      2 rows, 2 flows, 4 entries, 1 credit, slot 2   1,342,812   149 s   pass
-bank_rows3      3 rows, 2 flows, 2 entries, 1 credit, slot 2   2,447,311   167 s   pass
-copy            4 units, 2 sessions, reserve 1, queue 2        194,058     13 s    pass
-==============  =============================================  ==========  ======  ======
+All bank runs have 2 flows per row, 1 read credit and a slot of 3 entries (READ_CREDITS + 2).
 
-The times are for two threads, and they include the liveness check, which takes about half of each
-bank run. The design's six entries at two rows also pass (2,915,678 states in 297 s on four
-threads), but that run is too long for the script. At two rows the buffer never holds more than two
-entries, so six entries differ from four only in the range of dispatch's count. Every model was
-also seen to fail, since each case below was a counterexample of a first version, and the script
-fails on a model with an error, a constant it can't set, a missing file or a run past five minutes.
+==============  ================================================  ==========  ======  ======
+Run             Size                                              States      Time    Result
+==============  ================================================  ==========  ======  ======
+bank_rows2      2 rows, 4 entries, stream stops                   1,662,779   185 s   pass
+bank_rows3      3 rows, 2 entries, stream never stops             921,649     67 s    pass
+bank_counters   2 rows, 2 entries, top bits, stream stops         912,728     63 s    pass
+bank_stream     2 rows, 2 entries, top bits, stream never stops   271,240     16 s    pass
+copy            4 units, 2 sessions, reserve 1, queue 2           194,058     9 s     pass
+==============  ================================================  ==========  ======  ======
 
-Each case is written up for the testbench in ``tests/cases/`` and the design was changed as stated.
+The times are from one run of the script on four threads, and they include the liveness check,
+which runs on one thread and takes more than half of each bank run. The design's six entries at
+two rows also pass (3,637,381 states in 507 s on four threads, without top bits), but that
+run is too long for the script. At two rows the buffer never holds more than two entries, so six
+entries differ from four only in the range of dispatch's count. Every model was also seen to fail.
+Each case in the first six rows below was a counterexample of a first version. The last four rows
+are broken copies of the bank model, made to see the checks of the counter check and the slot
+depth fail once. Each was run in the set-up named and failed within a second. The script fails on a model
+with an error, a constant it can't set, a missing file or a run past five minutes.
+
+Each case of a first version is written up for the testbench in ``tests/cases/`` and the design was
+changed as stated. The broken copies are not written up there, and the last column names the
+testbench run that sends the same case where there is one.
 
 .. list-table::
    :header-rows: 1
@@ -737,6 +766,34 @@ Each case is written up for the testbench in ``tests/cases/`` and the design was
      - A read open at reset is answered after the sweep, when its unit belongs to a new copy.
      - The packet buffer is reset with rst_n, and no read from before a reset is answered after the sweep.
      - ``murphi_copy_stale_reopen.txt``
+   * - Slot of READ_CREDITS + 1 (``bank_stream`` with ``SLOT_DEPTH`` at 2, "record refused while
+       the stream keeps up")
+     - Two flows alternate on one row in consecutive cycles. The second replacement record reaches
+       B2 while the first is still in the slot, in the cycle in which it leaves, and finds no room.
+     - The slot has READ_CREDITS + 2 entries.
+     - ``replaceburst``
+   * - Update restarts its counts without room (``bank_counters``, "every count is in exactly one
+       record")
+     - A flow read response and a replacement record fill the slot while the stream is stopped.
+       The next update of the new flow sets its top bit, and the update after it reads the bit,
+       finds no room for the interim record and starts the counts again all the same.
+     - Without room the update counts on and the top bit stays, so the flow's next update sends
+       the record.
+     - ``counterwrap``
+   * - Interim record of the scan without a counter clear (``bank_counters``, "every count is in
+       exactly one record")
+     - The scanner reads a row with its top bit set, sends the interim record and writes nothing.
+       The row keeps its counts, and the next check would send them again.
+     - The scan clears packets and bytes with an own-work write.
+     - ``counterwrap``
+   * - Aging check with a command of its row directly behind (``bank_counters``, "stale data at
+       B2")
+     - An aging read of a row, then an update of that row in the next cycle. The aging op evicts,
+       and the update takes the row as read from B3 through the loop, because the eviction reaches
+       only the copies and the buffer.
+     - An aging op directly followed by a command of its row checks nothing, and that command
+       makes the counter check itself. The same holds for the counter clear.
+     - none
 
 What the models leave out
 ^^^^^^^^^^^^^^^^^^^^^^^^^
@@ -750,22 +807,23 @@ Both models are small, and the cases below are covered by the testbench or by re
   modulo 3 when the dropped write of a superseded command let streams of one row run without a
   hold, which took both bank runs past five minutes.
 * Aging expiry is a free choice at B2, so the time base, the tick and the timeout are not modelled,
-  and neither are the 8-cycle lag of the time base and the wrap of the 22-bit age. The counter check
-  is not in the model yet, and no model run covers it. The model is to be extended with the
-  scanner's interim record and counter clear, an own-work write decided at B2 as an eviction is.
-  The update's interim record is a record push at B2 under the replacement record's rule with no
-  write of its own, so in the model it behaves like a replacement record.
+  and neither are the 8-cycle lag of the time base and the wrap of the 22-bit age. Both counters
+  are one top bit, the wrap itself is not modelled, and the model's scanner checks a row whenever it
+  may read, as if aging were on.
+* The top bits are only in the two-row runs at two entries. With them the two-row run at four
+  entries has 9.8 million states, which took 670 s on two threads without the liveness check, and
+  three rows at two entries with the stream kept moving have 9.1 million (704 s on four threads).
+  So ``bank_rows2`` and ``bank_rows3`` keep every counter below its top bit.
 * A row never has more than one buffer entry (the model checks this), so at two rows the real
   buffer holds at most two entries, and the three-row run uses a two-entry buffer, so a hold rule that is one entry too loose was not caught within five minutes. The count
   is checked against the real buffer, not against the six-entry bound. The case of the eviction
   behind an older write needs three rows and four entries, a size that does not finish in five
   minutes, so it was found by a longer run and is not part of ``run_models.sh``. Three rows with
   three, four or six entries do not finish within ten minutes on four threads.
-* The bank model uses one read credit and a two-entry slot (READ_CREDITS + 1, the depth before the
-  slot grew to READ_CREDITS + 2), and it has no register reads, other banks, quadrant arbiters or
-  export queue. Its export stream takes the oldest slot item. It is to be extended to the
-  four-entry slot (READ_CREDITS + 2, three entries at one credit), and no run with that slot has
-  been made yet.
+* The bank model uses one read credit and a three-entry slot (READ_CREDITS + 2, as in the design),
+  and it has no register reads, other banks, quadrant arbiters or export queue. A stream that stops
+  is checked at two rows only. Three rows with it reach 3.0 million states and took 245 s alone on
+  four threads, too close to the limit, so ``bank_rows3`` keeps the stream moving.
 * The fixed latency from dispatch to the bank, the broadcast and return trees, the skid buffer and
   the stop to ``desc_ready`` are not modelled. Commands arrive at B0 or are held.
 * Reset is one step in both models, not the four-cycle pipeline, and the bank's rows start with

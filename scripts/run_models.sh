@@ -5,7 +5,7 @@ set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 work=${MODEL_BUILD_DIR:-$root/build/model}
 limit_seconds=300
-threads=2
+threads=4
 failed=0
 
 for tool in rumur gcc timeout; do
@@ -69,10 +69,15 @@ run_model() {
   echo "PASS: $name: ${states:-?} states in $seconds s"
 }
 
-# The bank runs twice: two rows with the design's four entries exercise forwarding, merges,
-# the reserved entry and the record slot; three rows with two entries fill the buffer.
-run_model bank_rows2 "$root/model/murphi/bank.m" ROWS=2 WB_ENTRIES=4 || failed=1
-run_model bank_rows3 "$root/model/murphi/bank.m" ROWS=3 WB_ENTRIES=2 || failed=1
+# The bank runs four times. Two rows with four entries exercise forwarding, merges, the reserved
+# entry and the record slot with a stream that stops; three rows with two entries fill the buffer.
+# The counter runs let updates set the counters' top bits, with a stream that stops and with one
+# that never leaves an item in the slot.
+bank=$root/model/murphi/bank.m
+run_model bank_rows2 "$bank" ROWS=2 WB_ENTRIES=4 TOP_BITS=0 STREAM_STOPS=1 || failed=1
+run_model bank_rows3 "$bank" ROWS=3 WB_ENTRIES=2 TOP_BITS=0 STREAM_STOPS=0 || failed=1
+run_model bank_counters "$bank" ROWS=2 WB_ENTRIES=2 TOP_BITS=1 STREAM_STOPS=1 || failed=1
+run_model bank_stream "$bank" ROWS=2 WB_ENTRIES=2 TOP_BITS=1 STREAM_STOPS=0 || failed=1
 run_model copy "$root/model/murphi/copy.m" || failed=1
 
 exit $failed

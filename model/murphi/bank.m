@@ -7,7 +7,11 @@ const
   WB_ENTRIES: 6;
   WB_ENTER_DELAY: 3;
   READ_CREDITS: 1;
-  SLOT_DEPTH: 2;
+  SLOT_DEPTH: 3;
+  -- 1: an update can take a counter of its flow past the top bit
+  TOP_BITS: 1;
+  -- 0: the stream takes an item in every cycle that begins with one
+  STREAM_STOPS: 1;
 
 type
   row_t: 0..ROWS-1;
@@ -20,12 +24,14 @@ type
   credit_t: 0..READ_CREDITS;
   delay_index_t: 1..WB_ENTER_DELAY;
 
-  -- The version stands for every counter, time and countdown of the row. An invalid row
-  -- leaves tag and version undefined, so that all invalid rows are one state.
+  -- The version stands for every counter, time and countdown of the row, and top for the top
+  -- bits of its two counters. An invalid row leaves the other fields undefined, so that all
+  -- invalid rows are one state.
   flow_t: record
     valid: boolean;
     tag: tag_t;
     version: version_t;
+    top: boolean;
   end;
 
   op_t: enum { UPDATE, FLOW_READ, FLOW_CLEAR, AGING };
@@ -42,12 +48,15 @@ type
     data: flow_t;
   end;
 
-  -- B3
+  -- B3. An aging op keeps the row as read in data and applies its own write on the way out
+  -- (result), so the loop to B2 sees the row as read.
+  own_t: enum { KEEP, EVICT, ZERO_COUNTS };
   result_t: record
     valid: boolean;
     op: op_t;
     row: row_t;
     writes: boolean;
+    own: own_t;
     data: flow_t;
   end;
 
@@ -75,6 +84,9 @@ var
   slot_count: slot_count_t;
   credits_used: credit_t;
 
+  -- The counts of a row have reached a top bit and no record has carried them yet.
+  owed: array[row_t] of boolean;
+
   init_done: boolean;
   sweep_row: row_t;
   scan_row: row_t;
@@ -93,12 +105,34 @@ function same_flow(a: flow_t; b: flow_t): boolean;
 begin
   if a.valid != b.valid then return false; endif;
   if !a.valid then return true; endif;
-  return a.tag = b.tag & a.version = b.version;
+  return a.tag = b.tag & a.version = b.version & a.top = b.top;
 end;
 
 function next_version(v: version_t): version_t;
 begin
   if v = VERSIONS-1 then return 0; else return v + 1; endif;
+end;
+
+-- An aging op's own write applied to the row as read
+function own_result(f: flow_t; own: own_t): flow_t;
+var g: flow_t;
+begin
+  g := f;
+  switch own
+  case EVICT:
+    g := zero_flow();
+  case ZERO_COUNTS:
+    g.version := next_version(f.version);
+    g.top := false;
+  else
+  endswitch;
+  return g;
+end;
+
+-- The result of the op at B3, as the buffer and the copies at B0 and B1 take it
+function b3_result(): flow_t;
+begin
+  return own_result(b3.data, b3.own);
 end;
 
 -- Write buffer
@@ -148,7 +182,7 @@ function newest_is_reference(r: row_t): boolean;
 var f: flow_t;
 begin
   if b3.valid & b3.row = r then
-    f := b3.data;
+    f := b3_result();
   elsif row_buffered(r) then
     f := buffered_copy(r);
   else
@@ -259,13 +293,15 @@ begin
   return SLOT_DEPTH - slot_count > READ_CREDITS;
 end;
 
+-- An aging read never directly follows an op of its row.
 function aging_allowed(): boolean;
 begin
   return init_done
        & buffer_count() = 0
        & !reserved.valid
        & !own_work_in_flight()
-       & slot_count = 0;
+       & slot_count = 0
+       & !(b1.valid & b1.row = scan_row);
 end;
 
 procedure slot_push(item: item_t);
@@ -273,6 +309,21 @@ begin
   assert slot_count < SLOT_DEPTH "record slot overflow";
   slot[slot_count] := item;
   slot_count := slot_count + 1;
+end;
+
+-- A record of a row carries its counts, which then start again.
+procedure push_flow_record(r: row_t);
+begin
+  slot_push(FLOW_RECORD);
+  owed[r] := false;
+end;
+
+-- A record that finds no room is dropped or deferred. With STREAM_STOPS at 0 the stream takes
+-- an item in every cycle that begins with one, and then no record may be refused.
+function admit_record(): boolean;
+begin
+  assert record_room() | STREAM_STOPS = 1 "record refused while the stream keeps up";
+  return record_room();
 end;
 
 procedure slot_pop();
@@ -284,15 +335,24 @@ begin
   slot_count := slot_count - 1;
 end;
 
+-- The row as the op at B2 reads it
+function b2_old(): flow_t;
+begin
+  if b2.source = LOOP_AT_B2 then return b3.data; else return b2.data; endif;
+end;
+
 -- One clock cycle
 --   command: the command at B0 (valid false for none)
 --   expired: the aging scanner finds the row at B2 past its timeout
---   export: the export stream takes the oldest item of the slot
+--   crossing: the update at B2 takes a counter of its flow past the top bit
+--   export: the export stream takes the oldest item that the slot held at the start of the cycle
 
-procedure clock(command: stage_t; expired: boolean; export: boolean);
+procedure clock(command: stage_t; expired: boolean; crossing: boolean; export: boolean);
 var
   b0: stage_t;
   old: flow_t;
+  restart: boolean;
+  items_at_start: slot_count_t;
   next_b1: stage_t;
   next_b3: result_t;
   macro_busy: boolean;
@@ -304,6 +364,8 @@ var
   superseded: boolean;
   kept_draining: boolean;
 begin
+  items_at_start := slot_count;
+
   -- B0: command, own work or init
   b0 := command;
   macro_busy := false;
@@ -335,7 +397,7 @@ begin
       undefine next_b1.data;
     elsif b3.valid & b3.row = b0.row then
       next_b1.source := COPY;
-      next_b1.data := b3.data;
+      next_b1.data := b3_result();
     elsif row_buffered(b0.row) then
       next_b1.source := COPY;
       next_b1.data := buffered_copy(b0.row);
@@ -369,26 +431,36 @@ begin
   undefine next_b3;
   next_b3.valid := false;
   if b2.valid then
-    if b2.source = LOOP_AT_B2 then
-      old := b3.data;
-    else
-      old := b2.data;
-    endif;
+    old := b2_old();
     assert same_flow(old, reference[b2.row]) "stale data at B2";
 
     next_b3.valid := true;
     next_b3.op := b2.op;
     next_b3.row := b2.row;
+    next_b3.own := KEEP;
     switch b2.op
     case UPDATE:
+      -- A hit that reads a top bit sends an interim record when there is room, and the counts
+      -- start again from this packet, which never reaches a top bit. Without room the record
+      -- waits for the flow's next update.
       if old.valid & old.tag = b2.tag then
+        restart := old.top & admit_record();
+        if restart then push_flow_record(b2.row); endif;
         next_b3.data := old;
         next_b3.data.version := next_version(old.version);
+        if restart then
+          next_b3.data.top := false;
+        elsif crossing then
+          next_b3.data.top := true;
+          owed[b2.row] := true;
+        endif;
       else
         next_b3.data.valid := true;
         next_b3.data.tag := b2.tag;
         next_b3.data.version := 1;
-        if old.valid & record_room() then slot_push(FLOW_RECORD); endif;
+        next_b3.data.top := false;
+        if old.valid & admit_record() then push_flow_record(b2.row); endif;
+        owed[b2.row] := false;
       endif;
       next_b3.writes := true;
     case FLOW_READ:
@@ -399,19 +471,25 @@ begin
     case FLOW_CLEAR:
       next_b3.data := zero_flow();
       next_b3.writes := true;
+      owed[b2.row] := false;
     case AGING:
-      -- Without room the row stays as it is and the scanner comes back to it.
-      if old.valid & expired & record_room() then
-        next_b3.data := zero_flow();
-        next_b3.writes := true;
-        slot_push(FLOW_RECORD);
-      else
-        next_b3.data := old;
-        next_b3.writes := false;
-        if old.valid & expired then scan_row := b2.row; endif;
+      -- The op keeps the row as read and B3 applies the eviction or the counter clear. An op
+      -- directly followed by a command of its row checks nothing, because that command takes
+      -- the row as read through the loop. Without room the row stays as it is and the scanner
+      -- comes back to it.
+      next_b3.data := old;
+      next_b3.writes := false;
+      if old.valid & !(b1.valid & b1.row = b2.row) & (expired | old.top) then
+        if admit_record() then
+          push_flow_record(b2.row);
+          next_b3.writes := true;
+          if expired then next_b3.own := EVICT; else next_b3.own := ZERO_COUNTS; endif;
+        else
+          scan_row := b2.row;
+        endif;
       endif;
     endswitch;
-    reference[b2.row] := next_b3.data;
+    reference[b2.row] := own_result(next_b3.data, next_b3.own);
   endif;
 
   -- B3: write-buffer insert, unless the command directly behind, of the same row, writes it
@@ -419,7 +497,7 @@ begin
   kept_draining := false;
   if b3.valid & b3.writes & !superseded then
     if b3.op = AGING then
-      insert_own_write(b3.row, b3.data, drain, drain_regular);
+      insert_own_write(b3.row, b3_result(), drain, drain_regular);
     else
       insert_command_write(b3.row, b3.data, drain, drain_regular, kept_draining);
     endif;
@@ -446,14 +524,14 @@ begin
   endfor;
   model_in_flight[1] := command.valid;
 
-  -- export
-  if export & slot_count > 0 then slot_pop(); endif;
+  -- export, of an item that was in the slot when the cycle began
+  if export & items_at_start > 0 then slot_pop(); endif;
 
   -- B1 to B2, with the capture from B3
   b2 := b1;
   if b2.valid & b2.source = CAPTURE_AT_B1 then
     b2.source := COPY;
-    b2.data := b3.data;
+    b2.data := b3_result();
   endif;
   b3 := next_b3;
   b1 := next_b1;
@@ -478,6 +556,7 @@ begin
   undefine slot;
   slot_count := 0;
   credits_used := 0;
+  for r: row_t do owed[r] := false; endfor;
   init_done := false;
   sweep_row := 0;
   scan_row := 0;
@@ -491,6 +570,7 @@ ruleset t: tag_t do
       memory[r].valid := true;
       memory[r].tag := t;
       memory[r].version := VERSIONS-1;
+      memory[r].top := true;
     endfor;
     reset_bank();
   end;
@@ -499,26 +579,38 @@ endruleset;
 -- Rules
 
 -- Choices that change nothing are not offered, so that each state is reached by fewer rules.
-function choice_matters(expired: boolean; export: boolean): boolean;
+-- A crossing is offered to an update at B2 that hits a row with its top bits clear, and only
+-- when TOP_BITS is 1; with 0 the counters never reach their top bits.
+function crossing_possible(): boolean;
+var f: flow_t;
 begin
-  return (!expired | (b2.valid & b2.op = AGING)) & (!export | slot_count > 0);
+  if TOP_BITS = 0 | !(b2.valid & b2.op = UPDATE) then return false; endif;
+  f := b2_old();
+  return f.valid & f.tag = b2.tag & !f.top;
 end;
 
-ruleset expired: boolean; export: boolean do
+function choice_matters(expired: boolean; crossing: boolean; export: boolean): boolean;
+begin
+  return (!expired | (b2.valid & b2.op = AGING))
+       & (!crossing | crossing_possible())
+       & (export = (slot_count > 0) | (STREAM_STOPS = 1 & !export));
+end;
+
+ruleset expired: boolean; crossing: boolean; export: boolean do
 
   rule "no command"
-    choice_matters(expired, export)
+    choice_matters(expired, crossing, export)
   ==>
   var c: stage_t;
   begin
     undefine c;
     c.valid := false;
-    clock(c, expired, export);
+    clock(c, expired, crossing, export);
   end;
 
   ruleset r: row_t; t: tag_t do
     rule "update"
-      choice_matters(expired, export) & init_done & !dispatch_holds()
+      choice_matters(expired, crossing, export) & init_done & !dispatch_holds()
     ==>
     var c: stage_t;
     begin
@@ -527,13 +619,13 @@ ruleset expired: boolean; export: boolean do
       c.op := UPDATE;
       c.row := r;
       c.tag := t;
-      clock(c, expired, export);
+      clock(c, expired, crossing, export);
     end;
   endruleset;
 
   ruleset r: row_t do
     rule "flow read"
-      choice_matters(expired, export) & init_done & !dispatch_holds() & credits_used < READ_CREDITS
+      choice_matters(expired, crossing, export) & init_done & !dispatch_holds() & credits_used < READ_CREDITS
     ==>
     var c: stage_t;
     begin
@@ -542,11 +634,11 @@ ruleset expired: boolean; export: boolean do
       c.op := FLOW_READ;
       c.row := r;
       credits_used := credits_used + 1;
-      clock(c, expired, export);
+      clock(c, expired, crossing, export);
     end;
 
     rule "flow clear"
-      choice_matters(expired, export) & init_done & !dispatch_holds()
+      choice_matters(expired, crossing, export) & init_done & !dispatch_holds()
     ==>
     var c: stage_t;
     begin
@@ -554,7 +646,7 @@ ruleset expired: boolean; export: boolean do
       c.valid := true;
       c.op := FLOW_CLEAR;
       c.row := r;
-      clock(c, expired, export);
+      clock(c, expired, crossing, export);
     end;
   endruleset;
 
@@ -577,6 +669,11 @@ invariant "a row has at most one buffer entry"
 
 invariant "newest copy of every row is the reference"
   init_done -> forall r: row_t do newest_is_reference(r) endforall;
+
+-- A top bit in the row whose counts a record has carried would count them twice, and counts
+-- that left the row without a record are lost.
+invariant "every count is in exactly one record"
+  init_done -> forall r: row_t do reference[r].valid -> reference[r].top = owed[r] endforall;
 
 liveness "bank drains"
   init_done & !b1.valid & !b2.valid & !b3.valid & buffer_count() = 0 & !reserved.valid
