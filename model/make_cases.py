@@ -32,6 +32,7 @@ OP_BANKS = 16
 OP_LOOSE = 17
 OP_LOOSE_SUM = 18
 OP_RATE = 19
+OP_BURST = 20
 
 # stream modes for OP_MIR, OP_REC and OP_PB_REQ
 READY = 0
@@ -780,6 +781,23 @@ def make_copy_buffer():
     for session in range(4):
         case.write(pm.SESSION_BASE + session, pm.SESSION_RESET)
     case.idle()
+    case.counters()
+
+    # Every unit holds a complete copy, of all four sessions at both snap lengths, while the mirror
+    # stream is stopped; then the stream is held ready and the copies must leave one beat per cycle.
+    case.phase(5)
+    for rule in range(8):
+        case.write(pm.RULE_BASE + 8 + rule, one_in_n(rule % 4, 1, 64 if rule < 4 else 128))
+        case.write(pm.VPORT_MAP_BASE + 30 + rule, 8 + rule)
+    case.mirror(STOPPED)
+    case.model.drain_free = False
+    burst = [case.random_flows(16, [30 + rule]) for rule in range(8)]
+    for number in range(pm.UNITS):
+        case.desc(burst[number % 8][number // 8], 200 + number, gap=1)
+    case.command(OP_BURST)
+    case.idle()
+    case.model.drain()
+    case.model.drain_free = True
     case.counters()
     return case
 

@@ -24,6 +24,7 @@ module primula_tb;
   localparam int OP_LOOSE      = 17;
   localparam int OP_LOOSE_SUM  = 18;
   localparam int OP_RATE       = 19;
+  localparam int OP_BURST      = 20;
 
   localparam int MODE_READY       = 0;
   localparam int MODE_STOPPED     = 1;
@@ -46,6 +47,11 @@ module primula_tb;
   localparam int SWEEP_MIN       = 256;
   localparam int SWEEP_MAX       = 600;
   localparam int EGRESS_BEATS    = 10;
+
+  // The header of a copy can leave 8 cycles after its tlast beat, as built, and a settings write
+  // reaches the scheduler well within 40 cycles. The mirror-rate check allows for both.
+  localparam int PICK_LATENCY    = 8;
+  localparam int SETTINGS_DELAY  = 40;
 
   // limits of the bench itself
   localparam int COMMANDS     = 16384;
@@ -278,6 +284,13 @@ module primula_tb;
   longint      backlog_cycles [4];
   int          rate_packets [4];
 
+  // mirror burst: complete copies waiting when the stream becomes ready
+  bit     burst_armed = 1'b0;
+  longint burst_first = -1;
+  int     burst_beats = 0;
+  int     burst_expected = 0;
+  int     burst_target = 0;
+
   // workload window
   bit     window_open = 1'b0;
   longint window_first = -1;
@@ -397,7 +410,7 @@ module primula_tb;
   // descriptor source and command sequencer
 
   typedef enum int {S_FETCH, S_GAP, S_SEND, S_WAIT, S_IDLE, S_RESET, S_STALE, S_STALE_SEND,
-                    S_STALE_WAIT, S_END, S_DONE} source_state_t;
+                    S_STALE_WAIT, S_BURST, S_END, S_DONE} source_state_t;
 
   source_state_t source_state = S_FETCH;
   int           pc = 0;
@@ -543,6 +556,11 @@ module primula_tb;
         OP_STALE_WAIT: begin
           waited = 0;
           source_state = S_STALE_WAIT;
+          done = 1'b1;
+        end
+        OP_BURST: begin
+          waited = 0;
+          source_state = S_BURST;
           done = 1'b1;
         end
         OP_LATENCY: report_latency(int'(arg1));
@@ -717,6 +735,27 @@ module primula_tb;
         S_STALE_SEND, S_STALE_WAIT: begin
           waiting_too_long("end of stale beats");
           if (jobs.size() == 0 && !presenting) fetch();
+        end
+        S_BURST: begin
+          waiting_too_long("complete copies before the mirror burst");
+          if (settled()) begin
+            int waiting;
+            burst_armed = 1'b1;
+            burst_first = -1;
+            burst_beats = 0;
+            burst_expected = 0;
+            burst_target = copies_sent + open_copies;
+            waiting = 0;
+            for (int s = 0; s < 4; s++) begin
+              foreach (pending[s][i]) burst_expected += request_length[pending[s][i]] > 64 ? 3 : 2;
+              waiting += pending[s].size();
+            end
+            $display("[%0d] mirror burst: %0d complete copies, %0d beats", cycle, waiting, burst_expected);
+            if (waiting == 0 || waiting != open_copies)
+              fail($sformatf("mirror burst: %0d complete copies wait, of %0d open", waiting, open_copies));
+            mir_mode = MODE_READY;
+            fetch();
+          end
         end
         S_END: begin
           waiting_too_long("quiet state at the end of the run");
@@ -992,15 +1031,59 @@ module primula_tb;
   longint      last_order [4];
   longint      beat_cycle [16];
   longint      beats_moved = 0;
+  longint      last_header [4] = '{0, 0, 0, 0};
+
+  // The session whose complete copy the scheduler must be sending now, or -1. A unit counts once it
+  // has been complete for PICK_LATENCY cycles. A token is certain for an unlimited session, and for
+  // a limited one only when a whole interval has passed since its last header.
+  function automatic int session_waiting();
+    for (int s = 0; s < 4; s++) begin
+      bit unit_ready;
+      bit token_ready;
+      unit_ready = 1'b0;
+      foreach (pending[s][i]) if (complete_cycle[pending[s][i]] + PICK_LATENCY <= cycle) unit_ready = 1'b1;
+      if (session_interval[s] == 0)
+        token_ready = cycle >= session_written[s] + SETTINGS_DELAY;
+      else
+        token_ready = cycle >= (last_header[s] > session_written[s] + SETTINGS_DELAY ? last_header[s] : session_written[s] + SETTINGS_DELAY)
+                               + session_interval[s] + PICK_LATENCY;
+      if (unit_ready && token_ready) return s;
+    end
+    return -1;
+  endfunction
+
+  task automatic report_burst();
+    longint span;
+    span = cycle - burst_first + 1;
+    burst_armed = 1'b0;
+    $display("[%0d] mirror burst: %0d beats in %0d cycles from the first cycle with mir_tready high", cycle,
+             burst_beats, span);
+    $display("FIGURE mirror_burst_rate %0.4f", real'(burst_beats) / real'(span));
+    if (burst_beats != burst_expected)
+      fail($sformatf("mirror burst: %0d beats sent, expected %0d", burst_beats, burst_expected));
+  endtask
 
   always @(posedge clk) begin : mirror
+    // one beat per cycle while a complete copy can be sent
+    if (!blanked && !epoch_end && mir_tready && !mir_tvalid) begin
+      int waiting;
+      waiting = session_waiting();
+      if (in_packet)
+        fail($sformatf("mir_tvalid low with mir_tready high in the middle of the packet of copy %0d", packet_id));
+      else if (waiting >= 0)
+        fail($sformatf("mir_tvalid low with mir_tready high while session %0d has a complete copy and a token", waiting));
+    end
+    if (burst_armed && burst_first < 0 && !blanked && mir_tready) burst_first = cycle;
+
     if (epoch_end) begin
       if (in_packet) $display("[%0d] reset: mirror packet of copy %0d cut short", cycle, packet_id);
       in_packet = 1'b0;
       last_session = -1;
       beats_moved = 0;
+      burst_armed = 1'b0;
       for (int s = 0; s < 4; s++) last_order[s] = 0;
     end else if (!blanked && mir_tvalid && mir_tready) begin
+      if (burst_armed && burst_first >= 0) burst_beats++;
       if (window_open) window_beats++;
       if (rate_window && !in_packet) rate_packets[mir_tdest]++;
       beat_cycle[beats_moved % 16] = cycle;
@@ -1035,7 +1118,7 @@ module primula_tb;
               other = (last_session + step) % 4;
               if (other == session) break;
               // a settings write reaches the scheduler some cycles after its packet is accepted
-              if (session_interval[other] == 0 && decided > session_written[other] + 40) begin
+              if (session_interval[other] == 0 && decided > session_written[other] + SETTINGS_DELAY) begin
                 foreach (pending[other][i]) begin
                   if (complete_cycle[pending[other][i]] + 4 <= decided) begin
                     fail($sformatf("round robin: session %0d served after %0d while session %0d had copy %0d ready",
@@ -1064,6 +1147,7 @@ module primula_tb;
           end
           packet_started[id] = 1'b1;
           mir_session[id] = mir_tdest;
+          last_header[session] = cycle;
         end
         in_packet = 1'b1;
         packet_id = id;
@@ -1096,6 +1180,7 @@ module primula_tb;
           packet_done[id] = 1'b1;
           copies_sent++;
           copy_settle(id);
+          if (burst_armed && copies_sent == burst_target) report_burst();
         end
       end
     end
