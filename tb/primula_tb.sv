@@ -40,6 +40,8 @@ module primula_tb;
   localparam int SELECT_ANY          = 6;
   localparam int SELECT_NONZERO      = 7;
   localparam int SELECT_AT_LEAST     = 8;
+  localparam int SELECT_HOLDS_BEFORE = 9;
+  localparam int SELECT_HOLDS_AFTER  = 10;
 
   // figures of the interface specification
   localparam int VERDICT_LATENCY = 12;
@@ -54,9 +56,9 @@ module primula_tb;
   localparam int SETTINGS_DELAY  = 40;
 
   // limits of the bench itself
-  localparam int COMMANDS     = 16384;
+  localparam int COMMANDS     = 32768;
   localparam int KEYS         = 4096;
-  localparam int RECORDS      = 4096;
+  localparam int RECORDS      = 8192;
   localparam int WAIT_LIMIT   = 20000;
   localparam int RUN_LIMIT    = 120000;
 
@@ -1237,6 +1239,8 @@ module primula_tb;
     end
   endtask
 
+  logic [63:0] holds_before = '0;
+
   task automatic judge_register(input int index, input logic [255:0] record);
     logic [63:0] value;
     logic [63:0] expected;
@@ -1257,6 +1261,8 @@ module primula_tb;
     endcase
     case (select)
       SELECT_ANY: ;
+      SELECT_HOLDS_BEFORE: holds_before = value;
+      SELECT_HOLDS_AFTER: $display("FIGURE descriptor_holds %0d", value - holds_before);
       SELECT_NONZERO:
         if (value == 0) fail($sformatf("register %04x read 0, expected a count above 0", record[43:28]));
       SELECT_AT_LEAST:
