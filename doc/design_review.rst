@@ -4,7 +4,9 @@ Primula-MSU design review
 The plan was reviewed before any design work against the requirements alone, by working concrete
 cases through it. Each finding below is a case that the plan as first written failed, with the fix
 that the specification now carries and the test or run that covers it. DR-13 to DR-15 were found
-later by reading the revised plan, and the design answers them as stated. Testbench cases are the
+later by reading the revised plan, and the design answers them as stated. DR-16 and DR-17 are
+the two changes to the bank after RTL freeze (the counter check and the four-entry record slot),
+and DR-18 to DR-20 were found by working cases through them. Testbench cases are the
 runs of ``tb/primula_tb.sv`` made by ``model/make_cases.py`` (for example ``hold``). Counterexamples
 of the protocol models are in the specification, "What the models decided".
 
@@ -148,6 +150,89 @@ of the protocol models are in the specification, "What the models decided".
        beyond its reserve takes only units that no other session's unused reserve needs.
      - Copy model (free units always cover the unused reserves). Testbench case ``copybuf`` (a
        rate-limited session must not take the units of another).
+   * - DR-16
+     - One flow of one packet per cycle keeps its row for 0.2 s. Its 28-bit packet count wraps
+       after 2^28 packets (the 40-bit byte count after about 110 s at 80 Gb/s), and its aging or
+       replacement record then reports the count modulo 2^28 with nothing to show the wrap.
+     - moderate
+     - Interim records (type 5) when bit 27 of packets or bit 39 of bytes is set, as the
+       specification gives in "Counter check". An update that hits sends the row it read and
+       restarts the counts at its own packet, under the replacement record's room rule, and
+       without room the record waits for the flow's next update. The aging scan sends the row and
+       clears the counts with an own-work write. We worked through packets at 2^27 - 1, 2^27 and
+       2^27 + 1, bytes at 2^39 - 1 plus a 16,383-byte packet, a scan and an update of one row one,
+       two and three cycles apart, an update's record followed by an aging read, a flow read and a
+       flow clear on either side of each, and a deferred record. Each gives one interim record, and
+       the records add up to the packets sent less those that a clear discards. DR-13's seven
+       updates behind a clear stay within the reserved entry. The worked
+       table and the wrap bound (33,556,480 packets, 24.8 ms at one per cycle) recompute as
+       stated. In the RTL the slot's kind field needs a third bit, and the clear must reach only
+       the copy taken at B0, B1 and the buffer (``b3_new``), not the loop register, which no op
+       reads behind an aging op. The loop then gains only the select term.
+     - Planned: testbench case ``counterwrap`` (scanner's record with aging on, an update's
+       record deferred with the export path full and then sent, an update two cycles behind the
+       scan of its row, every record, the totals and ``RECORD_DROPS`` against the reference model).
+       The bank model has no counter check yet and no run covers it.
+   * - DR-17
+     - Flows A and B alternate on row 5 of bank 2 at one update per cycle with ``rec_tready``
+       high. Dispatch never holds them, because each update supersedes the one before it. The
+       three-entry slot holds one record when the next replacement reaches B2, and the grant that
+       frees it comes too late for the room check, so every second replacement record is dropped.
+     - moderate
+     - The slot has four entries (READ_CREDITS + 2), and a record that is not a read enters while
+       the slot holds at most one. Checked by hand: the slot depth table of the specification,
+       the bound of four (at most two other records and READ_CREDITS reads), a grant in every cycle
+       from the quadrant's four credits, eight records kept with ``rec_tready`` low (output queue
+       2, landing queue 4, slot 2), and one drop for each lost cycle of a full stream (another
+       bank's record, a register read response, ``rec_tready`` low for a cycle), after which the
+       slot holds one again. In the RTL ``slot_count`` needs three bits, since two reads can
+       bring the slot to four. The pointers stay at two bits.
+     - Planned: testbench case ``replaceburst`` (two flows alternating on one row with
+       ``rec_tready`` high and no drop, the same with a register read and with ``rec_tready`` low
+       for one cycle, a stop from idle with eight kept and the rest counted, two flow reads in the
+       burst). The bank model still has the old slot and no run covers the new one.
+   * - DR-18
+     - The scanner's interim record is decided from the same age compare as an eviction. That
+       compare sits on the bank path from ``b2_data`` to ``slot_count``, 21 levels and +24.5 ps at
+       placement in run 06, the second worst in that run. Built as "top bit set and not expired"
+       into the slot push, the scan rewind and the own-work write, the check adds gates in series
+       after the compare on that path.
+     - moderate
+     - RTL decision. The push and the rewind of an aging op take "expired or top bit set" beside
+       the compare, and only the record type and the kind of write (row invalid, or counts at 0)
+       select on expired, at flop inputs. The update's check adds one term to the counters'
+       select from the top bits and the slot count, ahead of the 40-bit sum, as the specification
+       says.
+     - Planned: the next flow run reports the path from ``b2_data`` to ``slot_count`` and the B2
+       loop against run 06 and run 13.
+   * - DR-19
+     - The floorplan stage derives the outline from the area of the netlist it is given (the
+       specification, "RTL freeze"). The frozen netlist (20,863.2 um2 of cells with scan flops
+       and 15,730.2 um2 of macros) leaves 19 um2 of cell area before the stage adds a row. The
+       fourth slot entry adds about 155 flops per bank, about 56 um2 as scan flops and about
+       80 um2 with its multiplexers (an estimate at 0.36 um2 per scan flop), or about 650 um2 at eight
+       banks. The stage would then make a
+       die of about 361.8 x 180.9 um (65,450 um2), outside the frozen 64,250 to 64,300 um2.
+     - serious
+     - Decision needed before the RTL change lands. Either the floorplan stage takes the frozen
+       outline as given and the utilization after the change (about 59.0% by this estimate, at
+       the edge of the floorplan check's band of 1% around 58%) is stated, or the area is found
+       elsewhere. The bank fences, sized from each bank's area, grow by about 115 um2 each inside
+       the same die.
+     - Planned: the floorplan check and the die area and aspect figures of the first flow run
+       with the changed RTL.
+   * - DR-20
+     - The counter check's tests load a row into the arrays of the macro models. The testbench
+       also runs on the synthesized netlist, where the macro is one flat instance named
+       ``g_bank[b].u_bank.u_ram_lo.u_macro`` (as the layout reports it in run 07), so a path
+       written for the RTL hierarchy is not there. A row loaded with any last-seen time may also
+       fall in the eviction window, and the scanner then sends an aging record in place of the
+       interim record.
+     - minor
+     - The testbench names the array for the RTL and for the netlist, reads the row back with a
+       flow read, and fails the run when it does not match. The loaded last-seen time is the
+       time base at the load.
+     - Planned: ``counterwrap`` on the RTL and on the netlist.
 
 Routed bus plan
 ---------------

@@ -340,7 +340,7 @@ record leaves each time a top bit is set.
 A byte count needs at least 33,556,480 packets to go from its top bit to a wrap, and a packet count
 2^27. Each of those packets tries to send the interim record, so a count can wrap only if the flow
 receives that many packets while its bank's record slot never has room. That means the export
-stream was stopped or over-subscribed for that long, at least 24.9 ms at one packet per cycle. Such
+stream was stopped or over-subscribed for that long, at least 24.8 ms at one packet per cycle. Such
 a wrap is not reported.
 
 Configuration

@@ -431,7 +431,7 @@ have passed 2^39 by up to 16,382), at no more than 16,383 bytes per packet, whic
 room as it passes B2. A counter can therefore wrap only if the flow receives at least 33,556,480
 more packets (2^27 for the packet counter) while its bank's slot never has room, which means that
 the export stream was stopped or over-subscribed for that long. At one packet per cycle that is at
-least 24.9 ms. Such a wrap is not reported.
+least 24.8 ms. Such a wrap is not reported.
 
 The directed tests of the counter check do not send 2^27 packets. After the init sweep the
 testbench writes a flow's row straight into the arrays of the two macro models (``u_ram_lo`` and
