@@ -29,7 +29,7 @@ BANK_LATENCY         4      bank input register to bank result register
 WB_ENTRIES           6      write-buffer entries that dispatch accounts for
 WB_ENTER_DELAY       3      cycles from B0 to the write entering the buffer
 READ_CREDITS         2      flow and register reads in flight, each with room reserved
-record slot          3      entries per bank (READ_CREDITS + 1)
+record slot          4      entries per bank (READ_CREDITS + 2)
 UNITS                128    copy units of 128 bytes (two beats)
 request queue        8      read requests waiting for pb_req_ready
 skid buffer          4      descriptors held at the centre while dispatch holds
@@ -108,8 +108,8 @@ Stage  Work
 B0     input register; compare of the row with B1, B2, B3 and the buffer; macro read, drain,
        aging read or init write; copy of a forwarded row from B3 or the buffer
 B1     macro access (218 ps typical); copy of a forwarded row from B3
-B2     read-data register; 2:1 mux with the B3 result; tag check, counters, countdown, threshold
-       compare; record slot push
+B2     read-data register; 2:1 mux with the B3 result; tag check, counters and their top bits,
+       countdown, threshold compare; record slot push
 B3     result register; write-buffer insert; result to the return tree
 =====  ==========================================================================================
 
@@ -179,8 +179,8 @@ B3 or buffer          at B0, into the op's data register
 none                  macro read data, registered at B2
 ====================  ============================================================
 
-Only the loop is read at B2. It holds the 2:1 forward mux and the 40-bit byte add, so it closes in
-one cycle beside the macros. Every other copy is taken while its source still exists, because a
+Only the loop is read at B2. It holds the 2:1 forward mux, the 40-bit byte add and the counter
+select behind it (see `Counter check`_), so it closes in one cycle beside the macros. Every other copy is taken while its source still exists, because a
 buffer entry can drain, and an op that writes nothing leaves no entry (see `What the models
 decided`_).
 
@@ -192,6 +192,19 @@ a B0 cycle with no command, and the aging scanner only when the regular buffer i
 goes to one more entry that is reserved for it, or merges into a regular entry of its row. Only one
 own-work write is outstanding, from its read until it drains, and the reserved entry drains only
 when the regular buffer is empty. Dispatch's count therefore never sees own work.
+
+An aging read writes its row back in two cases: an eviction, which leaves the row invalid, and a
+counter clear after an interim record, which leaves the row with packets and bytes at 0 (see
+`Counter check`_). Both are the same kind of own-work write, decided at B2 and written at
+B3, and the rules above apply to the counter clear unchanged. The read issues only with the regular
+buffer and the reserved entry empty. At B2 the op needs the reserved entry free and no own-work
+write of the op ahead still at B3, exactly as for an eviction, and without that the row is left
+as it is and the scanner returns to it. At B3 the clear takes the reserved entry, or merges into the
+regular entry of its row when an earlier command of that row still has one. An own-work write
+followed by seven updates to other rows is thus covered by the reserved entry whichever of the two
+writes it is, and an op that takes its copy from B3 or the buffer sees the cleared counters. An
+update that sends an interim record is not own work. Its own write carries the new counts, so
+neither the reserved entry nor dispatch's count is involved.
 
 After reset every bank writes zeros to its 256 rows, one per cycle, and raises ``init_done``. The
 intake keeps ``desc_ready`` low until every bank is done.
@@ -209,12 +222,23 @@ at a random point of its count. This matters because about 22% of 1,024 active f
 Records and read credits
 ------------------------
 
-A bank's record slot holds three records. A flow read response always enters it. A replacement
-record enters only when more than READ_CREDITS entries are free, and is dropped and counted
-otherwise, because an update can't wait. An aging read starts only when the slot and the regular
-buffer are empty. Its eviction is decided at B2 against the slot as it then stands. With no room
-beyond READ_CREDITS the row is left as it is and the scanner returns to it, so an aging record is
-never dropped and aging pauses while the export stream is stopped.
+A bank's record slot holds four records (READ_CREDITS + 2). A flow read response always enters it.
+Any other record (replacement, aging or interim) enters only when more than READ_CREDITS entries
+are free at the start of the cycle, that is when the slot holds at most one record. A replacement
+record without room is dropped and counted, because an update can't wait. An update's interim
+record without room is not sent, and the update counts as usual, so the flow's next update tries
+again and nothing is lost (see `Counter check`_). An aging read starts only when the slot and the
+regular buffer are empty, and its eviction or interim record is decided at B2 against the slot as
+it then stands. With no room beyond READ_CREDITS the row is left as it is and the scanner returns
+to it, so aging records are never dropped, and the scanner pauses while the export stream is
+stopped.
+
+The slot can't overflow. A read credit comes back only when its response has left on the rec port,
+so the read responses in a bank's slot and those still on their way to it are never more than
+READ_CREDITS. An op pushes at most one record, since an update that replaces its flow sends no
+interim record. A record that is not a read enters with at most one record ahead of it, which leaves
+the slot with at most two records, *r* of them reads, and at most READ_CREDITS - *r* reads can
+follow. That makes at most four.
 
 Room for read responses is reserved where the read is issued. Dispatch holds a flow read or
 register read (configuration opcodes 2 and 3) while all READ_CREDITS credits are taken, and
@@ -230,9 +254,53 @@ read pointer, count and valid flop, and an item enters the queue when it had roo
 the cycle. At 16 banks the workload makes about 0.12 replacement records per cycle, well within
 one record per cycle.
 
-A replacement record enters its slot only when the slot is empty (three entries, READ_CREDITS
-free), and a record pushed at B2 can leave at the earliest in the next cycle, so back-to-back
-replacements in one bank still lose every second record even while ``rec_tready`` is high.
+Slot depth
+^^^^^^^^^^
+
+A record is pushed into the slot at the edge that ends B2. The quadrant arbiter sees it in the next
+cycle and grants it in that cycle when the quadrant has a landing credit and the round robin reaches
+the bank, and the record leaves the slot at the end of that cycle. The admission of the next record
+at B2 is decided from the slot's count at the start of the same cycle, which still holds the leaving
+record, because the grant comes back from the quadrant too late to enter the B2 decision. A bank
+that pushes one record per cycle therefore needs an entry for the record that leaves, an entry for
+the record that enters and READ_CREDITS entries kept for reads, or READ_CREDITS + 2 = 4 entries.
+With three entries such a bank loses every second record while ``rec_tready`` is high.
+
+One record per cycle is the most a bank can make, because one op passes B2 per cycle, and dispatch
+lets a bank reach it without a hold. Two flows that alternate on one row replace each other with
+every packet, and each update supersedes the write of the update before it, so dispatch's count
+never grows (see `Write buffer and dispatch's count`_). Commands to distinct rows are held at the
+seventh in a row and then run at one in two cycles at most.
+
+For example, take flows A and B on row 5 of bank 2, sent alternately at one per cycle with
+``rec_tready`` high and no other records in the block. In cycle *t* the update of B is at B2 and
+replaces A. The quadrant has all four credits, and a credit is back four cycles after its grant, so
+it grants its bank in every cycle.
+
+=========  =============  ======  ===============================  ===============================
+Cycle      At B2          Record  3 entries (slot, record)         4 entries (slot, record)
+=========  =============  ======  ===============================  ===============================
+*t*        B replaces A   1 (A)   0, enters                        0, enters
+*t* + 1    A replaces B   2 (B)   1 (record 1 leaves), dropped     1 (record 1 leaves), enters
+*t* + 2    B replaces A   3 (A)   0, enters                        1 (record 2 leaves), enters
+*t* + 3    A replaces B   4 (B)   1 (record 3 leaves), dropped     1 (record 3 leaves), enters
+=========  =============  ======  ===============================  ===============================
+
+With four entries the slot holds one record at the start of every cycle and nothing is lost. The
+depth is also a power of two, so the slot's 2-bit pointers wrap by themselves and no read of the
+slot can index past its end.
+
+The drain keeps up with one record per cycle while ``rec_tready`` is high and nothing else asks for
+the same cycle of the quadrant bus or of the export stream: a record of another bank of the
+quadrant, a record from another quadrant's landing queue, or a register read response, which goes
+out first. These are the cases in which the export stream is over-subscribed. A lost cycle in a
+stream of one record per cycle lifts the slot to two records, and the next replacement record is
+dropped and counted.
+
+With ``rec_tready`` held low, a bank's records fill the two-item output queue, the four entries of
+its quadrant's landing queue and two entries of its slot. Starting from an empty export path with no
+reads, the first eight records of one bank are kept, and every later replacement record is dropped
+and counted in ``RECORD_DROPS`` until the stream moves again.
 
 Copy path
 ---------
@@ -274,6 +342,107 @@ cycles, so aging goes on when traffic stops. The time base and the timeout reach
 a station and may be up to 8 cycles late. The timeout is limited to less than 2^21 ticks, half the
 22-bit range, so a flow idle for longer than the timeout is evicted well before its age can wrap. An
 idle bank scans its 256 rows in about 260 cycles.
+
+Counter check
+^^^^^^^^^^^^^
+
+The packet counter has 28 bits and wraps after 2^28 updates, 0.2 s for one flow at one packet per
+cycle. The byte counter has 40 bits and wraps after 2^40 bytes, about 110 s of a flow at 80 Gb/s.
+A long-lived flow would then leave a record with wrong counts. The bank therefore checks the top
+bits, bit 27 of packets and bit 39 of bytes, in two places, in every update that keeps its flow and
+in every aging read. When a top bit is set, an interim record (type 5) leaves with the state as
+read and the counts start again, while the flow keeps its row and its place in the 1-in-*N* count.
+
+An update that hits (same key tag, no replacement) and finds a top bit set in the state it reads at
+B2 sends the interim record with that state, which is the flow before this packet. It writes the
+row as any hit does, except that packets is 1 and bytes is the packet's length, the counts that a
+new flow starts with. The record enters the slot under the replacement record's rule (more than
+READ_CREDITS entries free). Without room the update counts as usual and the top bit stays set, so
+the flow's next update tries again. Nothing is dropped, and ``RECORD_DROPS`` does not count a
+deferred interim record. An update that misses sends only its replacement record, which carries the
+old flow's whole counts whatever its top bits. The update's own write carries the new counts, so
+its interim record needs no write of its own and the write buffer rules are unchanged.
+
+When ``AGING_TIMEOUT`` is not 0, an aging read that finds a top bit set in a valid flow that it does
+not evict sends an interim record with the row as read, and writes the row back with packets and
+bytes at 0. Valid, key tag, rule, countdown and last-seen time stay as they were. The write is own
+work (see `Own work`_). When the flow is due for eviction as well, it leaves one aging record
+(type 1) with its whole counts and no interim record. The scanner's check finds a flow that has
+gone idle with a top bit set, and the update's check covers a flow whose bank is too busy to be
+scanned.
+
+The update's check sits on the B2 loop, which closes in one cycle (see `Forwarding`_). The counters
+already pass a 2:1 mux after the adder, which takes the sum on a hit and the packet's own counts on
+a miss. The check only widens that mux's select, which now takes the packet's own counts on a miss
+or on a hit with a top bit set and room in the slot. The top bits come straight from the read state
+(the read-data register or the forward mux) and the slot's count is a register, so the select is
+ready well before the 40-bit sum and the path through the adder keeps its depth.
+
+Every packet is counted in exactly one record. An update's interim record holds every packet before
+that update, and the update's own packet starts the new counts. The scanner's interim record holds
+every update that passed B2 before the aging op, and every later update takes its copy from B3 or
+the buffer, with the counters at 0. A flow's totals are therefore the sum of its interim records
+and its final record (aging or replacement). A flow read returns the counts since the last interim
+record ahead of it, and a flow clear discards them.
+
+Only one interim record leaves each time a top bit is set, because the op that sends it also starts
+the counts again and every later op of the row takes that result through forwarding. When the
+scanner reaches a row in the cycle before an update of the same row, the aging op makes no check
+(see `Scan rate and the wrap window`_) and the update makes it instead. An aging read that follows
+an update's interim record takes the new counts from B3 or the buffer and finds the top bits clear.
+
+For example, take a flow of 100-byte packets in a bank with aging on. Its bytes stay far below
+their top bit and follow the packets, so the table shows packets only. The flow has received
+2^27 - 1 packets when the example starts.
+
+======  =============================  ===============  ===================  =================
+Step    Op at B2                       Packets read     Record               Packets written
+======  =============================  ===============  ===================  =================
+1       update                         2^27 - 1         none                 2^27
+2       aging read                     2^27             interim, 2^27        0
+3       2^27 updates, one per cycle    0 to 2^27 - 1    none                 1 to 2^27
+4       update, no room in the slot    2^27             none (deferred)      2^27 + 1
+5       update                         2^27 + 1         interim, 2^27 + 1    1
+6       nine updates                   1 to 9           none                 2 to 10
+7       aging read, flow due           10               aging, 10            row invalid
+======  =============================  ===============  ===================  =================
+
+The flow receives 2^28 + 11 packets, and its records add up to 2^27 + (2^27 + 1) + 10, the same
+number. The packet of step 5 is in the aging record and not in the interim record that step 5
+sends. In steps 3 to 6 the bank has a command in every cycle and the scanner gets no cycle, so only
+the update's check keeps the counter from wrapping.
+
+Scan rate and the wrap window
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The scanner reads one row in every cycle in which B0 has no command, the regular buffer, the
+reserved entry and the record slot are empty, and the op at B1 is not on the scan row. A pass is
+256 such cycles, about 260 cycles in an idle bank. A row whose aging op is directly followed by a
+command of the same row is not checked in that pass (the command takes the row through the loop,
+so the op writes nothing) and waits for the next one. A bank with a command in every cycle, or one
+in every second cycle on distinct rows, gets no scan cycles, and neither does a bank whose slot
+holds records. The wrap bound does not rest on the scan, because every update of a flow makes the
+check itself.
+
+From the update that sets a top bit to a wrap, the flow needs at least 2^27 more updates for the
+packet counter. For the byte counter it needs at least 2^39 - 16,382 bytes (the setting update may
+have passed 2^39 by up to 16,382), at no more than 16,383 bytes per packet, which is at least
+33,556,480 updates. Each of these updates sends the interim record unless its bank's slot has no
+room as it passes B2. A counter can therefore wrap only if the flow receives at least 33,556,480
+more packets (2^27 for the packet counter) while its bank's slot never has room, which means that
+the export stream was stopped or over-subscribed for that long. At one packet per cycle that is at
+least 24.8 ms. Such a wrap is not reported.
+
+The directed tests of the counter check do not send 2^27 packets. After the init sweep the
+testbench writes a flow's row straight into the arrays of the two macro models (``u_ram_lo`` and
+``u_ram_hi`` of the bank), with packets or bytes at or just below their top bit, while the bank
+holds no op, buffer entry or record for that row. The reference model gets the same row. One test
+turns aging on with a timeout longer than the test and leaves the flow idle until the scanner sends
+its interim record. Another keeps aging off and sends packets of the flow, first with
+``rec_tready`` held low after eight replacement records from other rows of the bank have filled the
+export path, so that the update's record is deferred, and then with the stream moving. Both check
+every record, the totals and ``RECORD_DROPS`` against the reference model. No configuration opcode
+writes a row.
 
 Clock, reset and test
 ---------------------
@@ -581,16 +750,22 @@ Both models are small, and the cases below are covered by the testbench or by re
   modulo 3 when the dropped write of a superseded command let streams of one row run without a
   hold, which took both bank runs past five minutes.
 * Aging expiry is a free choice at B2, so the time base, the tick and the timeout are not modelled,
-  and neither are the 8-cycle lag of the time base and the wrap of the 22-bit age.
+  and neither are the 8-cycle lag of the time base and the wrap of the 22-bit age. The counter check
+  is not in the model yet, and no model run covers it. The model is to be extended with the
+  scanner's interim record and counter clear, an own-work write decided at B2 as an eviction is.
+  The update's interim record is a record push at B2 under the replacement record's rule with no
+  write of its own, so in the model it behaves like a replacement record.
 * A row never has more than one buffer entry (the model checks this), so at two rows the real
   buffer holds at most two entries, and the three-row run uses a two-entry buffer, so a hold rule that is one entry too loose was not caught within five minutes. The count
   is checked against the real buffer, not against the six-entry bound. The case of the eviction
   behind an older write needs three rows and four entries, a size that does not finish in five
   minutes, so it was found by a longer run and is not part of ``run_models.sh``. Three rows with
   three, four or six entries do not finish within ten minutes on four threads.
-* The bank model uses one read credit and a two-entry slot (READ_CREDITS + 1, as in the design),
-  and it has no register reads, other banks, quadrant arbiters or export queue. Its export stream
-  takes the oldest slot item.
+* The bank model uses one read credit and a two-entry slot (READ_CREDITS + 1, the depth before the
+  slot grew to READ_CREDITS + 2), and it has no register reads, other banks, quadrant arbiters or
+  export queue. Its export stream takes the oldest slot item. It is to be extended to the
+  four-entry slot (READ_CREDITS + 2, three entries at one credit), and no run with that slot has
+  been made yet.
 * The fixed latency from dispatch to the bank, the broadcast and return trees, the skid buffer and
   the stop to ``desc_ready`` are not modelled. Commands arrive at B0 or are held.
 * Reset is one step in both models, not the four-cycle pipeline, and the bank's rows start with
