@@ -47,16 +47,16 @@
     "plusargs": [
       "+test=latency",
       "+test=workload",
-      "+test=registers",
       "+test=flows",
       "+test=hold",
       "+test=aging",
       "+test=export",
       "+test=copybuf",
-      "+test=reqqueue",
       "+test=reset",
       "+test=mixed",
-      "+test=corners"
+      "+test=corners",
+      "+test=counterwrap",
+      "+test=replaceburst"
     ]
   },
   "spec": "doc/interface.rst",

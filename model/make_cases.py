@@ -33,6 +33,9 @@ OP_LOOSE = 17
 OP_LOOSE_SUM = 18
 OP_RATE = 19
 OP_BURST = 20
+OP_LOAD_ROW = 21
+OP_WATCH = 22
+OP_WATCH_SUM = 23
 
 # stream modes for OP_MIR, OP_REC and OP_PB_REQ
 READY = 0
@@ -65,6 +68,11 @@ WB_ENTRIES = 6
 # descriptors of the sustained workload, 16 for each of its 1,024 flows
 WORKLOAD_DESCRIPTORS = 16384
 
+# interim record type and the counters' top bits (interface specification, Interim records)
+REC_INTERIM = 5
+PACKETS_TOP = 1 << 27
+BYTES_TOP = 1 << 39
+
 
 def descriptor_address(sequence):
     return (sequence * 0x9E3779B1 + 0x3C000000) & pm.MASK32
@@ -84,6 +92,7 @@ class Case:
         self.sequence = 0
         self.timestamp = 0
         self.timestamp_step = 0
+        self.watched = {}
 
     # flows
 
@@ -210,6 +219,70 @@ class Case:
         self.commands.append(OP_LOOSE_SUM | (self.flow_index(flow) << 8) | (packets << 40) | (length << 72))
         bank, row, _ = pm.flow_lookup(*flow, NUM_BANKS)
         self.model.flows[bank][row] = 0
+
+    def load_row(self, flow, packets, bytes_, last_seen):
+        """Writes a valid row for the flow straight into its bank's two macros, and into the model."""
+        bank, row, key_tag = pm.flow_lookup(*flow, NUM_BANKS)
+        state = pm.Flow()
+        state.valid = 1
+        state.key_tag = key_tag
+        state.last_seen = last_seen
+        state.packets = packets
+        state.bytes = bytes_
+        word = state.word()
+        for half in range(2):
+            self.commands.append(OP_LOAD_ROW | ((((half << 12) | (bank << 8) | row)) << 8)
+                                 | (((word >> (64 * half)) & ((1 << 64) - 1)) << 72))
+        self.model.flows[bank][row] = word
+
+    def watch(self, flow):
+        self.command(OP_WATCH, self.flow_index(flow))
+        self.watched[self.flow_index(flow)] = len(self.records)
+
+    def watch_sum(self, flow, packets, bytes_):
+        index = self.flow_index(flow)
+        totals = [0, 0]
+        for entry in self.records[self.watched.pop(index):]:
+            if entry is not None and pm.bits(entry[0], 4, 12) == index and pm.bits(entry[0], 0, 4) in (1, 2, REC_INTERIM):
+                state = pm.Flow(pm.bits(entry[0], 28, 128))
+                totals[0] += state.packets
+                totals[1] += state.bytes
+        assert totals == [packets, bytes_], (hex(index), totals, packets, bytes_)
+        self.commands.append(OP_WATCH_SUM | (index << 8) | (packets << 40) | (bytes_ << 72))
+
+    def state(self, flow):
+        bank, row, _ = pm.flow_lookup(*flow, NUM_BANKS)
+        return pm.Flow(self.model.flows[bank][row])
+
+    def update(self, flow, length, room=True, **options):
+        """A descriptor with the counter check of an update: a hit that reads a top bit set sends an
+        interim record with the row before the packet and restarts the counts at this packet,
+        when its bank's record slot has room."""
+        bank, row, key_tag = pm.flow_lookup(*flow, NUM_BANKS)
+        before = pm.Flow(self.model.flows[bank][row])
+        topped = before.packets & PACKETS_TOP or before.bytes & BYTES_TOP
+        outcome = self.desc(flow, length, **options)
+        if before.valid and before.key_tag == key_tag and topped and room:
+            self.expect_records([pm.pack_record(REC_INTERIM, (bank << 8) | row, 0, before.word())])
+            after = pm.Flow(self.model.flows[bank][row])
+            after.packets = 1
+            after.bytes = length
+            self.model.flows[bank][row] = after.word()
+        return outcome
+
+    def scan_check(self, flows):
+        """The scanner's counter check on the given flows that aging does not evict: an interim
+        record with the row as read, and the counts cleared."""
+        for flow in flows:
+            bank, row, key_tag = pm.flow_lookup(*flow, NUM_BANKS)
+            state = pm.Flow(self.model.flows[bank][row])
+            age = (self.model.time_base - state.last_seen) & pm.MASK22
+            due = self.model.aging_timeout < age < (1 << 21)
+            if state.valid and state.key_tag == key_tag and not due and (state.packets & PACKETS_TOP or state.bytes & BYTES_TOP):
+                self.expect_records([pm.pack_record(REC_INTERIM, (bank << 8) | row, 0, state.word())])
+                state.packets = 0
+                state.bytes = 0
+                self.model.flows[bank][row] = state.word()
 
     def flow_on_row(self, bank, row, vport, avoid=()):
         """A new key whose flow lands on (bank, row)."""
@@ -382,9 +455,12 @@ def make_workload():
     return case
 
 
-def make_registers():
-    case = Case("registers", 33)
-    case.start()
+def register_phase(case):
+    """Register map and rule changes, from a reset, as the last phase of the flows run."""
+    case.idle()
+    case.phase(5)
+    case.reset()
+    case.random = random.Random(33)
 
     # reset values
     for address in [0x0000, 0x00FE, 0x0200, 0x0201, 0x0202, 0x0203, 0x0300, 0x0301, 0x0302]:
@@ -464,7 +540,6 @@ def make_registers():
     case.idle()
     case.counters()
     case.read(pm.TIME_BASE)
-    return case
 
 
 def make_flows():
@@ -531,6 +606,8 @@ def make_flows():
         case.desc(snap_flow, length)
     case.idle()
     case.counters()
+
+    register_phase(case)
     return case
 
 
@@ -806,12 +883,16 @@ def make_copy_buffer():
     case.model.drain()
     case.model.drain_free = True
     case.counters()
+
+    request_queue_phases(case)
     return case
 
 
-def make_request_queue():
-    case = Case("reqqueue", 99)
-    case.start()
+def request_queue_phases(case):
+    """Request queue and slow read data, from a reset, as the last phases of the copybuf run."""
+    case.idle()
+    case.reset()
+    case.random = random.Random(99)
     case.write(pm.RULE_BASE + 0, one_in_n(2, 1, 128))
     case.write(pm.RULE_BASE + 1, one_in_n(3, 2, 64))
     case.write(pm.VPORT_MAP_BASE + 40, 0)
@@ -819,7 +900,7 @@ def make_request_queue():
     case.time(700, 1)
 
     # request queue stopped until it and the units run out
-    case.phase(1)
+    case.phase(6)
     case.pb_request(STOPPED_FOR, 400)
     flows = case.random_flows(200, [40, 41])
     for flow in flows:
@@ -828,7 +909,7 @@ def make_request_queue():
     case.counters()
 
     # slow and interleaved read data, requests ready at random
-    case.phase(2)
+    case.phase(7)
     case.pb_request(RANDOM, 50)
     case.pb_data(30, gaps=True)
     case.mirror(RANDOM, 70)
@@ -842,7 +923,6 @@ def make_request_queue():
     case.pb_data(2)
     case.mirror(READY)
     case.counters()
-    return case
 
 
 def make_reset():
@@ -1234,8 +1314,177 @@ def make_corners():
     return case
 
 
-RUNS = [make_latency, make_workload, make_registers, make_flows, make_hold, make_aging,
-        make_export, make_copy_buffer, make_request_queue, make_reset, make_mixed, make_corners]
+def make_counter_wrap():
+    case = Case("counterwrap", 144)
+    case.start()
+    vport = 70
+    base = 3000
+    case.time(base, 0)
+    timer = case.random_flows(1, [vport + 1])[0]
+    case.desc(timer, 64)
+    case.idle()
+
+    # Rows loaded in every bank around each counter's top bit, read back before anything else.
+    # The last-seen time is the time base at the load, and the rule is 0 (mode off).
+    case.phase(1)
+    start = {
+        "packets_below": (PACKETS_TOP - 1, 5000, base),
+        "bytes_below": (40, BYTES_TOP - 60, base),
+        "packets_set": (PACKETS_TOP + 2, 7000, base),
+        "bytes_set": (77, BYTES_TOP + 1000, base),
+        "bytes_edge": (3, BYTES_TOP - 1, base),
+        "due_set": (PACKETS_TOP + 5, 900, (base - 150000) & pm.MASK22),
+    }
+    taken = {pm.flow_lookup(*timer, NUM_BANKS)[:2]}
+    flows = {}
+    for bank in range(NUM_BANKS):
+        for name, flow in zip(start, case.rows_of_bank(len(start), bank, vport, taken)):
+            flows[bank, name] = flow
+    sent = {}
+    for (bank, name), flow in flows.items():
+        packets, bytes_, last_seen = start[name]
+        case.load_row(flow, packets, bytes_, last_seen)
+        case.watch(flow)
+        sent[flow] = [packets, bytes_]
+    for flow in flows.values():
+        case.flow_read(case.flow_index(flow))
+    case.idle()
+
+    def send(flow, length, **options):
+        case.update(flow, length, **options)
+        sent[flow][0] += 1
+        sent[flow][1] += length
+
+    # Updates with aging off. A row that reads a top bit set sends an interim record with the row
+    # before the packet and restarts the counts; one that crosses its top bit sends nothing yet.
+    case.phase(2)
+    for bank in range(NUM_BANKS):
+        send(flows[bank, "packets_below"], 100)
+        send(flows[bank, "bytes_below"], 100)
+        send(flows[bank, "packets_set"], 100)
+        send(flows[bank, "bytes_edge"], 16383, gap=3)
+        send(flows[bank, "bytes_edge"], 200, gap=3)
+    case.idle()
+    for bank in range(NUM_BANKS):
+        for name in ("packets_below", "packets_set", "bytes_edge"):
+            case.flow_read(case.flow_index(flows[bank, name]))
+    case.idle()
+
+    # Aging on with a timeout far longer than the run: the scan sends an interim record for every
+    # row with a top bit set and clears its counts, and evicts the row that is due with one aging
+    # record carrying its whole counts.
+    case.phase(3)
+    case.write(pm.AGING_TIMEOUT, 100000)
+    case.scan_check(flows.values())
+    case.expect_records(case.model.age(base))
+    case.wait(1200)
+    case.idle()
+    case.write(pm.AGING_TIMEOUT, 0)
+    for flow in flows.values():
+        case.flow_read(case.flow_index(flow))
+    case.idle()
+
+    # More updates, then every flow ages out, so that its interim and final records give its totals
+    case.phase(4)
+    for bank in range(NUM_BANKS):
+        for name in ("packets_below", "bytes_below", "packets_set", "bytes_set", "bytes_edge"):
+            send(flows[bank, name], 50 + bank, gap=1)
+            send(flows[bank, name], 60 + bank)
+    case.idle()
+    case.write(pm.AGING_TIMEOUT, 10)
+    case.desc_at(timer, 64, base + 500)
+    case.expect_records(case.model.age(base + 500))
+    case.wait(1200)
+    case.idle()
+    case.write(pm.AGING_TIMEOUT, 0)
+    for flow in flows.values():
+        case.watch_sum(flow, *sent[flow])
+    case.idle()
+
+    # An update's interim record with no room in the slot: eight replacement records of other rows
+    # of the bank fill the export path, the flow's updates count as usual and send nothing, a
+    # further replacement record is dropped and counted, and the record leaves with the flow's
+    # next update once the stream moves.
+    case.phase(5)
+    time_now = base + 500
+    for bank in (2 % NUM_BANKS, 6 % NUM_BANKS):
+        taken = set()
+        flow = case.rows_of_bank(1, bank, vport + 2, taken)[0]
+        first = case.rows_of_bank(8, bank, vport + 2, taken)
+        second = [case.flow_on_row(bank, pm.flow_lookup(*f, NUM_BANKS)[1], vport + 2, avoid={f}) for f in first]
+        assert all(pm.flow_lookup(*a, NUM_BANKS)[2] != pm.flow_lookup(*b, NUM_BANKS)[2] for a, b in zip(first, second))
+        case.load_row(flow, PACKETS_TOP + 9, 12345, time_now)
+        case.watch(flow)
+        sent[flow] = [PACKETS_TOP + 9, 12345]
+        case.flow_read(case.flow_index(flow))
+        for other in first:
+            case.desc(other, 64)
+        case.idle()
+        case.export(STOPPED)
+        for other in second:
+            case.desc(other, 70, gap=6, droppable=False)
+        case.wait(20)
+        send(flow, 100, room=False)
+        send(flow, 200, room=False, gap=2)
+        case.desc(first[0], 80, gap=2)
+        case.wait(30)
+        case.export(READY)
+        case.idle()
+        send(flow, 300)
+        case.flow_read(case.flow_index(flow))
+        case.idle()
+        case.read(pm.RECORD_DROPS, value=1 if bank == 2 % NUM_BANKS else 2)
+        case.desc(case.flow_on_row(bank, pm.flow_lookup(*flow, NUM_BANKS)[1], vport + 2, avoid={flow}), 90)
+        case.idle()
+        case.watch_sum(flow, *sent[flow])
+    case.idle()
+    case.counters()
+    return case
+
+
+def make_replace_burst():
+    case = Case("replaceburst", 155)
+    case.start()
+    vport = 80
+    case.time(4000, 1)
+
+    # Two flows alternate on one row at one update per cycle with rec_tready high and nothing else
+    # on the export stream: every replacement record leaves, in every bank.
+    case.phase(1)
+    for bank in range(NUM_BANKS):
+        first, second = case.same_row_pair(vport, bank=bank)
+        for number in range(40):
+            case.desc(first if number % 2 == 0 else second, 64 + number, droppable=False)
+        case.idle(10)
+        case.flow_read(case.flow_index(first))
+        case.idle(10)
+    case.read(pm.RECORD_DROPS, value=0)
+    case.idle()
+
+    # rec_tready held low from an idle export path: one bank's first eight records are kept and
+    # every later replacement record is dropped and counted until the stream moves
+    case.phase(2)
+    drops = 0
+    for bank in (1 % NUM_BANKS, 5 % NUM_BANKS):
+        first, second = case.same_row_pair(vport + 1, bank=bank)
+        case.desc(first, 64)
+        case.idle(10)
+        case.export(STOPPED)
+        for number in range(20):
+            case.desc(second if number % 2 == 0 else first, 80 + number, droppable=number >= 8)
+        drops += 12
+        case.wait(30)
+        case.export(READY)
+        case.idle()
+        case.read(pm.RECORD_DROPS, value=drops)
+        case.flow_read(case.flow_index(first))
+        case.idle()
+    case.counters(exact=(pm.REPLACEMENTS,))
+    return case
+
+
+RUNS = [make_latency, make_workload, make_flows, make_hold, make_aging, make_export,
+        make_copy_buffer, make_reset, make_mixed, make_corners, make_counter_wrap, make_replace_burst]
 
 
 def default_banks(root):

@@ -25,6 +25,9 @@ module primula_tb;
   localparam int OP_LOOSE_SUM  = 18;
   localparam int OP_RATE       = 19;
   localparam int OP_BURST      = 20;
+  localparam int OP_LOAD_ROW   = 21;
+  localparam int OP_WATCH      = 22;
+  localparam int OP_WATCH_SUM  = 23;
 
   localparam int MODE_READY       = 0;
   localparam int MODE_STOPPED     = 1;
@@ -281,6 +284,15 @@ module primula_tb;
   longint      loose_packets [0:4095];
   longint      loose_bytes [0:4095];
 
+  // flows whose records of every kind but reads are added up, to check the totals they carry
+  bit          watched_flow [0:4095];
+  longint      watched_packets [0:4095];
+  longint      watched_bytes [0:4095];
+  int          watched_records [0:4095];
+
+  // rows loaded into the macro models, which must take them within a few cycles
+  longint      load_cycle = -1;
+
   // rate-limited sessions: cycles with a backlog of complete units, and packets in that time
   bit          rate_window = 1'b0;
   longint      backlog_cycles [4];
@@ -354,6 +366,7 @@ module primula_tb;
       loose_flow[f] = 1'b0;
       loose_packets[f] = 0;
       loose_bytes[f] = 0;
+      watched_flow[f] = 1'b0;
     end
     for (int b = 0; b < 16; b++) begin
       bank_latency[b] = -1;
@@ -580,6 +593,29 @@ module primula_tb;
             $display("[%0d] flow %03x: aging records carry all %0d packets", cycle, arg1[11:0], arg2);
           loose_flow[arg1[11:0]] = 1'b0;
         end
+        OP_LOAD_ROW: begin
+          // arg1 holds the flow index and the half (bit 12), the word bits [135:72]
+          fakeram_backdoor::word[arg1[11:8]][arg1[12]][arg1[7:0]] = word[135:72];
+          fakeram_backdoor::load[arg1[11:8]][arg1[12]][arg1[7:0]] = 1'b1;
+          fakeram_backdoor::pending[arg1[11:8]][arg1[12]] = 1'b1;
+          load_cycle = cycle;
+        end
+        OP_WATCH: begin
+          watched_flow[arg1[11:0]] = 1'b1;
+          watched_packets[arg1[11:0]] = 0;
+          watched_bytes[arg1[11:0]] = 0;
+          watched_records[arg1[11:0]] = 0;
+        end
+        OP_WATCH_SUM: begin
+          if (watched_packets[arg1[11:0]] != longint'(arg2) || watched_bytes[arg1[11:0]] != longint'(word[111:72]))
+            fail($sformatf("flow %03x: its %0d records carry %0d packets and %0d bytes in all, expected %0d and %0d",
+                           arg1[11:0], watched_records[arg1[11:0]], watched_packets[arg1[11:0]], watched_bytes[arg1[11:0]],
+                           arg2, word[111:72]));
+          else
+            $display("[%0d] flow %03x: its %0d records carry all %0d packets and %0d bytes", cycle, arg1[11:0],
+                     watched_records[arg1[11:0]], arg2, word[111:72]);
+          watched_flow[arg1[11:0]] = 1'b0;
+        end
         OP_RATE: begin
           if (arg1 == 0) begin
             rate_window = 1'b1;
@@ -749,7 +785,7 @@ module primula_tb;
             burst_target = copies_sent + open_copies;
             waiting = 0;
             for (int s = 0; s < 4; s++) begin
-              foreach (pending[s][i]) burst_expected += request_length[pending[s][i]] > 64 ? 3 : 2;
+              for (int i = 0; i < pending[s].size(); i++) burst_expected += request_length[pending[s][i]] > 64 ? 3 : 2;
               waiting += pending[s].size();
             end
             $display("[%0d] mirror burst: %0d complete copies, %0d beats", cycle, waiting, burst_expected);
@@ -770,6 +806,17 @@ module primula_tb;
         end
         default: ;
       endcase
+    end
+  end
+
+  // A loaded row is taken at the macro's next clock edge. A flag still set later means that no
+  // macro model found its bank and half in its own name.
+  always @(posedge clk) begin : row_loads
+    if (load_cycle >= 0 && cycle > load_cycle + 4) begin
+      for (int b = 0; b < 16; b++)
+        for (int h = 0; h < 2; h++)
+          if (fakeram_backdoor::pending[b][h]) fail($sformatf("no macro model of bank %0d took the row loaded for u_ram_%s", b, h ? "hi" : "lo"));
+      load_cycle = -1;
     end
   end
 
@@ -1043,7 +1090,7 @@ module primula_tb;
       bit unit_ready;
       bit token_ready;
       unit_ready = 1'b0;
-      foreach (pending[s][i]) if (complete_cycle[pending[s][i]] + PICK_LATENCY <= cycle) unit_ready = 1'b1;
+      for (int i = 0; i < pending[s].size(); i++) if (complete_cycle[pending[s][i]] + PICK_LATENCY <= cycle) unit_ready = 1'b1;
       if (session_interval[s] == 0)
         token_ready = cycle >= session_written[s] + SETTINGS_DELAY;
       else
@@ -1305,6 +1352,11 @@ module primula_tb;
         record_used[found] = 1'b1;
         records_checked++;
         if (rec_tdata[3:0] == 4'd1) evictions++;
+        if (watched_flow[rec_tdata[15:4]] && (rec_tdata[3:0] == 4'd1 || rec_tdata[3:0] == 4'd2 || rec_tdata[3:0] == 4'd5)) begin
+          watched_packets[rec_tdata[15:4]] += longint'(rec_tdata[115:88]);
+          watched_bytes[rec_tdata[15:4]] += longint'(rec_tdata[155:116]);
+          watched_records[rec_tdata[15:4]]++;
+        end
         if (rec_tdata[3:0] == 4'd4) begin
           if (rec_tdata[255:108] != 0) fail($sformatf("register read response %03x: bits [255:108] are not zero", rec_tdata[27:16]));
           judge_register(found, rec_tdata);
