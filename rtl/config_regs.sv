@@ -87,7 +87,7 @@ module config_regs
   assign select_aging_timeout = address == 16'h0300;
   assign select_tick_cycles   = address == 16'h0301;
   assign select_time_base     = address == 16'h0302;
-  assign select_counter       = (address[15:4] == 12'h040) & (32'(address[3:0]) < COUNTERS);
+  assign select_counter       = address[15:4] == 12'h040;
 
   // vport map
   always_ff @(posedge clk) begin
@@ -286,8 +286,11 @@ module config_regs
     if (select_time_base) begin
       read_data[21:0] = time_base;
     end
-    if (select_counter) begin
-      read_data[31:0] = counter[address[3:0]];
+    // counters by constant index, so that 0x0409 to 0x040F read 0 like any unmapped address
+    for (int c = 0; c < COUNTERS; c++) begin
+      if (select_counter && address[3:0] == 4'(c)) begin
+        read_data[31:0] = counter[c];
+      end
     end
   end
 
