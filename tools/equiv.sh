@@ -1,21 +1,33 @@
 #!/bin/sh
-# Equivalence of the routed netlist of primula with its RTL (gatesyn ref, eqcheck)
-# Words: [--selftest] build folder, then the RTL files in order. NUM_BANKS and THREADS come from make.
+# Equivalence of the netlists of primula with its RTL (gatesyn ref, eqcheck)
+# Words: [--selftest] [--job synth|route] build folder, then the RTL files in order.
+# NUM_BANKS and THREADS come from make.
 set -eu
 
 # We prove the RTL against synth.v, led by the stages of the same synthesis run, and then synth.v
-# against final.v register by register. One job from the RTL straight to final.v also passes, but
-# a wrong gate in the layout then ends as "no answer" instead of "not equivalent".
+# against final.v register by register. --job runs one of the two, and the first needs no layout.
 selftest=0
-if [ "${1:-}" = "--selftest" ]; then
-    selftest=1
-    shift
-fi
+jobs="synth route"
+while [ $# -gt 0 ]; do
+    case $1 in
+        --selftest) selftest=1; shift ;;
+        --job) jobs=$2; shift 2 ;;
+        *) break ;;
+    esac
+done
+case $jobs in
+    synth|route|"synth route") ;;
+    *) echo "equivalence: unknown job '$jobs'"; exit 5 ;;
+esac
 
 # eqcheck refuses paths through links and inputs in its own folder.
 build=$(realpath "$1") || exit 5
 shift
-for file in "$build/synth.v" "$build/final.v" "$build/stages/hints.lec" "$build/synth.inputs"; do
+needed="$build/synth.v $build/stages/hints.lec $build/synth.inputs"
+case $jobs in
+    *route*) needed="$needed $build/final.v" ;;
+esac
+for file in $needed; do
     test -s "$file" || { echo "equivalence: $file is missing"; exit 5; }
 done
 command -v eqcheck > /dev/null || { echo "equivalence: eqcheck is not installed"; exit 5; }
@@ -54,8 +66,13 @@ gatesyn ref --top primula -G NUM_BANKS=$NUM_BANKS $lib_flags --remove-port scan_
 
 # netlist copies without scan_out
 # The chains stay in final.v and are held off by scan_en. In the self-test the first AND2x2 of
-# the routed copy becomes an OR2x2 of the same flavour.
-python3 - "$build/synth.v" "$work/in/synth.v" "$build/final.v" "$work/in/final.v" $selftest <<'PY' || exit 5
+# each netlist that a job checks becomes an OR2x2 of the same flavour. The route job then reads
+# the unchanged synth.v, so that each job meets one changed gate.
+final_in=/dev/null
+case $jobs in
+    *route*) final_in=$build/final.v ;;
+esac
+python3 - "$build/synth.v" "$work/in" "$final_in" $selftest "$jobs" <<'PY' || exit 5
 import re, sys
 
 def drop_scan_out(text):
@@ -67,32 +84,44 @@ def drop_scan_out(text):
         sys.exit("equivalence: no scan_out port found")
     return head + ");" + rest
 
-synth_in, synth_out, final_in, final_out, selftest = sys.argv[1:]
-open(synth_out, "w").write(drop_scan_out(open(synth_in).read()))
-text = drop_scan_out(open(final_in).read())
-if selftest == "1":
+def change_gate(text, changed):
     gate = re.search(r"^(\s*)AND2x2_ASAP7_75t_(\w+) (\S+) ", text, re.M)
     if not gate:
         sys.exit("equivalence: no AND2x2 to change for the self-test")
     indent, flavour, name = gate.groups()
-    text = text[:gate.start()] + f"{indent}OR2x2_ASAP7_75t_{flavour} {name} " + text[gate.end():]
-    open(final_out + ".changed", "w").write(name.lstrip("\\") + "\n")
-open(final_out, "w").write(text)
+    open(changed, "w").write(name.lstrip("\\") + "\n")
+    return text[:gate.start()] + f"{indent}OR2x2_ASAP7_75t_{flavour} {name} " + text[gate.end():]
+
+synth_in, folder, final_in, selftest, jobs = sys.argv[1:]
+synth = drop_scan_out(open(synth_in).read())
+open(f"{folder}/synth.v", "w").write(synth)
+if "synth" in jobs.split() and selftest == "1":
+    open(f"{folder}/synth_changed.v", "w").write(change_gate(synth, f"{folder}/synth_changed.v.gate"))
+if "route" in jobs.split():
+    final = drop_scan_out(open(final_in).read())
+    if selftest == "1":
+        final = change_gate(final, f"{folder}/final.v.gate")
+    open(f"{folder}/final.v", "w").write(final)
 PY
 cp -r "$build/stages" "$work/in/stages" || exit 5
 
+synth_netlist=in/synth.v
+if [ $selftest -eq 1 ]; then
+    synth_netlist=in/synth_changed.v
+fi
+
 # RTL against the synthesized netlist
-# The RTL reads past the end of some arrays, which gives x (see findings.txt), so an x of
-# the reference may take any value.
+# Under golden_x free the netlist must agree whatever an x of the reference holds, so a read past
+# the end of an array that some state of the registers reaches leaves this job without an answer.
 cat > "$work/synth.yaml" <<YAML
 input_paths:
   - ['in/ref.v', 'in/ref.v.boxes']
-  - ['in/synth.v', 'in/ref.v.boxes']
+  - ['${synth_netlist}', 'in/ref.v.boxes']
 verilog_design1_top: 'primula'
 verilog_design2_top: 'primula'
 liberty_files: [${lib_list%, }]
 mode: replace
-golden_x: dont_care
+golden_x: free
 coarse_cells: true
 clock: ['clk']
 constants: {scan_en: 0}
@@ -126,37 +155,48 @@ YAML
 cd "$work"
 verdict() {
     case $2 in
-        0) echo "equivalence, $1: equal" ;;
-        1) echo "equivalence, $1: NOT equivalent (see $work/$1.log)" ;;
-        2) echo "equivalence, $1: no answer within the budget, counted as a failure" ;;
+        0) echo "equivalence, $1: equal ($3 s)" ;;
+        1) echo "equivalence, $1: NOT equivalent ($3 s, see $work/$1.log)" ;;
+        2) echo "equivalence, $1: no answer within the budget ($3 s), counted as a failure" ;;
         *) echo "equivalence, $1: the checker could not run (exit $2, see $work/$1.run)" ;;
     esac
 }
 
-start=$(date +%s)
-synth_status=0
-eqcheck --config synth.yaml > synth.run 2>&1 || synth_status=$?
-grep -h 'Verdict' synth.run | tail -1
-verdict synth $synth_status
+status=0
+for job in $jobs; do
+    start=$(date +%s)
+    job_status=0
+    eqcheck --config $job.yaml > $job.run 2>&1 || job_status=$?
+    grep -h 'Verdict\|suspect' $job.run | tail -4
+    verdict $job $job_status $(( $(date +%s) - start ))
+    echo $job_status > $job.status
+    if [ $job_status -ne 0 ] && [ $status -eq 0 ]; then
+        status=$job_status
+    fi
+done
 
-route_status=0
-eqcheck --config route.yaml > route.run 2>&1 || route_status=$?
-grep -h 'Verdict\|suspect' route.run | tail -4
-verdict route $route_status
-echo "equivalence: $(( $(date +%s) - start )) s"
-
-status=$synth_status
-if [ $status -eq 0 ]; then
-    status=$route_status
+# reads past the end of an array, the usual reason for no answer in the first job
+if [ $selftest -eq 0 ] && [ "$(cat synth.status 2>/dev/null || echo 0)" -ne 0 ]; then
+    sed -n 's/^warning \([^ ]*\): this read of \([^ ]*\) can pass the end of \(\[[^]]*\]\).*/equivalence: \1 reads \2 past the end of \3/p' findings.txt
 fi
 
 if [ $selftest -eq 1 ]; then
-    changed=$(cat in/final.v.changed)
-    if [ $status -eq 1 ] && grep -qF "suspect: $changed " route.run; then
-        echo "equivalence self-test: PASS, gate $changed changed to OR2x2 was found"
-        exit 0
-    fi
-    echo "equivalence self-test: FAIL, gate $changed changed to OR2x2 gave exit $status"
-    exit 1
+    result=0
+    for job in $jobs; do
+        netlist=final.v
+        [ $job = route ] || netlist=synth_changed.v
+        changed=$(cat in/$netlist.gate)
+        job_status=$(cat $job.status)
+        if [ "$job_status" -ne 1 ]; then
+            echo "equivalence self-test, $job: FAIL, gate $changed changed to OR2x2 gave exit $job_status"
+            result=1
+        elif ! grep -qF "suspect: $changed " $job.run; then
+            echo "equivalence self-test, $job: FAIL, not equivalent but gate $changed is not named"
+            result=1
+        else
+            echo "equivalence self-test, $job: PASS, gate $changed changed to OR2x2 was found"
+        fi
+    done
+    exit $result
 fi
 exit $status
