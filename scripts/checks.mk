@@ -19,7 +19,8 @@ FINAL_NETLIST ?= $(BUILD)/final.v
 
 .PHONY: checks checks-selftest signoff model \
         scan-test scan-test-final scan-test-selftest reset-check reset-check-selftest \
-        design-figures design-figures-final design-figures-selftest latency-run latency-check latency-check-selftest
+        design-figures design-figures-final design-figures-selftest latency-run latency-check latency-check-selftest \
+        mutant-proofs mutant-proofs-selftest
 
 # scan shift through every chain
 SCAN_NETLIST ?= $(BUILD)/scan.v
@@ -105,9 +106,17 @@ latency-check: latency-run
 latency-check-selftest: latency-run
 	$(PYTHON) scripts/latency_check.py --selftest $(CHECK_BUILD)/latency/sim.log
 
+# miter proofs of the surviving mutants
+mutant-proofs:
+	$(PYTHON) scripts/mutant_proofs.py --work $(CHECK_BUILD)/mutant-proofs
+
+mutant-proofs-selftest:
+	$(PYTHON) scripts/mutant_proofs.py --work $(CHECK_BUILD)/mutant-proofs --observable
+
 # all checks and self-tests, each run even when another fails
-CHECKS = scan-test reset-check design-figures latency-check
-SELFTESTS = scan-test-selftest reset-check-selftest design-figures-selftest latency-check-selftest
+CHECKS = scan-test reset-check design-figures latency-check mutant-proofs
+SELFTESTS = scan-test-selftest reset-check-selftest design-figures-selftest latency-check-selftest \
+            mutant-proofs-selftest
 
 define run_all
 	@failed=""; for target in $(1); do \
@@ -123,7 +132,8 @@ checks-selftest:
 
 # Sign-off starts from an empty build folder, as a clean checkout would, and runs the sign-off
 # command and every project check on the final layout, the scan-inserted netlist included.
-SIGNOFF_CHECKS = scan-test scan-test-final reset-check design-figures-final latency-check $(SELFTESTS)
+SIGNOFF_CHECKS = scan-test scan-test-final reset-check design-figures-final latency-check mutant-proofs \
+                 $(SELFTESTS)
 
 signoff:
 	rm -rf $(BUILD)
