@@ -164,4 +164,23 @@ module copy_fill (
     complete_session <= meta_session;
   end
 
+  // intake gate rule: open exactly while a unit waits for data and in the cycle after a request
+  // leaves on pb_req (open_valid)
+  logic unit_waiting;
+
+  always_comb begin
+    unit_waiting = 1'b0;
+    for (int unit = 0; unit < UNITS; unit++) begin
+      unit_waiting = unit_waiting || unit_state[unit] != CLOSED;
+    end
+  end
+
+  intake_gate_open: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    unit_waiting || open_valid |-> intake_load)
+    else $error("copy_fill: intake gate closed while a unit waits for data or opens");
+
+  intake_gate_closed: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    intake_load |-> unit_waiting || open_valid)
+    else $error("copy_fill: intake gate open with no unit waiting and no request sent");
+
 endmodule
