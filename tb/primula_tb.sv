@@ -24,6 +24,10 @@ module primula_tb;
   localparam int OP_LOOSE      = 17;
   localparam int OP_LOOSE_SUM  = 18;
   localparam int OP_RATE       = 19;
+  localparam int OP_BURST      = 20;
+  localparam int OP_LOAD_ROW   = 21;
+  localparam int OP_WATCH      = 22;
+  localparam int OP_WATCH_SUM  = 23;
 
   localparam int MODE_READY       = 0;
   localparam int MODE_STOPPED     = 1;
@@ -39,6 +43,8 @@ module primula_tb;
   localparam int SELECT_ANY          = 6;
   localparam int SELECT_NONZERO      = 7;
   localparam int SELECT_AT_LEAST     = 8;
+  localparam int SELECT_HOLDS_BEFORE = 9;
+  localparam int SELECT_HOLDS_AFTER  = 10;
 
   // figures of the interface specification
   localparam int VERDICT_LATENCY = 12;
@@ -47,10 +53,15 @@ module primula_tb;
   localparam int SWEEP_MAX       = 600;
   localparam int EGRESS_BEATS    = 10;
 
+  // The header of a copy can leave 8 cycles after its tlast beat, as built, and a settings write
+  // reaches the scheduler well within 40 cycles. The mirror-rate check allows for both.
+  localparam int PICK_LATENCY    = 8;
+  localparam int SETTINGS_DELAY  = 40;
+
   // limits of the bench itself
-  localparam int COMMANDS     = 16384;
+  localparam int COMMANDS     = 32768;
   localparam int KEYS         = 4096;
-  localparam int RECORDS      = 4096;
+  localparam int RECORDS      = 8192;
   localparam int WAIT_LIMIT   = 20000;
   localparam int RUN_LIMIT    = 120000;
 
@@ -273,10 +284,26 @@ module primula_tb;
   longint      loose_packets [0:4095];
   longint      loose_bytes [0:4095];
 
+  // flows whose records of every kind but reads are added up, to check the totals they carry
+  bit          watched_flow [0:4095];
+  longint      watched_packets [0:4095];
+  longint      watched_bytes [0:4095];
+  int          watched_records [0:4095];
+
+  // rows loaded into the macro models, which must take them within a few cycles
+  longint      load_cycle = -1;
+
   // rate-limited sessions: cycles with a backlog of complete units, and packets in that time
   bit          rate_window = 1'b0;
   longint      backlog_cycles [4];
   int          rate_packets [4];
+
+  // mirror burst: complete copies waiting when the stream becomes ready
+  bit     burst_armed = 1'b0;
+  longint burst_first = -1;
+  int     burst_beats = 0;
+  int     burst_expected = 0;
+  int     burst_target = 0;
 
   // workload window
   bit     window_open = 1'b0;
@@ -339,6 +366,7 @@ module primula_tb;
       loose_flow[f] = 1'b0;
       loose_packets[f] = 0;
       loose_bytes[f] = 0;
+      watched_flow[f] = 1'b0;
     end
     for (int b = 0; b < 16; b++) begin
       bank_latency[b] = -1;
@@ -397,7 +425,7 @@ module primula_tb;
   // descriptor source and command sequencer
 
   typedef enum int {S_FETCH, S_GAP, S_SEND, S_WAIT, S_IDLE, S_RESET, S_STALE, S_STALE_SEND,
-                    S_STALE_WAIT, S_END, S_DONE} source_state_t;
+                    S_STALE_WAIT, S_BURST, S_END, S_DONE} source_state_t;
 
   source_state_t source_state = S_FETCH;
   int           pc = 0;
@@ -545,6 +573,11 @@ module primula_tb;
           source_state = S_STALE_WAIT;
           done = 1'b1;
         end
+        OP_BURST: begin
+          waited = 0;
+          source_state = S_BURST;
+          done = 1'b1;
+        end
         OP_LATENCY: report_latency(int'(arg1));
         OP_LOOSE: begin
           loose_flow[arg1[11:0]] = 1'b1;
@@ -559,6 +592,29 @@ module primula_tb;
           else
             $display("[%0d] flow %03x: aging records carry all %0d packets", cycle, arg1[11:0], arg2);
           loose_flow[arg1[11:0]] = 1'b0;
+        end
+        OP_LOAD_ROW: begin
+          // arg1 holds the flow index and the half (bit 12), the word bits [135:72]
+          fakeram_backdoor::word[arg1[11:8]][arg1[12]][arg1[7:0]] = word[135:72];
+          fakeram_backdoor::load[arg1[11:8]][arg1[12]][arg1[7:0]] = 1'b1;
+          fakeram_backdoor::pending[arg1[11:8]][arg1[12]] = 1'b1;
+          load_cycle = cycle;
+        end
+        OP_WATCH: begin
+          watched_flow[arg1[11:0]] = 1'b1;
+          watched_packets[arg1[11:0]] = 0;
+          watched_bytes[arg1[11:0]] = 0;
+          watched_records[arg1[11:0]] = 0;
+        end
+        OP_WATCH_SUM: begin
+          if (watched_packets[arg1[11:0]] != longint'(arg2) || watched_bytes[arg1[11:0]] != longint'(word[111:72]))
+            fail($sformatf("flow %03x: its %0d records carry %0d packets and %0d bytes in all, expected %0d and %0d",
+                           arg1[11:0], watched_records[arg1[11:0]], watched_packets[arg1[11:0]], watched_bytes[arg1[11:0]],
+                           arg2, word[111:72]));
+          else
+            $display("[%0d] flow %03x: its %0d records carry all %0d packets and %0d bytes", cycle, arg1[11:0],
+                     watched_records[arg1[11:0]], arg2, word[111:72]);
+          watched_flow[arg1[11:0]] = 1'b0;
         end
         OP_RATE: begin
           if (arg1 == 0) begin
@@ -718,6 +774,27 @@ module primula_tb;
           waiting_too_long("end of stale beats");
           if (jobs.size() == 0 && !presenting) fetch();
         end
+        S_BURST: begin
+          waiting_too_long("complete copies before the mirror burst");
+          if (settled()) begin
+            int waiting;
+            burst_armed = 1'b1;
+            burst_first = -1;
+            burst_beats = 0;
+            burst_expected = 0;
+            burst_target = copies_sent + open_copies;
+            waiting = 0;
+            for (int s = 0; s < 4; s++) begin
+              for (int i = 0; i < pending[s].size(); i++) burst_expected += request_length[pending[s][i]] > 64 ? 3 : 2;
+              waiting += pending[s].size();
+            end
+            $display("[%0d] mirror burst: %0d complete copies, %0d beats", cycle, waiting, burst_expected);
+            if (waiting == 0 || waiting != open_copies)
+              fail($sformatf("mirror burst: %0d complete copies wait, of %0d open", waiting, open_copies));
+            mir_mode = MODE_READY;
+            fetch();
+          end
+        end
         S_END: begin
           waiting_too_long("quiet state at the end of the run");
           if (quiet()) count++;
@@ -729,6 +806,17 @@ module primula_tb;
         end
         default: ;
       endcase
+    end
+  end
+
+  // A loaded row is taken at the macro's next clock edge. A flag still set later means that no
+  // macro model found its bank and half in its own name.
+  always @(posedge clk) begin : row_loads
+    if (load_cycle >= 0 && cycle > load_cycle + 4) begin
+      for (int b = 0; b < 16; b++)
+        for (int h = 0; h < 2; h++)
+          if (fakeram_backdoor::pending[b][h]) fail($sformatf("no macro model of bank %0d took the row loaded for u_ram_%s", b, h ? "hi" : "lo"));
+      load_cycle = -1;
     end
   end
 
@@ -992,15 +1080,59 @@ module primula_tb;
   longint      last_order [4];
   longint      beat_cycle [16];
   longint      beats_moved = 0;
+  longint      last_header [4] = '{0, 0, 0, 0};
+
+  // The session whose complete copy the scheduler must be sending now, or -1. A unit counts once it
+  // has been complete for PICK_LATENCY cycles. A token is certain for an unlimited session, and for
+  // a limited one only when a whole interval has passed since its last header.
+  function automatic int session_waiting();
+    for (int s = 0; s < 4; s++) begin
+      bit unit_ready;
+      bit token_ready;
+      unit_ready = 1'b0;
+      for (int i = 0; i < pending[s].size(); i++) if (complete_cycle[pending[s][i]] + PICK_LATENCY <= cycle) unit_ready = 1'b1;
+      if (session_interval[s] == 0)
+        token_ready = cycle >= session_written[s] + SETTINGS_DELAY;
+      else
+        token_ready = cycle >= (last_header[s] > session_written[s] + SETTINGS_DELAY ? last_header[s] : session_written[s] + SETTINGS_DELAY)
+                               + session_interval[s] + PICK_LATENCY;
+      if (unit_ready && token_ready) return s;
+    end
+    return -1;
+  endfunction
+
+  task automatic report_burst();
+    longint span;
+    span = cycle - burst_first + 1;
+    burst_armed = 1'b0;
+    $display("[%0d] mirror burst: %0d beats in %0d cycles from the first cycle with mir_tready high", cycle,
+             burst_beats, span);
+    $display("FIGURE mirror_burst_rate %0.4f", real'(burst_beats) / real'(span));
+    if (burst_beats != burst_expected)
+      fail($sformatf("mirror burst: %0d beats sent, expected %0d", burst_beats, burst_expected));
+  endtask
 
   always @(posedge clk) begin : mirror
+    // one beat per cycle while a complete copy can be sent
+    if (!blanked && !epoch_end && mir_tready && !mir_tvalid) begin
+      int waiting;
+      waiting = session_waiting();
+      if (in_packet)
+        fail($sformatf("mir_tvalid low with mir_tready high in the middle of the packet of copy %0d", packet_id));
+      else if (waiting >= 0)
+        fail($sformatf("mir_tvalid low with mir_tready high while session %0d has a complete copy and a token", waiting));
+    end
+    if (burst_armed && burst_first < 0 && !blanked && mir_tready) burst_first = cycle;
+
     if (epoch_end) begin
       if (in_packet) $display("[%0d] reset: mirror packet of copy %0d cut short", cycle, packet_id);
       in_packet = 1'b0;
       last_session = -1;
       beats_moved = 0;
+      burst_armed = 1'b0;
       for (int s = 0; s < 4; s++) last_order[s] = 0;
     end else if (!blanked && mir_tvalid && mir_tready) begin
+      if (burst_armed && burst_first >= 0) burst_beats++;
       if (window_open) window_beats++;
       if (rate_window && !in_packet) rate_packets[mir_tdest]++;
       beat_cycle[beats_moved % 16] = cycle;
@@ -1035,7 +1167,7 @@ module primula_tb;
               other = (last_session + step) % 4;
               if (other == session) break;
               // a settings write reaches the scheduler some cycles after its packet is accepted
-              if (session_interval[other] == 0 && decided > session_written[other] + 40) begin
+              if (session_interval[other] == 0 && decided > session_written[other] + SETTINGS_DELAY) begin
                 foreach (pending[other][i]) begin
                   if (complete_cycle[pending[other][i]] + 4 <= decided) begin
                     fail($sformatf("round robin: session %0d served after %0d while session %0d had copy %0d ready",
@@ -1064,6 +1196,7 @@ module primula_tb;
           end
           packet_started[id] = 1'b1;
           mir_session[id] = mir_tdest;
+          last_header[session] = cycle;
         end
         in_packet = 1'b1;
         packet_id = id;
@@ -1096,6 +1229,7 @@ module primula_tb;
           packet_done[id] = 1'b1;
           copies_sent++;
           copy_settle(id);
+          if (burst_armed && copies_sent == burst_target) report_burst();
         end
       end
     end
@@ -1152,6 +1286,8 @@ module primula_tb;
     end
   endtask
 
+  logic [63:0] holds_before = '0;
+
   task automatic judge_register(input int index, input logic [255:0] record);
     logic [63:0] value;
     logic [63:0] expected;
@@ -1172,6 +1308,8 @@ module primula_tb;
     endcase
     case (select)
       SELECT_ANY: ;
+      SELECT_HOLDS_BEFORE: holds_before = value;
+      SELECT_HOLDS_AFTER: $display("FIGURE descriptor_holds %0d", value - holds_before);
       SELECT_NONZERO:
         if (value == 0) fail($sformatf("register %04x read 0, expected a count above 0", record[43:28]));
       SELECT_AT_LEAST:
@@ -1214,6 +1352,11 @@ module primula_tb;
         record_used[found] = 1'b1;
         records_checked++;
         if (rec_tdata[3:0] == 4'd1) evictions++;
+        if (watched_flow[rec_tdata[15:4]] && (rec_tdata[3:0] == 4'd1 || rec_tdata[3:0] == 4'd2 || rec_tdata[3:0] == 4'd5)) begin
+          watched_packets[rec_tdata[15:4]] += longint'(rec_tdata[115:88]);
+          watched_bytes[rec_tdata[15:4]] += longint'(rec_tdata[155:116]);
+          watched_records[rec_tdata[15:4]]++;
+        end
         if (rec_tdata[3:0] == 4'd4) begin
           if (rec_tdata[255:108] != 0) fail($sformatf("register read response %03x: bits [255:108] are not zero", rec_tdata[27:16]));
           judge_register(found, rec_tdata);
