@@ -2,8 +2,9 @@
 // and compare, B1 macro, B2 read data and update, B3 result and write-buffer insert), with a fixed
 // latency of four cycles and no stall. A command whose row is still in the pipeline or in the write
 // buffer skips its macro read and takes the newest copy, and writes drain from the buffer in cycles
-// without a read. Idle cycles are used for the init sweep after reset and for the aging scanner,
-// and replacement, aging and flow read records leave through a small record slot.
+// without a read. Idle cycles are used for the init sweep after reset and for the aging scanner.
+// Replacement, aging, interim and flow read records leave through a small record slot, and an
+// interim record restarts a flow's counters before they can wrap.
 module flow_bank
   import primula_pkg::*;
 #(
@@ -28,7 +29,9 @@ module flow_bank
   output logic         eviction
 );
 
-  localparam int SLOT_ENTRIES = READ_CREDITS + 1;
+  // The slot depth is a power of two, so its pointers wrap by themselves.
+  localparam int SLOT_ENTRIES = READ_CREDITS + 2;
+  localparam int SLOT_BITS = $clog2(SLOT_ENTRIES);
   localparam int ENTRY_BITS = $clog2(WB_ENTRIES);
   localparam logic [3:0] BANK_INDEX = 4'(BANK);
 
@@ -151,6 +154,7 @@ module flow_bank
   logic        b3_valid;
   logic        b3_command;
   logic        b3_writes;
+  logic        b3_own;
   logic        b3_kill;
   logic [7:0]  b3_row;
   flow_state_t b3_state;
@@ -168,10 +172,10 @@ module flow_bank
   flow_state_t           reserved_state;
 
   // record slot
-  logic [1:0]  slot_count;
-  logic [1:0]  slot_head;
-  logic [1:0]  slot_tail;
-  logic [1:0]  slot_kind [SLOT_ENTRIES];
+  logic [SLOT_BITS:0]   slot_count;
+  logic [SLOT_BITS-1:0] slot_head;
+  logic [SLOT_BITS-1:0] slot_tail;
+  logic [2:0]           slot_kind [SLOT_ENTRIES];
   logic [7:0]  slot_row [SLOT_ENTRIES];
   logic [11:0] slot_tag [SLOT_ENTRIES];
   flow_state_t slot_state [SLOT_ENTRIES];
@@ -416,6 +420,9 @@ module flow_bank
   flow_state_t old_state;
   flow_state_t updated;
   logic        hit;
+  logic        record_room;
+  logic        top_set;
+  logic        restart;
   logic [15:0] every_n;
   logic        start_due;
   logic        stored_due;
@@ -425,6 +432,13 @@ module flow_bank
 
   assign old_state = b2_from_loop ? b3_state : b2_data;
   assign hit = old_state.valid && old_state.key_tag == b2_request.key_tag;
+  assign record_room = SLOT_ENTRIES - 32'(slot_count) > READ_CREDITS;
+
+  // A hit that reads a counter's top bit sends an interim record, when the slot has room, and
+  // starts the counts again from this packet. This only widens the select of the counter mux,
+  // whose inputs are read bits and a register, so the adder path keeps its depth.
+  assign top_set = old_state.packets[27] || old_state.bytes[39];
+  assign restart = !hit || (top_set && record_room);
   assign every_n = b2_request.param == '0 ? 16'd1 : b2_request.param;
   assign start_due = b2_request.start_count <= 16'd1;
   assign stored_due = old_state.countdown <= 16'd1;
@@ -436,8 +450,8 @@ module flow_bank
     updated.key_tag = b2_request.key_tag;
     updated.rule = b2_request.rule;
     updated.last_seen = b2_request.timestamp;
-    updated.packets = hit ? old_state.packets + 28'd1 : 28'd1;
-    updated.bytes = hit ? old_state.bytes + 40'(b2_request.length) : 40'(b2_request.length);
+    updated.packets = restart ? 28'd1 : old_state.packets + 28'd1;
+    updated.bytes = restart ? 40'(b2_request.length) : old_state.bytes + 40'(b2_request.length);
     sample = 1'b0;
     case (b2_request.mode)
       MODE_ONE_IN_N: begin
@@ -459,9 +473,10 @@ module flow_bank
   logic        before_last;
   logic        in_window;
   logic        expired;
-  logic        record_room;
+  logic        scan_top_set;
+  logic        scan_due;
   logic        own_write_free;
-  logic        evict;
+  logic        scan_push;
 
   // The bank's copy of the time base can lag a packet's own timestamp by a few cycles, and the
   // difference then wraps. An age of 2^21 or more is taken as negative, so such a flow stays; the
@@ -470,16 +485,24 @@ module flow_bank
   assign before_last = fast_add(window_last, ~b2_data.last_seen, 1'b1) >> 22 != 0;
   assign in_window = window_wraps ? after_first || before_last : after_first && before_last;
   assign expired = aging_on && b2_data.valid && in_window;
-  assign record_room = SLOT_ENTRIES - 32'(slot_count) > READ_CREDITS;
-  assign own_write_free = !reserved_valid && !(b3_valid && b3_kill);
-  assign evict = b2_aging && expired && record_room && own_write_free;
-  assign rewind = b2_aging && expired && !(record_room && own_write_free);
+  assign scan_top_set = aging_on && b2_data.valid && (b2_data.packets[27] || b2_data.bytes[39]);
+  assign own_write_free = !reserved_valid && !(b3_valid && b3_own);
+
+  // An expired flow is evicted with an aging record, and any other flow with a top bit set leaves
+  // an interim record and has its counters cleared, both by an own-work write. Without room in the
+  // slot, or with another own-work write outstanding, the row stays and the scan is rewound to it.
+  // The push and the rewind take expired beside the top bits, and only the record type and the
+  // kind of write select on it, so the age compare meets no further gates on its way to the slot.
+  assign scan_due = b2_aging && (expired || scan_top_set);
+  assign scan_push = scan_due && record_room && own_write_free;
+  assign rewind = scan_due && !(record_room && own_write_free);
 
   // B2 records
   logic b2_update;
   logic b2_flow_read;
   logic b2_flow_clear;
   logic replace;
+  logic update_interim;
   logic slot_push;
   logic slot_pop;
   logic slot_full;
@@ -488,7 +511,8 @@ module flow_bank
   assign b2_flow_read = b2_command && b2_request.op == OP_FLOW_READ;
   assign b2_flow_clear = b2_command && b2_request.op == OP_FLOW_CLEAR;
   assign replace = b2_update && !hit && old_state.valid;
-  assign slot_push = b2_flow_read || (replace && record_room) || evict;
+  assign update_interim = b2_update && hit && top_set && record_room;
+  assign slot_push = b2_flow_read || (replace && record_room) || update_interim || scan_push;
   assign slot_pop = record_valid && record_ready;
   assign slot_full = 32'(slot_count) == SLOT_ENTRIES;
 
@@ -498,6 +522,7 @@ module flow_bank
       b3_valid <= 1'b0;
       b3_command <= 1'b0;
       b3_writes <= 1'b0;
+      b3_own <= 1'b0;
       b3_kill <= 1'b0;
       b3_sample <= 1'b0;
       replacement <= 1'b0;
@@ -507,11 +532,12 @@ module flow_bank
       b3_valid <= b2_valid;
       b3_command <= b2_command;
       b3_writes <= b2_update || b2_flow_clear;
-      b3_kill <= evict;
+      b3_own <= scan_push;
+      b3_kill <= scan_push && expired;
       b3_sample <= b2_update && sample;
       replacement <= replace;
       record_drop <= replace && !record_room;
-      eviction <= evict;
+      eviction <= scan_push && expired;
     end
   end
 
@@ -526,9 +552,19 @@ module flow_bank
     end
   end
 
-  // An evicting aging op keeps the old row in b3_state and is cleared here, which keeps the age
-  // check out of the loop. No op ever takes the loop from an evicting op (see b2_aging).
-  assign b3_new = b3_kill ? '0 : b3_state;
+  // An aging op keeps the row as read in b3_state, and its eviction or counter clear is applied
+  // here, which keeps the aging checks out of the loop. No op ever takes the loop from an aging op
+  // that writes (see b2_aging).
+  always_comb begin
+    b3_new = b3_state;
+    if (b3_own) begin
+      b3_new.packets = '0;
+      b3_new.bytes = '0;
+    end
+    if (b3_kill) begin
+      b3_new = '0;
+    end
+  end
 
   assign result.valid = b3_command;
   assign result.sample = b3_sample;
@@ -546,11 +582,11 @@ module flow_bank
 
   assign command_write = b3_valid && b3_writes && !(b2_valid && b2_supersedes);
 
-  // An eviction merges into a regular entry of its row like a command write, so that a row never
-  // has two entries and the drain order cannot put the older copy last.
+  // An own-work write merges into a regular entry of its row like a command write, so that a row
+  // never has two entries and the drain order cannot put the older copy last.
   always_comb begin
     for (int i = 0; i < WB_ENTRIES; i++) begin
-      merge_entry[i] = (command_write || b3_kill) && entry_valid[i] && entry_row[i] == b3_row;
+      merge_entry[i] = (command_write || b3_own) && entry_valid[i] && entry_row[i] == b3_row;
     end
   end
 
@@ -568,12 +604,12 @@ module flow_bank
 
   // The drain decision comes late from the B0 compare, so no data enable waits for it. A command
   // write may merge into the entry that drains in the same cycle. The macro then gets the old
-  // copy, and the entry stays for another drain. An eviction that meets its draining entry still
-  // takes the reserved entry and lets the drained one go, because dispatch counts no own work.
+  // copy, and the entry stays for another drain. An own-work write that meets its draining entry
+  // still takes the reserved entry and lets the drained one go, because dispatch counts no own work.
   assign keep_oldest = command_write && merge_oldest;
   assign retire_regular = drain_regular && !keep_oldest;
   assign retire_reserved = drain_reserved && !merge_reserved;
-  assign push_reserved = b3_kill && (merge_entry == '0 || (drain_regular && merge_oldest));
+  assign push_reserved = b3_own && (merge_entry == '0 || (drain_regular && merge_oldest));
 
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
@@ -612,8 +648,8 @@ module flow_bank
         entry_state[i] <= b3_new;
       end
     end
-    // the reserved entry is always free when an eviction reaches B3
-    if (b3_kill) begin
+    // the reserved entry is always free when an own-work write reaches B3
+    if (b3_own) begin
       reserved_row <= b3_row;
       reserved_state <= b3_new;
     end else if (merge_reserved) begin
@@ -628,20 +664,29 @@ module flow_bank
       slot_head <= '0;
       slot_tail <= '0;
     end else begin
-      slot_count <= slot_count + 2'(slot_push) - 2'(slot_pop);
-      if (slot_push) begin
-        slot_tail <= 32'(slot_tail) == SLOT_ENTRIES - 1 ? '0 : slot_tail + 2'd1;
-      end
-      if (slot_pop) begin
-        slot_head <= 32'(slot_head) == SLOT_ENTRIES - 1 ? '0 : slot_head + 2'd1;
-      end
+      slot_count <= slot_count + (SLOT_BITS + 1)'(slot_push) - (SLOT_BITS + 1)'(slot_pop);
+      slot_tail <= slot_tail + SLOT_BITS'(slot_push);
+      slot_head <= slot_head + SLOT_BITS'(slot_pop);
+    end
+  end
+
+  // The kind is set for whatever op passes B2 and counts only when slot_push takes the entry.
+  logic [2:0] push_kind;
+
+  always_comb begin
+    if (b2_flow_read) begin
+      push_kind = 3'(REC_FLOW_READ);
+    end else if (b2_aging) begin
+      push_kind = expired ? 3'(REC_AGING) : 3'(REC_INTERIM);
+    end else begin
+      push_kind = hit ? 3'(REC_INTERIM) : 3'(REC_REPLACEMENT);
     end
   end
 
   always_ff @(posedge bank_clk) begin
     for (int i = 0; i < SLOT_ENTRIES; i++) begin
-      if (b2_valid && !slot_full && slot_tail == 2'(i)) begin
-        slot_kind[i] <= b2_flow_read ? 2'(REC_FLOW_READ) : evict ? 2'(REC_AGING) : 2'(REC_REPLACEMENT);
+      if (b2_valid && !slot_full && slot_tail == SLOT_BITS'(i)) begin
+        slot_kind[i] <= push_kind;
         slot_row[i] <= b2_row;
         slot_tag[i] <= b2_flow_read ? b2_request.request_tag : '0;
         slot_state[i] <= old_state;
@@ -650,7 +695,7 @@ module flow_bank
   end
 
   assign record_valid = slot_count != '0;
-  assign record.kind = {2'b00, slot_kind[slot_head]};
+  assign record.kind = {1'b0, slot_kind[slot_head]};
   assign record.flow = {BANK_INDEX, slot_row[slot_head]};
   assign record.request_tag = slot_tag[slot_head];
   assign record.state = slot_state[slot_head];

@@ -43,6 +43,7 @@ package primula_pkg;
   localparam logic [3:0] REC_REPLACEMENT = 4'd2;
   localparam logic [3:0] REC_FLOW_READ   = 4'd3;
   localparam logic [3:0] REC_REG_READ    = 4'd4;
+  localparam logic [3:0] REC_INTERIM     = 4'd5;
 
   // sampling modes
   localparam logic [1:0] MODE_OFF       = 2'd0;
