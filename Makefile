@@ -61,19 +61,19 @@ $(BUILD)/grid.inputs: $(BUILD)/taps.odb flow/grid.tcl flow/settings.tcl FORCE
 $(BUILD)/place.inputs: $(BUILD)/grid.odb flow/place.tcl flow/settings.tcl constraints/func.sdc FORCE
 	$(call stage_inputs,$(PNR_VERSION))
 
-$(BUILD)/cts.inputs: $(BUILD)/place.odb flow/cts.tcl flow/settings.tcl scripts/clock_report.tcl constraints/func.sdc constraints/scan_shift.sdc FORCE
+$(BUILD)/cts.inputs: $(BUILD)/place.odb flow/cts.tcl flow/settings.tcl scripts/clock_report.tcl scripts/clock_balance.tcl constraints/func.sdc constraints/scan_shift.sdc FORCE
 	$(call stage_inputs,$(PNR_VERSION))
 
 $(BUILD)/groute.inputs: $(BUILD)/cts.odb flow/groute.tcl flow/settings.tcl FORCE
 	$(call stage_inputs,$(PNR_VERSION))
 
-$(BUILD)/droute.inputs: $(BUILD)/groute.odb flow/droute.tcl flow/settings.tcl FORCE
+$(BUILD)/droute.inputs: $(BUILD)/groute.odb flow/droute.tcl flow/settings.tcl scripts/extract_rc.tcl FORCE
 	$(call stage_inputs,$(PNR_VERSION))
 
-$(BUILD)/eco.inputs: $(BUILD)/droute.odb flow/eco.tcl flow/settings.tcl FORCE
+$(BUILD)/eco.inputs: $(BUILD)/droute.odb flow/eco.tcl flow/settings.tcl scripts/extract_rc.tcl scripts/clock_report.tcl scripts/clock_balance.tcl FORCE
 	$(call stage_inputs,$(PNR_VERSION))
 
-$(BUILD)/finish.inputs: $(BUILD)/eco.odb flow/finish.tcl flow/settings.tcl scripts/clock_report.tcl FORCE
+$(BUILD)/finish.inputs: $(BUILD)/eco.odb flow/finish.tcl flow/settings.tcl scripts/clock_report.tcl scripts/extract_rc.tcl FORCE
 	$(call stage_inputs,$(PNR_VERSION))
 
 $(BUILD)/%.odb: $(BUILD)/%.inputs

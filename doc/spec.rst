@@ -283,8 +283,12 @@ transfer between clocks. The tree is built from the pin at the south centre. Eac
 gate (``u_clock_gate``), and so does each 512-bit register group of the copy path. The macro clock
 pins are balanced with the register tree, and both clocks of each copy-buffer macro are ``clk``. Port
 budgets count from the mean clock arrival at the registers, so every register on a port path
-stays within 5% of the period of that mean. The clock-tree stage moves a register that lands more
-than 20 ps from the mean onto a leaf nearer the mean behind the same gate.
+stays within 5% of the period of that mean. Each gated group's mean arrival is held within 10 ps
+of the ungated registers' mean at SS. The tree builder balances the gated branches on its own wire
+estimate, so after routing the ECO stage feeds a gate whose group misses that from another point of
+the tree (its own net through a buffer, a net one or two levels above, or a nearby leaf), choosing
+by the arrivals on extracted wires. It then moves a port register that lies more than 20 ps from
+the mean onto a leaf nearer the mean behind the same gate, at most three to a leaf.
 
 A bank's gate is open during reset and the init sweep, while aging is on, and while the bank holds
 an operation in B0 to B3, a write-buffer entry (the reserved one included) or a record in its slot.

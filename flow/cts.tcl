@@ -178,125 +178,20 @@ set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-# Sign-off holds the registers on port paths to within 5% of the period of the mean clock
-# arrival. The tree builder balances by wire and not by arrival, and in run 11 a branch along the
-# south edge of banks 2 and 3 came 41 ps late at SS, with the ends of three scan chains on it. A
-# port register that arrives further than the window from the mean at SS moves to the nearest
-# leaf net behind the same clock gate whose arrival is within half the window.
-proc arrival_at {scene pin} {
-    with_output_to_variable text [list report_arrival -scene $scene -digits 3 $pin]
-    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-        error "no rising clk arrival at [get_full_name $pin]"
-    }
-    expr {($early + $late) / 2.0}
-}
-
-# Register instances on a path from or to a data port, in either mode.
-proc port_registers {} {
-    set names {}
-    foreach mode {func scan_shift} {
-        set_mode $mode
-        set inputs [get_ports -quiet [lmap port [get_ports -quiet *] {
-            set name [get_full_name $port]
-            if {$name in {clk scan_en} || [get_property $port direction] ne "input"} continue
-            set name
-        }]]
-        foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
-            if {[get_property $pin is_port]} continue
-            dict set names [get_full_name [get_cells -of_objects $pin]] 1
-        }
-        foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
-            if {[get_property $pin is_port]} continue
-            dict set names [get_full_name [get_cells -of_objects $pin]] 1
-        }
-    }
-    set_mode func
-    return [dict keys $names]
-}
-
-proc balance_port_registers {window} {
-    # window in ps, as report_arrival gives times
-    set block [ord::get_db_block]
-    set scene func_ss
-    set units [[ord::get_db_tech] getDbUnitsPerMicron]
-
-    # every register clock pin behind the tree, by the leaf net that clocks it
-    set arrivals {}
-    set leaf_arrival {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] ne "CLOCK"} continue
-        foreach iterm [$net getITerms] {
-            set master [[$iterm getInst] getMaster]
-            if {![$iterm isInputSignal] || [$master isBlock] || ![$master isSequential]} continue
-            if {[string match ICG* [$master getName]]} continue
-            set pin_name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-            set time [arrival_at $scene [get_pins $pin_name]]
-            lappend arrivals $time
-            dict lappend leaf_arrival [$net getName] $time
-        }
-    }
-    if {![llength $arrivals]} { error "no register clock pin found on a clock net" }
-    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-
-    set moved 0
-    set outside 0
-    foreach name [port_registers] {
-        set inst [$block findInst $name]
-        if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
-        set clock_iterm [$inst findITerm CLK]
-        if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
-        set time [arrival_at $scene [get_pins $name/CLK]]
-        if {abs($time - $mean) <= $window} continue
-        incr outside
-        # the leaf nets behind the same clock gate: nets whose driver hangs from the same gate net
-        set gate [clock_gate_of [$clock_iterm getNet]]
-        lassign [$inst getLocation] x y
-        set best NULL
-        foreach {net_name times} $leaf_arrival {
-            set leaf_time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            if {abs($leaf_time - $mean) > $window / 2.0} continue
-            set net [$block findNet $net_name]
-            if {[clock_gate_of $net] ne $gate} continue
-            lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
-            set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-            if {$best eq "NULL" || $distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-                set best_time $leaf_time
-            }
-        }
-        if {$best eq "NULL"} {
-            puts [format "clock tree: port register %s at %.1f ps (mean %.1f) has no leaf to move to" $name [expr {$time}] [expr {$mean}]]
-            continue
-        }
-        $clock_iterm disconnect
-        $clock_iterm connect $best
-        puts [format "clock tree: port register %s from %.1f ps to the leaf %s at %.1f ps, %.1f um away (mean %.1f ps)" \
-            $name [expr {$time}] [$best getName] [expr {$best_time}] [expr {$best_distance / double($units)}] [expr {$mean}]]
-        incr moved
-    }
-    puts "clock tree: $outside port registers outside [format %.1f $window] ps of the mean, $moved moved"
-}
-
-# The clock gate above a clock net, or "clk" for the ungated tree.
-proc clock_gate_of {net} {
-    while 1 {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} { return clk }
-        set inst [$driver getInst]
-        if {[string match ICG* [[$inst getMaster] getName]]} { return [$inst getName] }
-        set input [$inst findITerm A]
-        if {$input eq "NULL" || [$input getNet] eq "NULL"} { return clk }
-        set net [$input getNet]
-    }
-}
-
-# A port register may lie 20 ps from the mean arrival at SS once the tree is built: sign-off
-# allows 5% of the period (37 ps), and routing moves arrivals by some ps.
-balance_port_registers 20
-estimate_parasitics -placement
-report_stage cts_tree
+# Clock-gate taps
+# The tree builder balances gated branches coarsely, and in run 13 the registers behind the gates
+# of banks 2, 3 and 6 came 20 to 40 ps after the ungated registers once routed. Each gate whose
+# registers' mean lies more than 10 ps from the ungated mean on estimated wires is fed from
+# another point of the tree now, ahead of timing repair, and the ECO stage balances what routing
+# changes.
 source scripts/clock_report.tcl
+source scripts/clock_balance.tcl
+retap_clock_gates func_ss 10 60 80 24
+detailed_placement
+read_constraints
+estimate_parasitics -placement
+
+report_stage cts_tree
 clock_report $build_dir/reports/cts_tree_clock.txt
 
 # timing repair at both corners, with the hold buffers freed

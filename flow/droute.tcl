@@ -16,9 +16,7 @@ detailed_route -output_drc $report_dir/droute_drc.rpt \
 # antennas
 check_antennas -report_file $report_dir/droute_antenna.rpt
 
-extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
-write_spef $build_dir/droute.spef
-read_spef $build_dir/droute.spef
+extract_rc $build_dir/droute.spef
 report_stage droute
 report_checks -path_delay max -scenes func_ss -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $report_dir/droute_paths.txt
 report_checks -path_delay min -scenes {func_ff scan_shift_ff} -group_path_count 20 -endpoint_path_count 1 -digits 1 > $report_dir/droute_hold_paths.txt

@@ -11,14 +11,39 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
-extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
-write_spef $build_dir/eco_before.spef
-read_spef $build_dir/eco_before.spef
+extract_rc $build_dir/eco_before.spef
 report_stage eco_before
+
+# Clock balance
+# The clock-tree stage balanced the gated branches on estimated wires, and routing moves them
+# (banks 2, 3 and 6 came 20 to 40 ps after the ungated registers at SS in run 13). Each gate whose
+# registers' mean lies further than 10 ps from the ungated registers' mean on extracted wires is
+# fed from another point of the tree, with at most 80 ps of slew at its clock pin. Once the gates
+# stand, a register on a port path that lies further than 20 ps from the mean arrival moves to a
+# leaf of its own gate nearer the mean (sign-off allows 37 ps). Each round is routed and extracted
+# before the next, and before timing repair, so that repair sees the moved loads on the leaves.
+source scripts/clock_report.tcl
+source scripts/clock_balance.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+foreach round {1 2 3} {
+    global_route -start_incremental
+    set changed [retap_clock_gates func_ss 10 60 80 24]
+    if {!$changed} { set changed [balance_port_registers 20] }
+    detailed_placement
+    global_route -end_incremental
+    if {!$changed} break
+    detailed_route -output_drc $report_dir/eco_clock_drc.rpt \
+        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
+    extract_rc $build_dir/eco_clock.spef
+    # port budgets count from the register at the mean arrival, which the round may have moved
+    read_constraints
+    report_stage eco_clock_$round
+}
 
 # Every repair runs, and each changes nothing where nothing misses. Nets whose cells were added,
 # sized or moved are routed again by the incremental global and detailed route.
 global_route -start_incremental
+
 repair_design -case_ports
 repair_scan_enable
 
@@ -39,11 +64,14 @@ foreach bterm [$block getBTerms] {
     incr port_index
 }
 
-# The sign-off run read hold at FF 1 to 3 ps below this stage's own figure, so hold is repaired
-# to a margin of 4 ps. Hold repair keeps 5 ps of setup slack where it adds delay: with none kept,
-# the routed hold cells on an input port's path left setup at SS 3.2 ps short in run 12.
-repair_timing -setup -setup_margin 3
-repair_timing -hold -hold_margin 4 -setup_margin 5
+# Hold is repaired to 6 ps, so that at least 5 ps remain at FF once the new cells are routed,
+# because a chip that times this block flat reads its hold 4 to 6 ps worse. Hold repair keeps
+# 5 ps of setup slack where it adds delay: with none kept, the routed hold cells on an input
+# port's path left setup at SS 3.2 ps short in run 12. Setup repair here changes only the cells of
+# failing paths: sizing every cell of the routed design took the wires off 7,200 nets in a trial,
+# and the new route left setup 64 ps short.
+repair_timing -setup -setup_margin 5 -few_cells
+repair_timing -hold -hold_margin 6 -setup_margin 5
 
 # Hold cells are weak, and one that drives a long wire can break the slew limit, so the
 # electrical repair runs again behind them.
@@ -54,9 +82,7 @@ global_route -end_incremental
 detailed_route -output_drc $report_dir/eco_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
-extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
-write_spef $build_dir/eco.spef
-read_spef $build_dir/eco.spef
+extract_rc $build_dir/eco.spef
 report_stage eco
 
 write_db $build_dir/eco.odb

@@ -59,9 +59,7 @@ puts $out "unrouted nets $unrouted"
 close $out
 
 # timing on extracted wires, both modes and corners
-extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
-write_spef $build_dir/final.spef
-read_spef $build_dir/final.spef
+extract_rc $build_dir/final.spef
 report_stage final
 foreach mode {func scan_shift} {
     set_mode $mode

@@ -37,15 +37,9 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The die is exactly 2:1 and the core sits a fixed margin inside it, so the core height solves
-# (2h + 2m)(h) = A for the core area A at the target utilization.
-set core_needed [expr {($cell_area + $macro_area) / $target_utilization}]
-set core_height [expr {(-2.0 * $core_margin + sqrt(4.0 * $core_margin ** 2 + 8.0 * $core_needed)) / 4.0}]
-set core_rows [expr {int(ceil($core_height / $row_height))}]
-set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {2.0 * $core_height + 2.0 * $core_margin}]
-set die_height [expr {$core_height + 2.0 * $core_margin}]
-set die_width [expr {2.0 * $die_height}]
+lassign $die_size die_width die_height
+set core_width [expr {$die_width - 2.0 * $core_margin}]
+set core_height [expr {$die_height - 2.0 * $core_margin}]
 initialize_floorplan -site $site_name \
     -die_area [list 0 0 $die_width $die_height] \
     -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]

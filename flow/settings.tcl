@@ -26,6 +26,8 @@ foreach lib $slow_libs { lappend fast_libs [string map {_SS_ _FF_} $lib] }
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/scan_shift.sdc
 set rc_rules $platform_dir/rcx_patterns.rules
+# cut resistance in ohms, from the platform's RC settings (V9 as V8)
+set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
 set site_name asap7sc7p5t
 set row_height 0.27
 
@@ -40,6 +42,8 @@ set max_routing_layer M7
 set top_supply_layer M9
 
 # floorplan
+# outline frozen at RTL freeze (58% utilization of the frozen netlist, W = 2H)
+set die_size {358.56 179.28}
 set target_utilization 0.58
 set core_margin 1.08
 set bank_channel_width 9.0
@@ -172,4 +176,18 @@ proc report_stage {stage} {
     }
     close $out
     puts [read [set in [open $report_dir/${stage}_summary.txt]]][close $in]
+}
+
+# Extracted parasitics of the routed design, read into the session. The router's own extractor
+# grounds about half of the coupling capacitance that openroad's extractor keeps, and on run 13
+# that left hold at FF 3.1 ps better than the sign-off timing read it. The layout therefore goes
+# out as a DEF to openroad's extractor, and its SPEF comes back.
+proc extract_rc {spef} {
+    file delete $spef
+    write_def $spef.def
+    exec env EXTRACT_DEF=$spef.def EXTRACT_SPEF=$spef \
+        openroad -exit -no_splash -threads 1 scripts/extract_rc.tcl > $spef.log 2>@1
+    if {![file exists $spef]} { error "extraction wrote no $spef (see $spef.log)" }
+    file delete $spef.def
+    read_spef $spef
 }

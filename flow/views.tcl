@@ -33,9 +33,7 @@ if {$view eq "abstract"} {
     source $platform_dir/setRC.tcl
 
     # parasitics
-    extract_parasitics -ext_model_file $rc_rules -allow_connection_faults
-    write_spef $view_dir/primula_$view.spef
-    read_spef $view_dir/primula_$view.spef
+    extract_rc $view_dir/primula_$view.spef
 
     # The model is written from a copy of the constraints without set_driving_cell, because a
     # model writer can count the clock port's driver into every arc.

@@ -16,7 +16,9 @@ EDGE_OF_PORT = [
     ("rec_", "south"),
 ]
 LAYERS_OF_EDGE = {"north": {"M5", "M7"}, "south": {"M5", "M7"}, "east": {"M4", "M6"}, "west": {"M4", "M6"}}
-UTILIZATION_TOLERANCE = 1.0
+# The outline is frozen at 58%, and changes after the freeze may move the cell area by up to two
+# points before the fences need to be sized again.
+UTILIZATION_TOLERANCE = 2.0
 FLUSH_TOLERANCE = 0.05
 
 
@@ -145,8 +147,10 @@ def check(def_path, netlist_path, settings_path):
     components = design["components"]
 
     # outline and utilization
-    report.figure("outline", "die %.3f x %.3f um, ratio %.4f" % (die_width, die_height, die_width / die_height),
-                  abs(die_width / die_height - 2.0) < 0.001)
+    frozen = [float(v) for v in settings["die_size"]]
+    report.figure("outline", "die %.3f x %.3f um, ratio %.4f, frozen %.2f x %.2f um" % (
+        die_width, die_height, die_width / die_height, frozen[0], frozen[1]),
+        abs(die_width - frozen[0]) < 0.001 and abs(die_height - frozen[1]) < 0.001)
     rows = design["rows"]
     row_height = float(settings["row_height"][0])
     core = (min(r[0] for r in rows) / dbu, min(r[1] for r in rows) / dbu,
@@ -294,6 +298,8 @@ def mutate(case, def_path, out_path):
         text, count = re.subn(r"(-\s+desc_valid\s.*?\+\s+(?:PLACED|FIXED)\s*\()\s*-?\d+\s+-?\d+", r"\g<1> %d %d" % (die[2], die[3] // 2), text, count=1, flags=re.S)
     elif case == "macro_turned":
         text, count = re.subn(r"(-\s+g_bank\\\[0\\\]\.u_bank\.u_ram_lo\.u_macro\s+\S+\s+\+\s+\S+\s*\(\s*-?\d+\s+-?\d+\s*\)\s*)FN", r"\g<1>N", text, count=1)
+    elif case == "die_stretched":
+        text, count = re.subn(r"(DIEAREA\s*\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*)(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 540), text, count=1)
     elif case == "scan_link_cut":
         text, count = re.subn(r"(\(\s*\S+\s+)SI(\s*\))", r"\g<1>SI_cut\g<2>", text, count=1)
     else:
