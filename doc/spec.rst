@@ -526,8 +526,10 @@ fourth tile of each row therefore stands just east of the keep-out. The quadrant
 to 3, 4 to 7, and so on). In each tile ``u_ram_lo`` is mirrored (MY) and ``u_ram_hi`` is not (R0), so
 their pins on the left edge face a 9 um channel that holds the macro drivers and the read-data
 register. The rest of the bank is in a fence at the channel's mouth, sized from the bank's own
-cell area (scan flops counted) at 70% density. At RTL freeze that is about 1,460 um2 of cells in
-about 2,090 um2 of fence per bank. Hash, dispatch root, merge and configuration sit in the
+cell area (scan flops counted) at 73% density, about 1,570 um2 of cells in 2,150 um2 of fence per
+bank. At RTL freeze a bank had 1,460 um2 of cells and the fences were filled to 70%. The fourth
+record-slot entry (DR-17) added about 110 um2 to each bank, and at 70% the fences of banks 2 and 6
+left only 1 um of the middle band between them, so the density was raised. Hash, dispatch root, merge and configuration sit in the
 middle band just east of the keep-out, near the centroid of the banks. The copy buffer is in the
 east column, with the mirror output at its north end and the record export and request queue at
 its south end. The keep-out carries a placement blockage and a routing blockage on M1 to M4.

@@ -53,7 +53,7 @@ set keepout_size {30.0 30.0}
 set keepout_layers {M1 M2 M3 M4}
 set keepout_row_margin 2.16
 set keepout_halo 6.0
-set fence_density 0.70
+set fence_density 0.73
 set fence_least_area 800.0
 set fence_least_gap 4.0
 set column_pin_reach 10.0
