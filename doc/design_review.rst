@@ -169,10 +169,12 @@ of the protocol models are in the specification, "What the models decided".
        stated. In the RTL the slot's kind field needs a third bit, and the clear must reach only
        the copy taken at B0, B1 and the buffer (``b3_new``), not the loop register, which no op
        reads behind an aging op. The loop then gains only the select term.
-     - Planned: testbench case ``counterwrap`` (scanner's record with aging on, an update's
-       record deferred with the export path full and then sent, an update two cycles behind the
-       scan of its row, every record, the totals and ``RECORD_DROPS`` against the reference model).
-       The bank model has no counter check yet and no run covers it.
+     - Testbench case ``counterwrap`` (rows loaded at and below each top bit in every bank, updates,
+       the scanner's records with aging on, an update's record deferred with the export path full
+       and then sent, every record, the totals and ``RECORD_DROPS`` against the reference model),
+       which passes on the RTL with the counter check. An update two cycles behind the scan of its
+       row is not in it. Bank model runs ``bank_counters`` and ``bank_stream`` (every count in
+       exactly one record).
    * - DR-17
      - Flows A and B alternate on row 5 of bank 2 at one update per cycle with ``rec_tready``
        high. Dispatch never holds them, because each update supersedes the one before it. The
@@ -187,10 +189,11 @@ of the protocol models are in the specification, "What the models decided".
        bank's record, a register read response, ``rec_tready`` low for a cycle), after which the
        slot holds one again. In the RTL ``slot_count`` needs three bits, since two reads can
        bring the slot to four. The pointers stay at two bits.
-     - Planned: testbench case ``replaceburst`` (two flows alternating on one row with
-       ``rec_tready`` high and no drop, the same with a register read and with ``rec_tready`` low
-       for one cycle, a stop from idle with eight kept and the rest counted, two flow reads in the
-       burst). The bank model still has the old slot and no run covers the new one.
+     - Testbench case ``replaceburst`` (two flows alternating on one row with ``rec_tready`` high
+       and no drop, the same with a register read and with ``rec_tready`` low for one cycle, a stop
+       from idle with eight kept and the rest counted, two flow reads in the burst), which passes
+       on the RTL with four entries. Bank model run ``bank_stream`` (no record refused while the
+       stream keeps up), which fails with a slot of READ_CREDITS + 1.
    * - DR-18
      - The scanner's interim record is decided from the same age compare as an eviction. That
        compare sits on the bank path from ``b2_data`` to ``slot_count``, 21 levels and +24.5 ps at
@@ -203,8 +206,11 @@ of the protocol models are in the specification, "What the models decided".
        select on expired, at flop inputs. The update's check adds one term to the counters'
        select from the top bits and the slot count, ahead of the 40-bit sum, as the specification
        says.
-     - Planned: the next flow run reports the path from ``b2_data`` to ``slot_count`` and the B2
-       loop against run 06 and run 13.
+     - Synthesis of the changed RTL, whose slacks take ideal clocks and wires by fan-out (bank 0,
+       before the change in brackets): ``b2_data`` to ``slot_count`` +38.8 ps (+35.3 ps), the B2
+       loop into ``b3_state`` +29.1 ps (+14.0 ps), and ``b2_data`` to ``scan_row`` -10.6 ps
+       (+87.1 ps), where the rewind now selects the scan row. Planned: the next flow run reports
+       these paths against run 06 and run 13.
    * - DR-19
      - The floorplan stage derives the outline from the area of the netlist it is given (the
        specification, "RTL freeze"). The frozen netlist (20,863.2 um2 of cells with scan flops
