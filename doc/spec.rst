@@ -7,7 +7,7 @@ one with a 40-bit verdict exactly 12 cycles later. Flow state lives in ``NUM_BAN
 256x64 SRAMs (eight as built). A sampling rule per flow decides which packets are copied, the copies are fetched
 from the packet buffer into a 16 KB copy buffer, and a scheduler sends them to four rate-limited
 mirror sessions. Idle bank cycles age flows out, and flow records leave on an export stream. The
-block is one flat level in ASAP7 at 1.35 GHz. As built with eight banks it has about 124,000
+block is one flat level in ASAP7 at 1.35 GHz. As built with eight banks it has about 128,000
 cells after synthesis and 32 macros; the plan's sixteen banks would have 48.
 
 What is seen at the ports (formats, registers, outcomes) is in the Primula-MSU interface
