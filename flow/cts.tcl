@@ -29,6 +29,33 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [dict size $macro_pins] macros taken off the tree"
 
+# Clock gates
+# The placer puts a gate where its enable logic pulls it. With the four-entry record slot it put
+# the gates of banks 4, 5 and 7 between their SRAMs, 40 to 50 um from their registers, and the
+# weak gate's long output net left bank 5's registers 88 ps after the rest. Each gate moves to the
+# centre of the registers it clocks before the tree is built.
+set moved_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set output [[$inst findITerm GCLK] getNet]
+    if {$output eq "NULL"} continue
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$output getITerms] {
+        if {![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+        incr count
+    }
+    if {!$count} continue
+    $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+    incr moved_gates
+}
+detailed_placement
+puts "clock tree: $moved_gates clock gates moved to the centre of their registers"
+
 # The tree is built without timing, so that no skew is spent on purpose: port budgets and the
 # port register checks count from the mean arrival.
 clock_tree_synthesis -no_timing -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew \
