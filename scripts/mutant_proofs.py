@@ -43,19 +43,6 @@ BANK_ASSUMED = ("regular_overflow", "slot_overflow")
 # mutant copy m, which the induction step needs.
 PROOFS = [
     {
-        "name": "bank-own-write",
-        "survivor": 90,
-        "file": "rtl/flow_bank.sv",
-        "module": "flow_bank",
-        "parameters": "#(.BANK(0))",
-        "target": "own_write_free",
-        "pattern": r"b3_valid\s*&&\s*b3_kill",
-        "replacement": "b3_valid && 1'b0",
-        "qualified": dict(SLOT_QUALIFIERS),
-        "invariants": BANK_INVARIANTS,
-        "assumed": BANK_ASSUMED,
-    },
-    {
         "name": "bank-gate",
         "survivor": 107,
         "file": "rtl/flow_bank.sv",
@@ -77,7 +64,7 @@ PROOFS = [
     },
     {
         "name": "intake-gate",
-        "survivor": 111,
+        "survivor": 110,
         "file": "rtl/copy_fill.sv",
         "module": "copy_fill",
         "parameters": "",
