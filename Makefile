@@ -70,7 +70,7 @@ $(BUILD)/groute.inputs: $(BUILD)/cts.odb flow/groute.tcl flow/settings.tcl FORCE
 $(BUILD)/droute.inputs: $(BUILD)/groute.odb flow/droute.tcl flow/settings.tcl scripts/extract_rc.tcl FORCE
 	$(call stage_inputs,$(PNR_VERSION))
 
-$(BUILD)/eco.inputs: $(BUILD)/droute.odb flow/eco.tcl flow/settings.tcl scripts/extract_rc.tcl scripts/clock_report.tcl scripts/clock_balance.tcl FORCE
+$(BUILD)/eco.inputs: $(BUILD)/droute.odb flow/eco.tcl flow/settings.tcl scripts/extract_rc.tcl FORCE
 	$(call stage_inputs,$(PNR_VERSION))
 
 $(BUILD)/finish.inputs: $(BUILD)/eco.odb flow/finish.tcl flow/settings.tcl scripts/clock_report.tcl scripts/extract_rc.tcl FORCE

@@ -29,32 +29,43 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [dict size $macro_pins] macros taken off the tree"
 
-# Clock gates
+# Bank clock gates
 # The placer puts a gate where its enable logic pulls it. With the four-entry record slot it put
-# the gates of banks 4, 5 and 7 between their SRAMs, 40 to 50 um from their registers, and the
-# weak gate's long output net left bank 5's registers 88 ps after the rest. Each gate moves to the
-# centre of the registers it clocks before the tree is built.
+# the gates of banks 4, 5 and 7 between their SRAMs, and the weak gate's long output net left bank
+# 5's registers 88 ps after the rest. Moved to the centre of their registers, every bank's branch
+# came 15 to 38 ps late. Each bank's gate therefore stands at the edge of its fence that faces the
+# middle band, where the tree arrives, above the centre of its registers.
 set moved_gates 0
 foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {![string match ICG* [[$inst getMaster] getName]] || [$inst getGroup] eq "NULL"} continue
     set output [[$inst findITerm GCLK] getNet]
     if {$output eq "NULL"} continue
     set sum_x 0.0
-    set sum_y 0.0
     set count 0
     foreach iterm [$output getITerms] {
         if {![$iterm isInputSignal]} continue
-        lassign [[$iterm getInst] getLocation] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
+        set sum_x [expr {$sum_x + [lindex [[$iterm getInst] getLocation] 0]}]
         incr count
     }
     if {!$count} continue
-    $inst setLocation [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]
+    set boxes [[[$inst getGroup] getRegion] getBoundaries]
+    set low [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]]
+    set high [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]
+    set south [expr {($low + $high) / 2 < [[$block getCoreArea] yCenter]}]
+    set edge [expr {$south ? $high : $low}]
+    set x [expr {int($sum_x / $count)}]
+    set nearest {}
+    foreach box $boxes {
+        if {($south && [$box yMax] != $edge) || (!$south && [$box yMin] != $edge)} continue
+        set clamped [expr {min(max($x, [$box xMin]), [$box xMax] - 2000)}]
+        if {$nearest eq {} || abs($clamped - $x) < abs($nearest - $x)} { set nearest $clamped }
+    }
+    set row [expr {int(round(0.27 * [[ord::get_db_tech] getDbUnitsPerMicron]))}]
+    $inst setLocation $nearest [expr {$south ? $edge - 2 * $row : $edge + $row}]
     incr moved_gates
 }
 detailed_placement
-puts "clock tree: $moved_gates clock gates moved to the centre of their registers"
+puts "clock tree: $moved_gates bank clock gates moved to the edge of their fences"
 
 # The tree is built without timing, so that no skew is spent on purpose: port budgets and the
 # port register checks count from the mean arrival.
@@ -216,6 +227,13 @@ source scripts/clock_balance.tcl
 retap_clock_gates func_ss 10 60 80 24
 detailed_placement
 read_constraints
+estimate_parasitics -placement
+
+# Port registers
+# A register on a port path that lies further than 20 ps from the mean arrival at SS moves to a
+# leaf of its own gate nearer the mean (sign-off allows 37 ps, and routing moves arrivals by some ps).
+balance_port_registers 20
+detailed_placement
 estimate_parasitics -placement
 
 report_stage cts_tree

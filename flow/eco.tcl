@@ -14,32 +14,6 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 extract_rc $build_dir/eco_before.spef
 report_stage eco_before
 
-# Clock balance
-# The clock-tree stage balanced the gated branches on estimated wires, and routing moves them
-# (banks 2, 3 and 6 came 20 to 40 ps after the ungated registers at SS in run 13). Each gate whose
-# registers' mean lies further than 10 ps from the ungated registers' mean on extracted wires is
-# fed from another point of the tree, with at most 80 ps of slew at its clock pin. Once the gates
-# stand, a register on a port path that lies further than 20 ps from the mean arrival moves to a
-# leaf of its own gate nearer the mean (sign-off allows 37 ps). Each round is routed and extracted
-# before the next, and before timing repair, so that repair sees the moved loads on the leaves.
-source scripts/clock_report.tcl
-source scripts/clock_balance.tcl
-set_wire_rc -clock -layer $clock_wire_layer
-foreach round {1 2 3} {
-    global_route -start_incremental
-    set changed [retap_clock_gates func_ss 10 60 80 24]
-    if {!$changed} { set changed [balance_port_registers 20] }
-    detailed_placement
-    global_route -end_incremental
-    if {!$changed} break
-    detailed_route -output_drc $report_dir/eco_clock_drc.rpt \
-        -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
-    extract_rc $build_dir/eco_clock.spef
-    # port budgets count from the register at the mean arrival, which the round may have moved
-    read_constraints
-    report_stage eco_clock_$round
-}
-
 # Every repair runs, and each changes nothing where nothing misses. Nets whose cells were added,
 # sized or moved are routed again by the incremental global and detailed route.
 global_route -start_incremental
