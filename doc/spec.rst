@@ -452,14 +452,14 @@ Clock, reset and test
 There is one clock, ``clk``, and so one clock domain. There is no reset of one domain alone and no
 transfer between clocks. The tree is built from the pin at the south centre. Each bank has a clock
 gate (``u_clock_gate``), and so does each 512-bit register group of the copy path. The macro clock
-pins are balanced with the register tree, and both clocks of each copy-buffer macro are ``clk``. Port
-budgets count from the mean clock arrival at the registers, so every register on a port path
-stays within 5% of the period of that mean. Each gated group's mean arrival is held within 10 ps
-of the ungated registers' mean at SS. The tree builder balances the gated branches on its own wire
-estimate, so after routing the ECO stage feeds a gate whose group misses that from another point of
-the tree (its own net through a buffer, a net one or two levels above, or a nearby leaf), choosing
-by the arrivals on extracted wires. It then moves a port register that lies more than 20 ps from
-the mean onto a leaf nearer the mean behind the same gate, at most three to a leaf.
+pins are balanced with the register tree, and both clocks of each copy-buffer macro are ``clk``.
+Port budgets count from the mean clock arrival at the registers, so every register on a port path
+stays within 5% of the period of that mean. The tree is built with each bank's gate at the edge of
+its fence that faces the middle band, where the tree arrives. The clock-tree stage then feeds a gate
+whose group's mean arrival lies more than 10 ps from the ungated registers' mean at SS from another
+point of the tree, or sizes the buffer the gate drives, and moves a port register that lies more
+than 20 ps from the mean onto a leaf nearer the mean behind the same gate, at most three to a leaf.
+Both work on estimated wires, so routing can still move a gated group by 10 to 20 ps (runs/14).
 
 A bank's gate is open during reset and the init sweep, while aging is on, and while the bank holds
 an operation in B0 to B3, a write-buffer entry (the reserved one included) or a record in its slot.
