@@ -225,8 +225,10 @@ of the protocol models are in the specification, "What the models decided".
        the edge of the floorplan check's band of 1% around 58%) is stated, or the area is found
        elsewhere. The bank fences, sized from each bank's area, grow by about 115 um2 each inside
        the same die.
-     - Planned: the floorplan check and the die area and aspect figures of the first flow run
-       with the changed RTL.
+     - Decided: the floorplan stage takes the frozen die and core as fixed numbers, and the
+       floorplan check holds the die to them and the utilization within 2% of 58%. Run 15 gives
+       59.30% (cells 21,702.1 um2 with scan flops). The bank fences grew to 2,150 um2 and are
+       filled to 73%, since at 70% the fences of banks 2 and 6 left 1 um of the middle band.
    * - DR-20
      - The counter check's tests load a row into the arrays of the macro models. The testbench
        also runs on the synthesized netlist, where the macro is one flat instance named
@@ -235,10 +237,13 @@ of the protocol models are in the specification, "What the models decided".
        fall in the eviction window, and the scanner then sends an aging record in place of the
        interim record.
      - minor
-     - The testbench names the array for the RTL and for the netlist, reads the row back with a
-       flow read, and fails the run when it does not match. The loaded last-seen time is the
-       time base at the load.
-     - Planned: ``counterwrap`` on the RTL and on the netlist.
+     - The SRAM model has a backdoor (the ``fakeram_backdoor`` package in its model file). Each
+       model instance finds its bank and half from its own instance name, which exists in the
+       RTL, in the flattened design of the mutant runs and in the netlists, so the testbench
+       names no path inside the block. ``counterwrap`` reads every loaded row back with a flow
+       read and fails the run when it does not match.
+     - ``counterwrap`` on the RTL (every bench run) and on the netlist (the sign-off command's
+       netlist runs).
 
 Routed bus plan
 ---------------
