@@ -38,14 +38,14 @@ foreach bterm [$block getBTerms] {
     incr port_index
 }
 
-# Hold is repaired to 6 ps, so that at least 5 ps remain at FF once the new cells are routed,
-# because a chip that times this block flat reads its hold 4 to 6 ps worse. Hold repair keeps
-# 5 ps of setup slack where it adds delay: with none kept, the routed hold cells on an input
-# port's path left setup at SS 3.2 ps short in run 12. Setup repair here changes only the cells of
-# failing paths: sizing every cell of the routed design took the wires off 7,200 nets in a trial,
-# and the new route left setup 64 ps short.
-repair_timing -setup -setup_margin 5 -few_cells
-repair_timing -hold -hold_margin 6 -setup_margin 5
+# Hold is repaired to 7 ps, so that at least 5 ps remain at FF once the new cells are routed,
+# because a chip that times this block flat reads its hold 4 to 6 ps worse. Setup is repaired to
+# 12 ps and hold repair keeps 8 ps of setup slack where it adds delay, so that the routed result
+# keeps the 10 ps at SS that the block is signed off with. Setup repair here changes only the
+# cells of failing paths: sizing every cell of the routed design took the wires off 7,200 nets in
+# a trial, and the new route left setup 64 ps short.
+repair_timing -setup -setup_margin 12 -few_cells
+repair_timing -hold -hold_margin 7 -setup_margin 8
 
 # Hold cells are weak, and one that drives a long wire can break the slew limit, so the
 # electrical repair runs again behind them.
