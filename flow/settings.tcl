@@ -97,7 +97,7 @@ set setup_margin 5
 set hold_margin 5
 
 # routing
-set layer_adjustments {M2 0.15 M3 0.15 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
+set layer_adjustments {M2 0.2 M3 0.15 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
 
 # Every stage loads the same kit views.
