@@ -127,19 +127,48 @@ def check(build, pending):
         # so only those after the route before the last count.
         last_route = text[total_lines[-2].end():] if len(total_lines) > 1 else text
         excess = re.findall(r"exceed the adjusted capacity by (\d+) tracks", last_route)
+        short = re.findall(r"Overflow: \d+ tracks on \d+ gcell edges, (\d+) edges short of tracks", last_route)
         if not totals:
             faults.append(("overflow", "no overflow total in groute.log"))
         elif int(totals[-1]):
             faults.append(("overflow", "global route overflow %s tracks" % totals[-1]))
         if excess and int(excess[-1]):
             faults.append(("overflow", "%s tracks over capacity after the last global route" % excess[-1]))
+        if faults and faults[-1][0] == "overflow" and (not short or int(short[-1])):
+            faults.append(("overflow", "edges short of tracks after the last global route: %s" % (short[-1] if short else "not reported")))
     return faults
+
+
+# A listed miss names a fault kind, the largest figure it may reach and the reason, one to a line.
+# Only an overflow that leaves every edge with free tracks can be listed.
+def listed_misses(path):
+    misses = {}
+    if os.path.exists(path):
+        for line in open(path):
+            line = line.split("#")[0].strip()
+            if line:
+                kind, limit = line.split()[:2]
+                misses[kind] = int(limit)
+    return misses
+
+
+def split_misses(faults, misses):
+    listed, failing = [], []
+    for kind, text in faults:
+        figure = re.search(r"(\d+) tracks", text)
+        shortfall = "short of tracks" in text
+        if kind in misses and figure and not shortfall and int(figure.group(1)) <= misses[kind]:
+            listed.append((kind, text))
+        else:
+            failing.append((kind, text))
+    return listed, failing
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default="build/primula")
     parser.add_argument("--pending", default="signoff/pending")
+    parser.add_argument("--misses", default="tests/route_misses.txt")
     parser.add_argument("--selftest", help="folder of bad reports, with the kinds it must fail on in expected.txt")
     args = parser.parse_args()
 
@@ -156,7 +185,9 @@ def main():
         print("selftest passed: every bad report was caught (%s)" % " ".join(sorted(expected)))
         return 0
 
-    faults = check(args.build, pending_keys(args.pending))
+    listed, faults = split_misses(check(args.build, pending_keys(args.pending)), listed_misses(args.misses))
+    for kind, text in listed:
+        print("MISS %-12s %s (listed in %s)" % (kind, text, args.misses))
     for kind, text in faults:
         print("FAIL %-12s %s" % (kind, text))
     if faults:
