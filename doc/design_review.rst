@@ -248,46 +248,49 @@ of the protocol models are in the specification, "What the models decided".
 Routed bus plan
 ---------------
 
-From ``make bus-plan`` on the routed design of run 13 (eight banks). A hop is the wiring between
+From ``make bus-plan`` on the routed design of run 15 (eight banks). A hop is the wiring between
 two register stages of a bus, or between a port and its register. Width is the smaller of the
 launching and capturing bit counts. Main layers carry at least 15% of the hop's wire. Repeaters
 are the buffers and inverters on the hop's paths, and slack is the worst setup slack at SS in the
-functional mode of paths launched by the hop's first stage. No hop is longer than the planned
-200 um between stations, so every bus meets the plan with the stations it has.
+functional mode of paths launched by the hop's first stage. One hop is longer than the planned
+200 um between stations: the packet data's write to the copy-buffer SRAMs reaches 224.6 um, and
+meets timing with 133.4 ps to spare, so no station was added.
 
 ============== ================== ===== =========== ========= ============ ========= ==========
 Bus            Hop                Width Main layers Repeaters Longest (um) Mean (um) Slack (ps)
 ============== ================== ===== =========== ========= ============ ========= ==========
-descriptor     ports to intake    193   M4 M6       446       146.8        35.4      13.5
-descriptor     intake to hash     121   M3 M4 M5 M6 564       135.3        9.6       9.6
-dispatch       issue to station   166   M3 M4 M5    137       68.5         8.3       69.1
-dispatch       station to B0      236   M4 M6       603       156.4        48.9      61.5
-time base      timer to station   43    M2 M3 M4    43        50.4         15.0      426.6
-time base      station to bank    86    M4 M6       213       129.9        55.3      102.1
-result return  B3 to station      4     M2 M3 M4    16        88.1         20.9      185.4
-result return  station to merge   4     M2 M3 M4 M6 145       175.1        3.5       80.0
-verdict        line to station    29    M4 M6       38        175.1        18.8      229.1
-verdict        station to output  41    M4 M6       47        121.0        21.6      224.8
-verdict        output to ports    41    M4 M5 M6    104       118.7        40.3      30.0
-packet request line to grant      45    M3 M4 M6    46        175.1        7.7       163.2
-packet request grant to queue     60    M3 M4 M5    147       123.2        10.9      146.0
-packet request queue to output    59    M2 M3 M4    10        23.0         3.0       324.1
-packet request output to ports    65    M2 M4 M6    64        63.7         12.9      37.2
-packet data    ports to intake    521   M6          18        90.1         7.7       4.0
-packet data    intake to write    520   M3 M4 M6    564       89.2         5.9       223.4
-packet data    write to macros    521   M3 M4 M5 M6 558       136.0        6.5       81.4
-mirror         read to output     512   M3 M5 M7    123       99.5         11.1      20.0
-mirror         output to ports    580   M3 M5 M7    608       119.6        12.1      4.3
-records        slot to station    307   M4 M6       3002      118.2        11.1      30.6
-records        station to landing 314   M3 M4 M5    591       122.7        13.6      121.8
-records        landing to output  314   M3 M4 M6    68        91.5         8.7       180.0
-records        output to ports    157   M4 M6       561       127.5        22.5      63.5
+descriptor     ports to intake    193   M4 M6       464       154.9        35.9      5.9
+descriptor     intake to hash     121   M3 M4 M6    563       119.0        10.3      19.1
+dispatch       issue to station   166   M2 M3 M4 M5 139       72.4         6.0       102.0
+dispatch       station to B0      236   M4 M5 M6    620       149.8        49.0      116.6
+time base      timer to station   43    M3 M4 M5    43        33.3         11.0      345.9
+time base      station to bank    86    M2 M4 M6    260       154.2        49.6      111.9
+result return  B3 to station      4     M2 M4       16        104.4        26.8      266.5
+result return  station to merge   4     M2 M3 M4 M6 166       102.4        3.6       79.8
+verdict        line to station    29    M4 M6       33        102.4        14.2      122.2
+verdict        station to output  41    M2 M3 M4    40        24.1         4.5       510.7
+verdict        output to ports    41    M4 M6       102       163.8        43.6      83.9
+packet request line to grant      45    M3 M4 M6    53        92.0         9.3       191.2
+packet request grant to queue     60    M3 M4 M5    141       137.2        10.6      170.7
+packet request queue to output    59    M2 M3 M4    7         52.9         2.9       356.9
+packet request output to ports    65    M4 M6       68        128.8        23.5      95.5
+packet data    ports to intake    521   M6          83        105.6        8.7       16.4
+packet data    intake to write    520   M2 M3 M4 M6 580       66.7         5.4       215.4
+packet data    write to macros    521   M3 M4 M5    558       224.6        6.1       133.4
+mirror         read to output     512   M3 M5 M7    58        157.3        12.9      116.8
+mirror         output to ports    580   M5 M7       718       150.3        15.0      39.5
+records        slot to station    309   M4 M6       1763      144.0        10.6      29.9
+records        station to landing 314   M2 M3 M4 M5 555       133.5        13.8      136.5
+records        landing to output  314   M3 M4 M6 M7 128       116.8        10.1      141.3
+records        output to ports    157   M4 M6 M7    536       115.9        21.7      67.2
 ============== ================== ===== =========== ========= ============ ========= ==========
 
-The tightest hops are the packet data intake (4.0 ps) and the mirror output to its ports
-(4.3 ps), whose port budgets count from the registers' mean clock arrival. The packet data and
-mirror hops carry most of the hold cells (1,133 at the packet data intake, 974 into the macros
-and 1,196 at the mirror ports), as DR-12 expected for paths into and out of the copy buffer.
+The tightest hops are now the descriptor intake (5.9 ps) and the packet data intake (16.4 ps).
+In run 13 they were the packet data intake (4.0 ps) and the mirror output to its ports (4.3 ps,
+now 39.5 ps). All three count their port budgets from the registers' mean clock arrival. The
+packet data and mirror hops carry most of the hold cells (1,135 at the packet data intake, 1,576
+into the macros and 629 at the mirror ports), as DR-12 expected for paths into and out of the copy
+buffer.
 
 IR drop per rail
 ----------------
