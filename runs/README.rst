@@ -25,6 +25,8 @@ Run                          Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Over
 `11-grid-and-tree`_          sign-off       +13.9     0.0        +1.3       1          0       38,833     148,168
 `12-port-registers`_         detailed route -3.2      -3.2       +4.7       0          0       not read   not read
 `13-eco-setup-margin`_       sign-off       +13.1     0.0        +1.6       0          0       38,798     148,739
+`14-clock-balance`_ (run 13) detailed route +6.2      0.0        +2.3       0          0       38,798     148,739
+`15-post-freeze-closure`_    detailed route +5.6      0.0        +6.2       1          0       39,755     153,743
 ============================ ============== ========= ========== ========== ========== ======= ========== =========
 
 Synthesis slack is the synthesis tool's own timing of the netlist with ideal clocks and
@@ -47,3 +49,5 @@ routing is the placer's design area (cells and macros, no fill).
 .. _11-grid-and-tree: 11-grid-and-tree.rst
 .. _12-port-registers: 12-port-registers.rst
 .. _13-eco-setup-margin: 13-eco-setup-margin.rst
+.. _14-clock-balance: 14-clock-balance.rst
+.. _15-post-freeze-closure: 15-post-freeze-closure.rst
