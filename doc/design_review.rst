@@ -307,8 +307,10 @@ run 09's RTL, M8 and M9 every 13.5 um               7.06%           5.20%
 run 10 (frozen RTL), M8 and M9 every 13.5 um        6.73%           not finished
 run 11, M6 2.7 um, M9 6.75 um, register-file M5     2.18%           1.83%
 run 13, the same grid                               2.17%           1.86%
+run 15 (RTL after DR-16 and DR-17), the same grid   2.02%           1.83%
 ==================================================  ==============  ==============
 
 The limit is 3% (21 mV). Run 11's worst points are still at the copy-buffer column (15.3 mV on
 VDD beside the east register files, 12.8 mV on VSS at a macro clock buffer there); runs/11 gives
-the grid trials. Run 13 reads 15.2 mV on VDD and 13.0 mV on VSS.
+the grid trials. Run 13 reads 15.2 mV on VDD and 13.0 mV on VSS, and run 15 14.2 mV and 12.8 mV
+(the worst node voltages of the sign-off run's ``ir`` output).

@@ -86,5 +86,28 @@ Equivalence, ``synth.v`` to ``final.v``   equal, 7 s
 ========================================  ==============================
 
 Slack and the other figures are the flow's own, on extracted parasitics after the ECO stage, and
-``scripts/design_figures.py`` for utilization, cells and flavours. The sign-off figures of this
-layout are in the README and ``runs/signoff.csv``.
+``scripts/design_figures.py`` for utilization, cells and flavours. CI's run of the flow from a
+clean checkout (commit 8409a09, 8 threads, 38 minutes) wrote the same ``final.def``, bit for bit.
+
+Sign-off
+--------
+
+``signoff run signoff/primula.toml -j 4 --record`` in the project's checkout on this layout:
+
+==========================================  ==================  ==================
+Sign-off (extracted, 5% OCV)                Flow                Sign-off
+==========================================  ==================  ==================
+Setup, func, SS / FF                        +5.6 / +141.3 ps    +7.0 / +140.9 ps
+Hold, both modes, SS / FF                   +10.7 / +6.2 ps     +10.7 / +6.2 ps
+Setup, scan_shift, SS                       +7.52 ns            +7.53 ns
+Static IR drop, VDD / VSS                   not run             2.02% / 1.83%
+==========================================  ==================  ==================
+
+The flow's hold at FF now equals sign-off's. Every check that applies passed but ``clocks``: 32
+of 34,792 register clock pins carry more than the 60 ps of slew allowed at TT, worst 63.1 ps at
+``g_bank[0].u_bank.entry_state[1][75]``. They hang from bank gates' leaf buffers with long wires
+(the worst leaf, a BUFx12f, drives 16 registers over about 100 um). Sizing or splitting such leaf
+buffers at the clock-tree stage is the fix; it was not tried, and the miss stands in
+``signoff/pending``. The other items of ``clocks`` passed, the port-register skew among them.
+Sign-off's equivalence of the RTL to the netlist notes that 27 of 108,857 compare points rest on
+20,000 random cycles.
