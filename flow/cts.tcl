@@ -72,8 +72,10 @@ puts "clock tree: $moved_gates bank clock gates moved to the edge of their fence
 clock_tree_synthesis -no_timing -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew \
     -sink_clustering_size $clock_cluster_size
 
-# Leaf buffers whose registers all lie in one bank join that bank's fence, so that they are
-# placed among their registers and not outside the fence with long wires into it.
+# Leaf buffers whose registers all lie in one bank join that bank's fence at the centre of their
+# registers. The tree builder legalizes its buffers outside the fences, and joining the fence alone
+# left them at its edge: in run 15 a third of a bank's leaves drove 60 to 100 um of wire, and 32
+# registers behind them missed the clock slew limit at TT.
 proc fence_of_loads {inst} {
     set output [$inst findITerm Y]
     if {$output eq "NULL" || [$output getNet] eq "NULL"} { return NULL }
@@ -87,28 +89,7 @@ proc fence_of_loads {inst} {
     return [[ord::get_db_block] findGroup [dict keys $groups]]
 }
 
-set moved 0
-foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![string match clkbuf_leaf_* [$inst getName]]} continue
-    set fence [fence_of_loads $inst]
-    if {$fence ne "NULL"} {
-        $fence addInst $inst
-        incr moved
-    }
-}
-detailed_placement
-puts "clock tree: $moved leaf buffers joined the fence of their registers"
-
-# The tree builder legalizes its own buffers, and one above the leaves that it wanted inside a
-# fence lands outside it, far away if there is no room at the fence's edge (a BUFx24 above a
-# bank's leaves stood 101 um from their centre). A buffer that drives only one fence's buffers
-# and lies more than 30 um from their centre joins the fence at that centre.
-set reach [expr {30.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
-set rejoined 0
-foreach inst [$block getInsts] {
-    if {[$inst getGroup] ne "NULL" || ![string match clkbuf_* [$inst getName]]} continue
-    set fence [fence_of_loads $inst]
-    if {$fence eq "NULL"} continue
+proc load_centre {inst} {
     set output [$inst findITerm Y]
     set sum_x 0.0
     set sum_y 0.0
@@ -120,8 +101,33 @@ foreach inst [$block getInsts] {
         set sum_y [expr {$sum_y + $y}]
         incr count
     }
-    set centre_x [expr {int($sum_x / $count)}]
-    set centre_y [expr {int($sum_y / $count)}]
+    return [list [expr {int($sum_x / $count)}] [expr {int($sum_y / $count)}]]
+}
+
+set moved 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match clkbuf_leaf_* [$inst getName]]} continue
+    set fence [fence_of_loads $inst]
+    if {$fence ne "NULL"} {
+        $fence addInst $inst
+        $inst setLocation {*}[load_centre $inst]
+        incr moved
+    }
+}
+detailed_placement
+puts "clock tree: $moved leaf buffers joined the fence of their registers at their centre"
+
+# The tree builder legalizes its own buffers, and one above the leaves that it wanted inside a
+# fence lands outside it, far away if there is no room at the fence's edge (a BUFx24 above a
+# bank's leaves stood 101 um from their centre). A buffer that drives only one fence's buffers
+# and lies more than 30 um from their centre joins the fence at that centre.
+set reach [expr {30.0 * [[ord::get_db_tech] getDbUnitsPerMicron]}]
+set rejoined 0
+foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || ![string match clkbuf_* [$inst getName]]} continue
+    set fence [fence_of_loads $inst]
+    if {$fence eq "NULL"} continue
+    lassign [load_centre $inst] centre_x centre_y
     lassign [$inst getLocation] x y
     if {abs($x - $centre_x) + abs($y - $centre_y) <= $reach} continue
     $fence addInst $inst
