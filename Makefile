@@ -113,10 +113,13 @@ $(VIEWS)/primula_%.lib $(VIEWS)/primula_%.spef &: $(BUILD)/finish.odb flow/views
 picture: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 
-# routed bus plan: width, layers, repeaters, wire length and worst setup slack of every hop
+# routed bus plan: width, layers, repeaters, wire length and worst setup slack of every hop, and
+# doc/bus_plan.rst written from it. RUN names the run that built the layout, as in runs/.
 bus-plan: $(BUILD)/final.def
+	@test -n "$(RUN)" || { echo "bus plan: FAIL, no run named (make bus-plan RUN=NN)"; exit 1; }
 	BUILD_DIR=$(BUILD) $(PNR) -log $(BUILD)/bus_plan.log scripts/bus_plan.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/bus_plan.log; exit 1; }
 	@cat $(BUILD)/reports/bus_plan.txt
+	$(PYTHON) scripts/bus_plan_doc.py --report $(BUILD)/reports/bus_plan.tsv --run $(RUN) --out doc/bus_plan.rst
 
 # checks
 check-floorplan: $(BUILD)/place.def

@@ -18,7 +18,7 @@ set buses {
 source flow/settings.tcl
 set build_dir $::env(BUILD_DIR)
 file mkdir $build_dir/reports
-file delete $build_dir/reports/bus_plan.txt
+file delete $build_dir/reports/bus_plan.txt $build_dir/reports/bus_plan.tsv
 
 # routed design and timing
 # OpenROAD refuses a database written by a newer release, so the DEF written at the same step is
@@ -37,6 +37,15 @@ read_spef $build_dir/final.spef
 set_mode func
 if {![llength [all_clocks]]} { error "mode func has no clock, so no slack can be measured" }
 set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+
+# keep-out, placed as the floorplan places it
+set die [$block getDieArea]
+set keepout_left [expr {int(round([lindex $keepout_origin 0] * [$die xMax]))}]
+set keepout_bottom [expr {int(round([lindex $keepout_origin 1] * [$die yMax]))}]
+set keepout [list $keepout_left $keepout_bottom \
+    [expr {$keepout_left + int(round([lindex $keepout_size 0] * $microns))}] \
+    [expr {$keepout_bottom + int(round([lindex $keepout_size 1] * $microns))}]]
 
 # registers and macros, which end every trace
 set registers {}
@@ -132,12 +141,15 @@ proc trace_hop {launch capture} {
     list [lsort -unique $sources] [lmap term $reached { set target($term) }] [array names hop] [array names cells]
 }
 
-# Wire length by layer, summed over the segments of the routed paths. Vias change the layer only,
-# and the short extensions at the path ends are left out. One decoder is reused for every wire,
-# because OpenROAD crashed when decoders were deleted and made anew.
+# Wire length by layer, summed over the segments of the routed paths, in total and inside the
+# keep-out. Vias change the layer only, and the short extensions at the path ends are left out.
+# One decoder is reused for every wire, because OpenROAD crashed when decoders were deleted and
+# made anew.
 set decoder [odb::dbWireDecoder]
 proc layer_lengths {wire} {
+    lassign $::keepout kx1 ky1 kx2 ky2
     set lengths {}
+    set inside {}
     set decoder $::decoder
     $decoder begin $wire
     set last {}
@@ -149,11 +161,42 @@ proc layer_lengths {wire} {
             set layer [[$decoder getLayer] getName]
         } elseif {$opcode in [list $odb::dbWireDecoder_POINT $odb::dbWireDecoder_POINT_EXT]} {
             lassign [$decoder getPoint] x y
-            if {[llength $last]} { dict incr lengths $layer [expr {abs($x - [lindex $last 0]) + abs($y - [lindex $last 1])}] }
+            if {[llength $last]} {
+                lassign $last x0 y0
+                dict incr lengths $layer [expr {abs($x - $x0) + abs($y - $y0)}]
+                set low_x [expr {max(min($x, $x0), $kx1)}]
+                set high_x [expr {min(max($x, $x0), $kx2)}]
+                set low_y [expr {max(min($y, $y0), $ky1)}]
+                set high_y [expr {min(max($y, $y0), $ky2)}]
+                if {$high_x >= $low_x && $high_y >= $low_y && $high_x - $low_x + $high_y - $low_y > 0} {
+                    dict incr inside $layer [expr {$high_x - $low_x + $high_y - $low_y}]
+                }
+            }
             set last [list $x $y]
         }
     }
-    return $lengths
+    list $lengths $inside
+}
+
+# A net faces the keep-out when the box around its pins overlaps it, so that a straight route
+# could meet it. Such a net either has wire over the keep-out or goes around it.
+proc faces_keepout {net} {
+    lassign $::keepout kx1 ky1 kx2 ky2
+    set xs {}
+    set ys {}
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [$box xMin] [$box xMax]
+        lappend ys [$box yMin] [$box yMax]
+    }
+    foreach iterm [$net getITerms] {
+        set box [[$iterm getInst] getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} { return 0 }
+    expr {[tcl::mathfunc::min {*}$xs] < $kx2 && [tcl::mathfunc::max {*}$xs] > $kx1 &&
+          [tcl::mathfunc::min {*}$ys] < $ky2 && [tcl::mathfunc::max {*}$ys] > $ky1}
 }
 
 proc worst_slack {args} {
@@ -162,16 +205,28 @@ proc worst_slack {args} {
     format %.1f [expr {[tcl::mathfunc::min {*}$slacks] * 1e12}]
 }
 
+# A station stage counts its bus_station instances, one per quadrant.
+proc stage_row {bus label members} {
+    set instances {}
+    foreach member $members {
+        if {[string match *BTerm $member]} continue
+        if {[regexp {^(.*_station)\.} [string map {\\ {}} [$member getName]] -> instance]} { lappend instances $instance }
+    }
+    list stage $bus $label [llength $members] [llength [lsort -unique $instances]]
+}
+
 # one row per hop
 set rows {}
+set table {}
 set unmeasured {}
-set microns [$block getDbUnitsPerMicron]
 foreach {bus stages} $buses {
     lassign [lindex $stages 0] from
     set launch [stage_members $bus $from [lrange [lindex $stages 0] 1 end]]
+    lappend table [stage_row $bus $from $launch]
     foreach stage [lrange $stages 1 end] {
         set label [lindex $stage 0]
         set capture [stage_members $bus $label [lrange $stage 1 end]]
+        lappend table [stage_row $bus $label $capture]
         set hop_name "$from -> $label"
         lassign [trace_hop $launch $capture] bits ends nets cells
         if {![llength $ends]} { error "bus $bus, hop $hop_name: no path from $from reaches $label" }
@@ -187,11 +242,19 @@ foreach {bus stages} $buses {
 
         set lengths {}
         set by_layer {}
+        set over_layer {}
+        set facing 0
+        set over 0
         foreach net $nets {
             if {[$net getWire] eq "NULL"} continue
-            set parts [layer_lengths [$net getWire]]
+            lassign [layer_lengths [$net getWire]] parts inside
             lappend lengths [expr {[tcl::mathop::+ 0 {*}[dict values $parts]] / double($microns)}]
             dict for {layer part} $parts { dict incr by_layer $layer $part }
+            dict for {layer part} $inside { dict incr over_layer $layer $part }
+            if {[faces_keepout $net]} {
+                incr facing
+                if {[dict size $inside]} { incr over }
+            }
         }
         if {[llength $lengths] < [llength $nets]} {
             lappend unmeasured "$bus, $hop_name: [expr {[llength $nets] - [llength $lengths]}] of [llength $nets] nets have no routed wire"
@@ -209,10 +272,20 @@ foreach {bus stages} $buses {
         set end_slack [worst_slack -to $to_objects]
         if {$hop_slack eq "none"} { lappend unmeasured "$bus, $hop_name: no constrained path from $from to $label" }
 
-        lappend rows [list $bus $hop_name [expr {min([llength $bits], [llength $ends])}] [llength $bits] [llength $ends] \
-            [llength $nets] [join $layers " "] {*}[dict values $counts] \
-            [format %.1f [tcl::mathfunc::max 0 {*}$lengths]] \
-            [format %.1f [expr {[tcl::mathop::+ 0 {*}$lengths] / max([llength $lengths], 1)}]] $hop_slack $end_slack]
+        set width [expr {min([llength $bits], [llength $ends])}]
+        set longest [format %.1f [tcl::mathfunc::max 0 {*}$lengths]]
+        set mean [format %.1f [expr {[tcl::mathop::+ 0 {*}$lengths] / max([llength $lengths], 1)}]]
+        lappend rows [list $bus $hop_name $width [llength $bits] [llength $ends] \
+            [llength $nets] [join $layers " "] {*}[dict values $counts] $longest $mean $hop_slack $end_slack]
+        set wire_by_layer [lmap layer [lsort -dictionary [dict keys $by_layer]] {
+            format %s:%.1f $layer [expr {[dict get $by_layer $layer] / double($microns)}]
+        }]
+        set over_lengths [lmap layer [lsort -dictionary [dict keys $over_layer]] {
+            format %s:%.1f $layer [expr {[dict get $over_layer $layer] / double($microns)}]
+        }]
+        lappend table [list hop $bus $from $label $width [llength $bits] [llength $ends] [llength $nets] \
+            {*}[dict values $counts] $longest $mean [join $wire_by_layer " "] \
+            $hop_slack $end_slack $facing $over [join $over_lengths " "]]
         set from $label
         set launch $capture
     }
@@ -235,5 +308,13 @@ if {[llength $unmeasured]} {
     puts $out "Not measured:"
     foreach line $unmeasured { puts $out "  $line" }
 }
+close $out
+
+# The same figures, tab-separated, for the bus plan document.
+set out [open $build_dir/reports/bus_plan.tsv w]
+puts $out [join [list layout [$block getName] $layout_file final.spef func_ss] \t]
+puts $out [join [concat keepout [lmap value $keepout { format %.2f [expr {$value / double($microns)}] }]] \t]
+foreach row $table { puts $out [join $row \t] }
+foreach line $unmeasured { puts $out "unmeasured\t$line" }
 close $out
 puts [read [set in [open $build_dir/reports/bus_plan.txt]]][close $in]
