@@ -103,7 +103,8 @@ of the protocol models are in the specification, "What the models decided".
        4,000-cell budget, and 2,400 wires meet at the south edge.
      - serious
      - Records are arbitrated within each quadrant and carried on one bus per quadrant.
-     - Run 01 (cells by unit). Run 13: routed bus plan below (``make bus-plan``).
+     - Run 01 (cells by unit). Run 15: the Primula-MSU bus plan, section "Hops" (``make
+       bus-plan``).
    * - DR-11
      - With only M1 rails under the logic and M8 parallel to them, each rail reached the grid
        through a via stack at an M9 strap, and about 8.5 mV of the 21 mV budget was gone before
@@ -248,46 +249,16 @@ of the protocol models are in the specification, "What the models decided".
 Routed bus plan
 ---------------
 
-From ``make bus-plan`` on the routed design of run 15 (eight banks). A hop is the wiring between
-two register stages of a bus, or between a port and its register. Width is the smaller of the
-launching and capturing bit counts. Main layers carry at least 15% of the hop's wire. Repeaters
-are the buffers and inverters on the hop's paths, and slack is the worst setup slack at SS in the
-functional mode of paths launched by the hop's first stage. One hop is longer than the planned
-200 um between stations: the packet data's write to the copy-buffer SRAMs reaches 224.6 um, and
-meets timing with 133.4 ps to spare, so no station was added.
+The routed bus plan is its own generated document, the Primula-MSU bus plan, which ``make
+bus-plan`` writes from the routed database of the run it names. Its section "Hops" gives the width,
+layers, repeaters, hold cells, wire length and worst setup slack of every hop, and its section
+"Passing the keep-out" how each bus passes the keep-out. It covers DR-10 and DR-12 for run 15.
 
-============== ================== ===== =========== ========= ============ ========= ==========
-Bus            Hop                Width Main layers Repeaters Longest (um) Mean (um) Slack (ps)
-============== ================== ===== =========== ========= ============ ========= ==========
-descriptor     ports to intake    193   M4 M6       464       154.9        35.9      5.9
-descriptor     intake to hash     121   M3 M4 M6    563       119.0        10.3      19.1
-dispatch       issue to station   166   M2 M3 M4 M5 139       72.4         6.0       102.0
-dispatch       station to B0      236   M4 M5 M6    620       149.8        49.0      116.6
-time base      timer to station   43    M3 M4 M5    43        33.3         11.0      345.9
-time base      station to bank    86    M2 M4 M6    260       154.2        49.6      111.9
-result return  B3 to station      4     M2 M4       16        104.4        26.8      266.5
-result return  station to merge   4     M2 M3 M4 M6 166       102.4        3.6       79.8
-verdict        line to station    29    M4 M6       33        102.4        14.2      122.2
-verdict        station to output  41    M2 M3 M4    40        24.1         4.5       510.7
-verdict        output to ports    41    M4 M6       102       163.8        43.6      83.9
-packet request line to grant      45    M3 M4 M6    53        92.0         9.3       191.2
-packet request grant to queue     60    M3 M4 M5    141       137.2        10.6      170.7
-packet request queue to output    59    M2 M3 M4    7         52.9         2.9       356.9
-packet request output to ports    65    M4 M6       68        128.8        23.5      95.5
-packet data    ports to intake    521   M6          83        105.6        8.7       16.4
-packet data    intake to write    520   M2 M3 M4 M6 580       66.7         5.4       215.4
-packet data    write to macros    521   M3 M4 M5    558       224.6        6.1       133.4
-mirror         read to output     512   M3 M5 M7    58        157.3        12.9      116.8
-mirror         output to ports    580   M5 M7       718       150.3        15.0      39.5
-records        slot to station    309   M4 M6       1763      144.0        10.6      29.9
-records        station to landing 314   M2 M3 M4 M5 555       133.5        13.8      136.5
-records        landing to output  314   M3 M4 M6 M7 128       116.8        10.1      141.3
-records        output to ports    157   M4 M6 M7    536       115.9        21.7      67.2
-============== ================== ===== =========== ========= ============ ========= ==========
-
-The tightest hops are now the descriptor intake (5.9 ps) and the packet data intake (16.4 ps).
+In run 15 one hop is longer than the planned 200 um between stations: the packet data's write to
+the copy-buffer SRAMs reaches 224.6 um and meets timing with 133.4 ps to spare, so no station was
+added. The tightest hops are the descriptor intake (5.9 ps) and the packet data intake (16.4 ps).
 In run 13 they were the packet data intake (4.0 ps) and the mirror output to its ports (4.3 ps,
-now 39.5 ps). All three count their port budgets from the registers' mean clock arrival. The
+39.5 ps in run 15). All three count their port budgets from the registers' mean clock arrival. The
 packet data and mirror hops carry most of the hold cells (1,135 at the packet data intake, 1,576
 into the macros and 629 at the mirror ports), as DR-12 expected for paths into and out of the copy
 buffer.

@@ -648,8 +648,9 @@ Lengths are for 16 banks. At 8 banks the core is 342 um wide and every bus is sh
 
 Repeaters are inserted by the placer's buffering on every hop longer than about 100 um. The
 stations are ``bus_station`` instances whose names contain ``station``, so the floorplan scripts
-find and place them. The routed bus plan adds the wire length and the worst setup slack of every hop,
-from the routed database.
+find and place them. The table above is the plan. What was built, with the wire length, the
+worst setup slack and the hold cells of every hop, is in the Primula-MSU bus plan, which is
+generated from the routed database.
 
 Power and IR drop
 -----------------
