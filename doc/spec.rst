@@ -7,14 +7,14 @@ one with a 40-bit verdict exactly 12 cycles later. Flow state lives in ``NUM_BAN
 256x64 SRAMs (eight as built). A sampling rule per flow decides which packets are copied, the copies are fetched
 from the packet buffer into a 16 KB copy buffer, and a scheduler sends them to four rate-limited
 mirror sessions. Idle bank cycles age flows out, and flow records leave on an export stream. The
-block is one flat level in ASAP7 at 1.35 GHz. As built with eight banks it has about 128,000
-cells after synthesis and 32 macros; the plan's sixteen banks would have 48.
+block is one flat level in ASAP7 at 1.35 GHz. As built with eight banks it has 127,703 cells
+after synthesis, 153,743 after routing and 32 macros (run 15).
 
 What is seen at the ports (formats, registers, outcomes) is in the Primula-MSU interface
 specification. This document explains how the block produces it, and derives the floorplan,
-the bus plan and the budgets. ``NUM_BANKS`` may be 8 to 16. The plan's figures are for 16 banks,
-and the block is built with 8, the value that the first full synthesis chose (see the runs), so
-the floorplan and the budgets are given for both.
+the bus plan and the budgets. ``NUM_BANKS`` may be 8 to 16. The block is built with 8, the value
+that the first full synthesis chose (see `Floorplan`_). The floorplan gives the block as built,
+and the bus plan and the power budget also keep the plan's figures for 16 banks.
 
 Constants
 ---------
@@ -492,36 +492,47 @@ Floorplan
 
 The outline is a 2:1 rectangle (width *W* = 2 *H*), long edges north and south, at 58% starting
 utilization. Utilization counts the cell area of the scan-inserted netlist plus the macro area over
-the whole core, before taps. The outline is frozen at RTL freeze from the first full-size netlist,
-and the figures below are the plan it starts from.
+the whole core, before taps. The outline was frozen at RTL freeze from the netlist of the frozen
+RTL (see `RTL freeze`_). The table gives the block as built with eight banks, in run 15.
 
-==========================  =====================================  ==============  ==============
-Item                        Derivation                             16 banks        8 banks
-==========================  =====================================  ==============  ==============
-flow-state macros           *B* x 2 x 16.72 x 42.0 um              22,472 um2      11,236 um2
-copy-buffer macros          16 x 8.36 x 33.6 um                    4,494 um2       4,494 um2
-standard cells              85,000 cells planned at 16 banks;      17,000 um2      18,000 um2
-                            measured at 8 banks                    (estimate)
-core area                   (macros + cells) / 0.58                75,800 um2      58,236 um2
-core height *H*             sqrt(core area / 2)                    195 um          170.1 um
-core width *W*              2 *H*                                  390 um          342.4 um
-bank tile                   2 x 16.72 um + 9 um channel            42.44 um        42.44 um
-bank row                    *B* / 2 tiles                          340 um          170 um
-east column                 *W* - bank row                         50 um           172 um
-copy buffer                 2 columns of 4 facing pairs            46 x 135 um     46 x 135 um
-middle band                 *H* - 2 x 42 um                        111 um          86 um
-keep-out                    lower left at (0.35 *W*, 0.45 *H*)     (136, 88) um    (120, 77) um
-==========================  =====================================  ==============  ==============
+==========================  =========================================  ========================
+Item                        Derivation                                 Run 15
+==========================  =========================================  ========================
+banks *B*                   ``NUM_BANKS``, from the first synthesis    8
+cells after synthesis       synthesis at SS                            127,703
+registers                   every one a scan flop                      34,792
+cells after routing         with hold buffers, without taps and fill   153,743
+macros                      *B* x 2 fakeram_256x64, 16 register files  32
+flow-state macros           *B* x 2 x 16.72 x 42.0 um                  11,236 um2
+copy-buffer macros          16 x 8.36 x 33.6 um                        4,494 um2
+standard cells              scan flops counted                         21,702 um2
+core *W* x *H*              frozen at RTL freeze                       356.40 x 177.12 um
+utilization                 (macros + cells) / core area               59.30%
+bank tile                   2 x 16.72 um + 9 um channel                42.44 um
+bank row                    *B* / 2 tiles, the fourth past the         199.0 um
+                            keep-out
+copy buffer                 2 columns of 4 facing pairs                46.0 x 134.4 um
+middle band                 *H* - 2 x 42 um                            93.1 um
+keep-out                    lower left at (0.35 *W*, 0.45 *H*)         (125.50, 80.68) um
+==========================  =========================================  ========================
 
-The 8-bank column is the outline that the floorplan stage made from the first complete netlist
-(core 342.36 x 170.10 um, 57.95% before taps), and the cell area follows from it. The outline at
-RTL freeze is given below.
+The plan counted on about 85,000 cells at sixteen banks, from 3,200 cells a bank. The first full
+synthesis (run 01, "Bank count from the first synthesis") set ``NUM_BANKS`` to the value in 8 to
+16 whose cell count came nearest that plan: 106,238 cells at eight banks against 166,396 at
+sixteen. A bank costs about 7,250 cells, and the copy path about 27,500 against the 6,000 planned.
+Sixteen banks would have reached the 170,000-cell ceiling after the flow before any hold buffer,
+well above what one sign-off run can hold in one level. The block is therefore built with eight
+banks and 32 macros, and the synthesis count alone set the bank count (DR-12). Flow capacity
+halves to 2,048 flows, while the rate of one descriptor per cycle is the same. The count grew
+with the RTL to 123,665 cells at RTL freeze, and to 127,703 with the counter check (DR-16) and the
+four-entry record slot (DR-17), which raised the utilization on the frozen outline from 57.97% to
+59.30%.
 
-At 16 banks, banks 0 to 7 form the south row and banks 8 to 15 the north row, west to east, flush
-with the core edge and abutting. At 8 banks, banks 0 to 3 form the south row and 4 to 7 the north
-row, from the west end of the core, because eight tiles in one row and the copy-buffer column
-would not fit in 342 um. A tile whose channel would pass under the keep-out moves east of it with
-the tiles after it, since the keep-out would cut its fence to a narrow strip. At eight banks the
+Banks 0 to 3 form the south row and banks 4 to 7 the north row, west to east from the west end of
+the core, flush with the core edge and abutting, because eight tiles in one row (340 um) and the
+copy-buffer column would not fit the core's width. A tile whose channel would pass under the
+keep-out moves east of it with the tiles after it, since the keep-out would cut its fence to a
+narrow strip. At eight banks the
 fourth tile of each row therefore stands just east of the keep-out. The quadrants of the record arbiters follow the bank index (banks 0
 to 3, 4 to 7, and so on). In each tile ``u_ram_lo`` is mirrored (MY) and ``u_ram_hi`` is not (R0), so
 their pins on the left edge face a 9 um channel that holds the macro drivers and the read-data
@@ -644,7 +655,8 @@ Bus plan
      - 1 per quadrant
      - M5 to M7
 
-Lengths are for 16 banks. At 8 banks the core is 342 um wide and every bus is shorter.
+Lengths are the plan's, for 16 banks. At eight banks the core is 356.4 um wide and the bank rows
+end at about 200 um, so every bus to the banks is shorter.
 
 Repeaters are inserted by the placer's buffering on every hop longer than about 100 um. The
 stations are ``bus_station`` instances whose names contain ``station``, so the floorplan scripts
