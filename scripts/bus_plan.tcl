@@ -291,6 +291,10 @@ foreach {bus stages} $buses {
     }
 }
 
+# paths from an input port straight to an output port, which the neighbours would have to budget
+set through [llength [find_timing_paths -from [all_inputs -no_clocks] -to [all_outputs] -path_delay max \
+    -scenes func_ss -group_path_count 1000 -unconstrained]]
+
 # report
 set out [open $build_dir/reports/bus_plan.txt w]
 puts $out "Routed bus plan of [$block getName] from $layout_file and final.spef, setup at func_ss in ps, lengths in um"
@@ -315,6 +319,7 @@ set out [open $build_dir/reports/bus_plan.tsv w]
 puts $out [join [list layout [$block getName] $layout_file final.spef func_ss] \t]
 puts $out [join [concat keepout [lmap value $keepout { format %.2f [expr {$value / double($microns)}] }]] \t]
 foreach row $table { puts $out [join $row \t] }
+puts $out "through\t$through"
 foreach line $unmeasured { puts $out "unmeasured\t$line" }
 close $out
 puts [read [set in [open $build_dir/reports/bus_plan.txt]]][close $in]

@@ -33,6 +33,7 @@ def read_report(path):
     keepout = None
     stages = OrderedDict()
     hops = []
+    through = None
     unmeasured = []
     try:
         lines = open(path).read().splitlines()
@@ -59,6 +60,8 @@ def read_report(path):
                     "slack": slack(hop_slack), "end_slack": slack(end_slack),
                     "facing": int(facing), "over": int(over), "over_layers": layer_lengths(over_layers),
                 })
+            elif kind == "through":
+                through = int(fields[1])
             elif kind == "unmeasured":
                 unmeasured.append(fields[1])
             else:
@@ -69,7 +72,9 @@ def read_report(path):
         fail(f"{path} has no layout or keep-out line")
     if not hops:
         fail(f"{path} has no hop")
-    return layout, keepout, stages, hops, unmeasured
+    if through is None:
+        fail(f"{path} has no count of paths from input to output ports")
+    return layout, keepout, stages, hops, through, unmeasured
 
 
 def table(header, rows):
@@ -93,7 +98,7 @@ def slack_text(value):
     return "none" if value is None else f"{value:.1f}"
 
 
-def write_document(args, layout, keepout, stages, hops, unmeasured):
+def write_document(args, layout, keepout, stages, hops, through, unmeasured):
     buses = OrderedDict()
     for hop in hops:
         buses.setdefault(hop["bus"], []).append(hop)
@@ -186,6 +191,14 @@ the worst slack are taken over all hops of the bus.""")
                     "plans between stations.")
     text.extend(textwrap.wrap(sentence, 100))
     text.append("")
+    if through:
+        sentence = (f"{through} timing paths run from an input port straight to an output port, so a "
+                    "neighbour's budget on one side meets the other's in the same cycle.")
+    else:
+        sentence = ("No timing path runs from an input port straight to an output port. Every port hop ends or "
+                    "starts at a register of the block, so each neighbour's budget stands alone.")
+    text.extend(textwrap.wrap(sentence, 100))
+    text.append("")
 
     text.append("Passing the keep-out")
     text.append("--------------------")
@@ -258,8 +271,8 @@ def main():
     args = parser.parse_args()
     if not args.run.strip():
         fail("no run named; give the run that built the layout (RUN=NN)")
-    layout, keepout, stages, hops, unmeasured = read_report(args.report)
-    lower_wire = write_document(args, layout, keepout, stages, hops, unmeasured)
+    layout, keepout, stages, hops, through, unmeasured = read_report(args.report)
+    lower_wire = write_document(args, layout, keepout, stages, hops, through, unmeasured)
     print(f"bus plan document: {args.out} from {args.report}, run {args.run}, "
           f"{len(hops)} hops, {len(unmeasured)} not measured")
     if unmeasured or lower_wire:
