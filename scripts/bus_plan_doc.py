@@ -204,25 +204,25 @@ the worst slack are taken over all hops of the bus.""")
     text.append("--------------------")
     text.append("")
     left, bottom, right, top = keepout
-    text.append(f"""\
-The keep-out is {right - left:.0f} x {top - bottom:.0f} um, with its lower-left corner at ({left:.2f}, {bottom:.2f}) um
-in the block's coordinates. It carries a placement blockage and routing blockages on M1 to M4, and its rows are cut around it,
-so no cell and no lower-layer wire of the block lies in it. The M5 and M6 power straps stop at the
-edge of the cut rows, which leaves M5 to M7 over the keep-out free for signals. A soft placement
-blockage keeps the global placer out of a narrow band around it, so the tracks of M2 to M4 along
-its edges are left to the routes that pass it.
-
-The keep-out stands west of the centre at the height of the middle band, between the west edge and
-the hash, dispatch root and merge. The descriptor and verdict buses run between the west edge and
-the centre, and the dispatch, time base, result and record buses reach the western banks past it.
-The router chooses for each net whether to climb to M5 to M7 and cross, or to stay low and go
-round.
-
-A net faces the keep-out when the box around its pins overlaps it, so that a straight route could
-meet it. The table counts, for each bus, the facing nets that have wire over the keep-out and those
-that go round it, and gives the wire over the keep-out by layer. Wire of any net counts, facing or
-not.""")
-    text.append("")
+    for paragraph in (
+            f"The keep-out is {right - left:.0f} x {top - bottom:.0f} um, with its lower-left corner at "
+            f"({left:.2f}, {bottom:.2f}) um in the block's coordinates. It carries a placement blockage and "
+            "routing blockages on M1 to M4, and its rows are cut around it, so no cell and no lower-layer "
+            "wire of the block lies in it. The M5 and M6 power straps stop at the edge of the cut rows, which "
+            "leaves M5 to M7 over the keep-out free for signals. A soft placement blockage keeps the global "
+            "placer out of a narrow band around it, so the tracks of M2 to M4 along its edges are left to the "
+            "routes that pass it.",
+            "The keep-out stands west of the centre at the height of the middle band, between the west edge "
+            "and the hash, dispatch root and merge. The descriptor and verdict buses run between the west edge "
+            "and the centre, and the dispatch, time base, result and record buses reach the western banks "
+            "past it. The router chooses for each net whether to climb to M5 to M7 and cross, or to stay low "
+            "and go round.",
+            "A net faces the keep-out when the box around its pins overlaps it, so that a straight route "
+            "could meet it. The table counts, for each bus, the facing nets that have wire over the keep-out "
+            "and those that go round it, and gives the wire over the keep-out by layer. Wire of any net "
+            "counts, facing or not."):
+        text.extend(textwrap.wrap(paragraph, 100))
+        text.append("")
     rows = []
     lower_wire = []
     for bus, bus_hops in buses.items():
