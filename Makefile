@@ -12,7 +12,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 .PHONY: synth floorplan scan taps grid place cts groute droute eco finish gds views bus-plan ci-flow ci-route \
-    check-floorplan check-floorplan-selftest check-route check-route-selftest equiv picture FORCE
+    integration-figures check-floorplan check-floorplan-selftest check-route check-route-selftest equiv picture FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -108,6 +108,17 @@ $(VIEWS)/primula.lef $(VIEWS)/primula.v $(VIEWS)/primula.sdc &: $(BUILD)/finish.
 $(VIEWS)/primula_%.lib $(VIEWS)/primula_%.spef &: $(BUILD)/finish.odb flow/views.tcl flow/settings.tcl constraints/func.sdc
 	@mkdir -p $(VIEWS)
 	BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS) VIEW=$* $(PNR) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
+
+# Layout figures that the integration notes include: outline, keep-out, pins, clock, scan and
+# supply, from the abstract and the reports of the layout built, and from the sign-off report on
+# the same final DEF. RUN names the run that built the layout.
+SIGNOFF_REPORT ?= build/signoff/primula/report.json
+
+integration-figures: $(VIEWS)/primula.lef
+	@test -n "$(RUN)" || { echo "integration figures: FAIL, no run named (make integration-figures RUN=NN)"; exit 1; }
+	$(PYTHON) scripts/integration_figures.py --run $(RUN) --lef $(VIEWS)/primula.lef --def $(BUILD)/final.def \
+	    --settings flow/settings.tcl --clock $(BUILD)/reports/final_clock.txt --chains $(BUILD)/scan_chains.txt \
+	    --signoff $(SIGNOFF_REPORT) --out doc/integration_figures.rst
 
 # layout picture for the README
 picture: $(BUILD)/final.def
