@@ -12,7 +12,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 .PHONY: synth floorplan scan taps grid place cts groute droute eco finish gds views bus-plan ci-flow ci-route \
-    check-floorplan check-floorplan-selftest check-route check-route-selftest equiv picture FORCE
+    integration-figures check-floorplan check-floorplan-selftest check-route check-route-selftest equiv picture FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -109,14 +109,28 @@ $(VIEWS)/primula_%.lib $(VIEWS)/primula_%.spef &: $(BUILD)/finish.odb flow/views
 	@mkdir -p $(VIEWS)
 	BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS) VIEW=$* $(PNR) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
+# Layout figures that the integration notes include: outline, keep-out, pins, clock, scan and
+# supply, from the abstract and the reports of the layout built, and from the sign-off report on
+# the same final DEF. RUN names the run that built the layout.
+SIGNOFF_REPORT ?= build/signoff/primula/report.json
+
+integration-figures: $(VIEWS)/primula.lef
+	@test -n "$(RUN)" || { echo "integration figures: FAIL, no run named (make integration-figures RUN=NN)"; exit 1; }
+	$(PYTHON) scripts/integration_figures.py --run $(RUN) --lef $(VIEWS)/primula.lef --def $(BUILD)/final.def \
+	    --settings flow/settings.tcl --clock $(BUILD)/reports/final_clock.txt --chains $(BUILD)/scan_chains.txt \
+	    --signoff $(SIGNOFF_REPORT) --out doc/integration_figures.rst
+
 # layout picture for the README
 picture: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
 
-# routed bus plan: width, layers, repeaters, wire length and worst setup slack of every hop
+# routed bus plan: width, layers, repeaters, wire length and worst setup slack of every hop, and
+# doc/bus_plan.rst written from it. RUN names the run that built the layout, as in runs/.
 bus-plan: $(BUILD)/final.def
+	@test -n "$(RUN)" || { echo "bus plan: FAIL, no run named (make bus-plan RUN=NN)"; exit 1; }
 	BUILD_DIR=$(BUILD) $(PNR) -log $(BUILD)/bus_plan.log scripts/bus_plan.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/bus_plan.log; exit 1; }
 	@cat $(BUILD)/reports/bus_plan.txt
+	$(PYTHON) scripts/bus_plan_doc.py --report $(BUILD)/reports/bus_plan.tsv --run $(RUN) --out doc/bus_plan.rst
 
 # checks
 check-floorplan: $(BUILD)/place.def
