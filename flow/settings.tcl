@@ -23,6 +23,8 @@ foreach vt {LVT RVT SLVT} {
 lappend slow_libs $lib_dir/fakeram_256x64.lib $lib_dir/fakeregfile_128x64.lib
 set fast_libs {}
 foreach lib $slow_libs { lappend fast_libs [string map {_SS_ _FF_} $lib] }
+set typical_libs {}
+foreach lib $slow_libs { lappend typical_libs [string map {_SS_ _TT_} $lib] }
 set func_sdc constraints/func.sdc
 set shift_sdc constraints/scan_shift.sdc
 set rc_rules $platform_dir/rcx_patterns.rules
@@ -99,6 +101,12 @@ set hold_margin 5
 # routing
 set layer_adjustments {M2 0.2 M3 0.15 M4 0.0 M5 0.05 M6 0.0 M7 0.05}
 set fill_cells {FILLERxp5_ASAP7_75t_* FILLER_ASAP7_75t_*}
+
+# hand-off views
+# One input and one output of each interface, whose arcs the read-back of each Liberty view compares
+# with the block's own timing. The verdict interface has outputs only.
+set view_probe_ports {desc_valid desc_ready verdict_valid pb_rd_tvalid pb_req_valid mir_tready mir_tvalid \
+    rec_tready rec_tvalid}
 
 # Every stage loads the same kit views.
 proc load_kit {} {
