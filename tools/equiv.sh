@@ -1,17 +1,24 @@
 #!/bin/sh
 # Equivalence of the netlists of primula with its RTL (gatesyn ref, eqcheck)
-# Words: [--selftest] [--job synth|route] build folder, then the RTL files in order.
+# Words: [--selftest] [--job synth|route] [--netlist FILE] [--work NAME] build folder, then the RTL
+# files in order.
 # NUM_BANKS and THREADS come from make.
 set -eu
 
 # We prove the RTL against synth.v, led by the stages of the same synthesis run, and then synth.v
 # against final.v register by register. --job runs one of the two, and the first needs no layout.
+# --netlist takes another routed netlist in place of final.v (the hand-off view), and --work names
+# the working folder under the build folder.
 selftest=0
 jobs="synth route"
+routed=""
+work_name=equiv
 while [ $# -gt 0 ]; do
     case $1 in
         --selftest) selftest=1; shift ;;
         --job) jobs=$2; shift 2 ;;
+        --netlist) routed=$2; shift 2 ;;
+        --work) work_name=$2; shift 2 ;;
         *) break ;;
     esac
 done
@@ -23,9 +30,10 @@ esac
 # eqcheck refuses paths through links and inputs in its own folder.
 build=$(realpath "$1") || exit 5
 shift
+routed=${routed:-$build/final.v}
 needed="$build/synth.v $build/stages/hints.lec $build/synth.inputs"
 case $jobs in
-    *route*) needed="$needed $build/final.v" ;;
+    *route*) needed="$needed $routed" ;;
 esac
 for file in $needed; do
     test -s "$file" || { echo "equivalence: $file is missing"; exit 5; }
@@ -38,9 +46,9 @@ for file in "$@"; do
     grep -q "^$hash " "$build/synth.inputs" || { echo "equivalence: $file changed after synthesis"; exit 5; }
 done
 
-work=$build/equiv
+work=$build/$work_name
 if [ $selftest -eq 1 ]; then
-    work=$build/equiv-selftest
+    work=$build/$work_name-selftest
 fi
 rm -rf "$work"
 mkdir -p "$work/in"
@@ -70,7 +78,7 @@ gatesyn ref --top primula -G NUM_BANKS=$NUM_BANKS $lib_flags --remove-port scan_
 # the unchanged synth.v, so that each job meets one changed gate.
 final_in=/dev/null
 case $jobs in
-    *route*) final_in=$build/final.v ;;
+    *route*) final_in=$routed ;;
 esac
 python3 - "$build/synth.v" "$work/in" "$final_in" $selftest "$jobs" <<'PY' || exit 5
 import re, sys
