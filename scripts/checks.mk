@@ -20,7 +20,9 @@ FINAL_NETLIST ?= $(BUILD)/final.v
 .PHONY: checks checks-selftest signoff model \
         scan-test scan-test-final scan-test-selftest reset-check reset-check-selftest \
         design-figures design-figures-final design-figures-selftest latency-run latency-check latency-check-selftest \
-        mutant-proofs mutant-proofs-selftest
+        mutant-proofs mutant-proofs-selftest \
+        check-views check-views-selftest check-views-pins check-views-pins-selftest check-views-liberty \
+        check-views-liberty-selftest check-views-clock-selftest check-views-netlist check-views-netlist-selftest
 
 # scan shift through every chain
 SCAN_NETLIST ?= $(BUILD)/scan.v
@@ -113,6 +115,82 @@ mutant-proofs:
 mutant-proofs-selftest:
 	$(PYTHON) scripts/mutant_proofs.py --work $(CHECK_BUILD)/mutant-proofs --observable
 
+# hand-off views read back: LEF pins against the DEF, each Liberty view against the block's own
+# timing at its corner, the view netlist by the equivalence proof
+VIEW_CHECK = $(CHECK_BUILD)/views
+VIEW_TOLERANCE_PS = 1.0
+
+check-views-pins:
+	$(PYTHON) scripts/check_views.py pins --lef $(VIEWS)/primula.lef --def $(FINAL_DEF)
+
+check-views-pins-selftest:
+	$(PYTHON) scripts/check_views.py pins --selftest --lef $(VIEWS)/primula.lef --def $(FINAL_DEF)
+
+# Words: Liberty view, figures file, log. The session's own errors go to the log.
+define view_readback
+	VIEW_LIB=$(1) VIEW_WRAPPER=$(VIEW_CHECK)/wrapper.v VIEW_ARCS=$(2) \
+	    $(PNR) -log $(3) scripts/view_readback.tcl > /dev/null 2>&1
+endef
+
+check-views-liberty:
+	@mkdir -p $(VIEW_CHECK)
+	$(PYTHON) scripts/check_views.py wrapper --netlist $(VIEWS)/primula.v --out $(VIEW_CHECK)/wrapper.v
+	@failed=""; for corner in $(VIEW_CORNERS); do \
+	    rm -f $(VIEW_CHECK)/view_$$corner.txt; \
+	    if ! $(call view_readback,$(VIEWS)/primula_$$corner.lib,$(VIEW_CHECK)/view_$$corner.txt,$(VIEW_CHECK)/readback_$$corner.log); then \
+	        tail -5 $(VIEW_CHECK)/readback_$$corner.log; echo "liberty $$corner: FAIL, the read-back session stopped"; \
+	        failed="$$failed $$corner"; continue; fi; \
+	    $(PYTHON) scripts/check_views.py arcs --block $(VIEW_WORK)/block_$$corner.txt \
+	        --model $(VIEW_CHECK)/view_$$corner.txt --corner $$corner --tolerance $(VIEW_TOLERANCE_PS) || failed="$$failed $$corner"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "liberty views: FAIL at$$failed"; exit 1; fi; echo "liberty views: PASS ($(VIEW_CORNERS))"
+
+# The self-test reads back a copy of the SS view with the tables of desc_valid lowered and those
+# of verdict_valid raised by 2 ps, and passes only when both ports fail.
+check-views-liberty-selftest:
+	@mkdir -p $(VIEW_CHECK)
+	$(PYTHON) scripts/check_views.py wrapper --netlist $(VIEWS)/primula.v --out $(VIEW_CHECK)/wrapper.v
+	$(PYTHON) scripts/check_views.py shift --lib $(VIEWS)/primula_ss.lib --out $(VIEW_CHECK)/shifted_ss.lib \
+	    --shift desc_valid:-2 verdict_valid:2
+	@$(call view_readback,$(VIEW_CHECK)/shifted_ss.lib,$(VIEW_CHECK)/shifted_ss.txt,$(VIEW_CHECK)/readback_shifted.log) || \
+	    { tail -5 $(VIEW_CHECK)/readback_shifted.log; echo "liberty self-test: FAIL, the read-back session stopped"; exit 1; }
+	@if $(PYTHON) scripts/check_views.py arcs --block $(VIEW_WORK)/block_ss.txt --model $(VIEW_CHECK)/shifted_ss.txt \
+	    --corner ss --tolerance $(VIEW_TOLERANCE_PS) > $(VIEW_CHECK)/shifted_ss.out; then \
+	    cat $(VIEW_CHECK)/shifted_ss.out; echo "liberty self-test: FAIL, the shifted view passed"; exit 1; fi
+	@grep -E ' FAIL$$' $(VIEW_CHECK)/shifted_ss.out
+	@grep -q '^desc_valid .* FAIL$$' $(VIEW_CHECK)/shifted_ss.out && grep -q '^verdict_valid .* FAIL$$' $(VIEW_CHECK)/shifted_ss.out || \
+	    { echo "liberty self-test: FAIL, desc_valid or verdict_valid was not found"; exit 1; }
+	@echo "liberty self-test: PASS (both shifted ports failed)"
+
+# The Liberty session must stop when the clock port keeps a driver after the set_driving_cell
+# lines are stripped, here a set_drive added to a copy of the functional constraints.
+check-views-clock-selftest:
+	@rm -rf $(VIEW_CHECK)/clock && mkdir -p $(VIEW_CHECK)/clock/views $(VIEW_CHECK)/clock/work
+	@ln -s $(abspath $(VIEWS)/primula_ss.spef) $(VIEW_CHECK)/clock/views/primula_ss.spef
+	@{ cat constraints/func.sdc; echo 'set_drive 0.1 [get_ports clk]'; } > $(VIEW_CHECK)/clock/func_driven.sdc
+	@if BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEW_CHECK)/clock/views VIEW_WORK=$(VIEW_CHECK)/clock/work VIEW=ss \
+	    VIEW_SDC=$(VIEW_CHECK)/clock/func_driven.sdc $(PNR) -log $(VIEW_CHECK)/clock/ss.log flow/views.tcl > /dev/null 2>&1; then \
+	    echo "clock driver self-test: FAIL, the session wrote a view with a driven clock port"; exit 1; fi
+	@grep -h 'the clock port still has a driver' $(VIEW_CHECK)/clock/ss.log || \
+	    { tail -5 $(VIEW_CHECK)/clock/ss.log; echo "clock driver self-test: FAIL, the session stopped for another reason"; exit 1; }
+	@echo "clock driver self-test: PASS (the driven clock port was found)"
+
+check-views-netlist:
+	$(EQUIV_RUN) --netlist $(VIEWS)/primula.v --work equiv-views $(BUILD) $(RTL_FILES)
+
+check-views-netlist-selftest:
+	$(EQUIV_RUN) --selftest --job route --netlist $(VIEWS)/primula.v --work equiv-views $(BUILD) $(RTL_FILES)
+
+VIEW_CHECKS = check-views-pins check-views-liberty check-views-netlist
+VIEW_SELFTESTS = check-views-pins-selftest check-views-liberty-selftest check-views-clock-selftest \
+                 check-views-netlist-selftest
+
+check-views:
+	$(call run_all,$(VIEW_CHECKS))
+
+check-views-selftest:
+	$(call run_all,$(VIEW_SELFTESTS))
+
 # all checks and self-tests, each run even when another fails
 CHECKS = scan-test reset-check design-figures latency-check mutant-proofs
 SELFTESTS = scan-test-selftest reset-check-selftest design-figures-selftest latency-check-selftest \
@@ -131,13 +209,14 @@ checks-selftest:
 	$(call run_all,$(SELFTESTS))
 
 # Sign-off starts from an empty build folder, as a clean checkout would, and runs the sign-off
-# command and every project check on the final layout, the scan-inserted netlist included.
+# command and every project check on the final layout, the scan-inserted netlist included. The
+# views are built first, because the sign-off command compares the committed ones with them.
 SIGNOFF_CHECKS = scan-test scan-test-final reset-check design-figures-final latency-check mutant-proofs \
-                 $(SELFTESTS)
+                 check-views $(SELFTESTS) check-views-selftest
 
 signoff:
 	rm -rf $(BUILD)
-	$(MAKE) gds
+	$(MAKE) gds views
 	@failed=""; \
 	$(SIGNOFF) run signoff/primula.toml || failed=" signoff"; \
 	for target in $(SIGNOFF_CHECKS); do \
