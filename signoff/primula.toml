@@ -58,3 +58,20 @@ names = [
     "rec_tdata[251]", "rec_tdata[252]", "rec_tdata[253]", "rec_tdata[254]", "rec_tdata[255]"
 ]
 reason = "the export stream is 256 bits wide and its bits 255 to 156 are reserved and always 0 (the interface specification, Export stream)"
+
+# hand-off views committed with the layout that they were written from (make views-commit)
+[[rebuilt]]
+committed = "views/primula.lef"
+built = "build/primula/views/primula.lef"
+
+[[rebuilt]]
+committed = "views/primula_ss.lib"
+built = "build/primula/views/primula_ss.lib"
+
+[[rebuilt]]
+committed = "views/primula_tt.lib"
+built = "build/primula/views/primula_tt.lib"
+
+[[rebuilt]]
+committed = "views/primula_ff.lib"
+built = "build/primula/views/primula_ff.lib"
