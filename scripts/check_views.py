@@ -26,7 +26,7 @@ class ViewError(Exception):
 
 def read_lef(lines):
     """Units, size, pins {name: {direction, use, shapes}} and obstruction layers of the one macro."""
-    lef = {"units": None, "size": None, "pins": {}, "obstructions": set()}
+    lef = {"units": None, "size": None, "pins": {}, "obstructions": set(), "obstruction_rects": []}
     pin = None
     layer = None
     section = None
@@ -66,6 +66,14 @@ def read_lef(lines):
                 raise ViewError("LEF line %d: a RECT needs four numbers: %s" % (number, line.strip()))
             x1, y1, x2, y2 = (float(value) for value in values)
             pin["shapes"].add((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
+        elif key == "RECT" and section == "obs":
+            values = [word for word in words[1:] if word != ";"]
+            if values and values[0] == "MASK":
+                values = values[2:]
+            if len(values) != 4:
+                raise ViewError("LEF line %d: a RECT needs four numbers: %s" % (number, line.strip()))
+            x1, y1, x2, y2 = (float(value) for value in values)
+            lef["obstruction_rects"].append((layer, min(x1, x2), min(y1, y2), max(x1, x2), max(y1, y2)))
         elif key in ("POLYGON", "VIA") and section == "pin":
             raise ViewError("LEF line %d: pin shapes other than RECT are not read: %s" % (number, line.strip()))
     if lef["units"] is None or lef["size"] is None:
@@ -169,7 +177,22 @@ def routing_layers(settings):
     return ["M%d" % number for number in range(1, int(match.group(1)) + 1)]
 
 
-def compare_pins(lef, units, die, def_pins, layers):
+def keepout(settings, size):
+    """The keep-out box in microns and its blocked layers, from the layout settings."""
+    text = open(settings).read()
+    values = {}
+    for name in ("keepout_origin", "keepout_size", "keepout_layers"):
+        match = re.search(r"^set %s \{([^}]*)\}" % name, text, re.M)
+        if not match:
+            raise ViewError("no %s in %s" % (name, settings))
+        values[name] = match.group(1).split()
+    origin = [float(value) for value in values["keepout_origin"]]
+    extent = [float(value) for value in values["keepout_size"]]
+    left, bottom = origin[0] * size[0], origin[1] * size[1]
+    return (left, bottom, left + extent[0], bottom + extent[1]), values["keepout_layers"]
+
+
+def compare_pins(lef, units, die, def_pins, layers, hole=None):
     faults = []
     if lef["units"] != units:
         return ["LEF has %d database units per micron and the DEF %d" % (lef["units"], units)]
@@ -199,6 +222,14 @@ def compare_pins(lef, units, die, def_pins, layers):
     for layer in layers:
         if layer not in lef["obstructions"]:
             faults.append("no obstruction on routing layer %s" % layer)
+
+    # The chip places its monitor in the keep-out, so the abstract must leave it open there.
+    if hole:
+        (x1, y1, x2, y2), blocked = hole
+        for layer, left, bottom, right, top in lef["obstruction_rects"]:
+            if layer in blocked and left < x2 - 0.0005 and right > x1 + 0.0005 and bottom < y2 - 0.0005 and top > y1 + 0.0005:
+                faults.append("keep-out: obstruction on %s over the keep-out (%.3f %.3f %.3f %.3f)" % (
+                    layer, left, bottom, right, top))
     return faults
 
 
@@ -262,6 +293,11 @@ def lef_bad_copies(lines, lef):
         raise ViewError("self-test: no M3 obstruction in the LEF")
     start = text.index("\n  OBS") + obstruction.start()
     copies.append(("obstruction missing", "M3", text[:start] + text[start + len(obstruction.group(0)):]))
+
+    # an obstruction on M2 over the keep-out, as the abstract writer leaves it
+    start = text.index("\n  OBS") + len("\n  OBS")
+    copies.append(("keep-out obstructed", "keep-out",
+                   text[:start] + "\n    LAYER M2 ;\n      RECT  130.000 85.000 140.000 95.000 ;" + text[start:]))
     return copies
 
 
@@ -270,11 +306,12 @@ def check_pins(args):
     lef = read_lef(lines)
     units, die, def_pins = read_def_pins(args.def_file)
     layers = routing_layers(args.settings)
+    hole = keepout(args.settings, lef["size"])
 
     if args.selftest:
         failed = 0
         for label, name, text in lef_bad_copies(lines, lef):
-            faults = compare_pins(read_lef(text.splitlines(True)), units, die, def_pins, layers)
+            faults = compare_pins(read_lef(text.splitlines(True)), units, die, def_pins, layers, hole)
             named = [fault for fault in faults if re.search(r"(^|\s)%s(:|\s|$)" % re.escape(name), fault)]
             if named:
                 print("pins self-test: %-22s caught: %s" % (label, named[0]))
@@ -287,7 +324,7 @@ def check_pins(args):
         print("pins self-test: PASS, every bad copy of the LEF failed")
         return 0
 
-    faults = compare_pins(lef, units, die, def_pins, layers)
+    faults = compare_pins(lef, units, die, def_pins, layers, hole)
     print("pins: %s" % pin_figures(lef, def_pins))
     for fault in faults[:40]:
         print("FAIL %s" % fault)

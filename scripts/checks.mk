@@ -214,11 +214,14 @@ checks-selftest:
 SIGNOFF_CHECKS = scan-test scan-test-final reset-check design-figures-final latency-check mutant-proofs \
                  check-views $(SELFTESTS) check-views-selftest
 
+# The release run passes SIGNOFF_FLAGS="--release --record".
+SIGNOFF_FLAGS ?=
+
 signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds views
 	@failed=""; \
-	$(SIGNOFF) run signoff/primula.toml || failed=" signoff"; \
+	$(SIGNOFF) run signoff/primula.toml $(SIGNOFF_FLAGS) || failed=" signoff"; \
 	for target in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; echo "make signoff: PASS"
