@@ -169,6 +169,14 @@ create_blockage -region [list $keepout_left $keepout_bottom $keepout_right $keep
 # taps in it stay legal and legalization may still use it.
 create_blockage -region [list [expr {$keepout_left - $keepout_halo}] [expr {$keepout_bottom - $keepout_halo}] \
     [expr {$keepout_right + $keepout_halo}] [expr {$keepout_top + $keepout_halo}]] -soft
+
+# Routes from the middle band to the western banks turn round the keep-out's west corners through
+# the corners of the fences of banks 2 and 6. Global placement leaves a 12 um band below and above
+# the halo there empty as well (global route overflow 5 tracks in run 17, 1 in run 18).
+foreach {bottom top} [list [expr {$keepout_bottom - $keepout_halo - 12.0}] [expr {$keepout_bottom - $keepout_halo}] \
+    [expr {$keepout_top + $keepout_halo}] [expr {$keepout_top + $keepout_halo + 12.0}]] {
+    create_blockage -region [list [expr {$keepout_left - 5.0}] $bottom [expr {$keepout_left + 6.0}] $top] -soft
+}
 foreach layer_name $keepout_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer_name] \
         [dbu $keepout_left] [dbu $keepout_bottom] [dbu $keepout_right] [dbu $keepout_top]
