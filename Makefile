@@ -12,7 +12,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
 .PHONY: synth floorplan scan taps grid place cts groute droute eco finish gds views bus-plan ci-flow ci-route \
-    check-floorplan check-floorplan-selftest check-route check-route-selftest equiv picture FORCE
+    check-floorplan check-floorplan-selftest check-route check-route-selftest equiv picture reports FORCE
 .DELETE_ON_ERROR:
 
 synth: $(BUILD)/synth.v
@@ -109,9 +109,38 @@ $(VIEWS)/primula_%.lib $(VIEWS)/primula_%.spef &: $(BUILD)/finish.odb flow/views
 	@mkdir -p $(VIEWS)
 	BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS) VIEW=$* $(PNR) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
+# Reports are made from a finished build folder and the sign-off run on it, and name the run
+# (make reports RUN=15 SIGNOFF_OUT=...). They never start the layout flow.
+SIGNOFF_OUT ?= build/signoff/primula
+REPORTS ?= reports
+REPORT_WORK ?= build/reports-work
+REPORT_JOBS ?= 4
+
+define need_run
+	@test -n "$(RUN)" || { echo "$@: name the run, for example make $@ RUN=15"; exit 1; }
+endef
+
 # layout picture for the README
 picture: $(BUILD)/final.def
 	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+
+# worst paths, clock arrivals, power by group and IR drop of a sign-off run
+reports:
+	$(need_run)
+	rm -rf $(REPORT_WORK) && mkdir -p $(REPORT_WORK)/clock && date +%s > $(REPORT_WORK)/started
+	$(PYTHON) scripts/signoff_reports.py endpoints --signoff $(SIGNOFF_OUT) --build $(BUILD) --work $(REPORT_WORK)
+	xargs -P $(REPORT_JOBS) -L 1 env SIGNOFF_OUT=$(SIGNOFF_OUT) REPORT_ROOT=$(REPORT_WORK) sh -c \
+	    'REPORT_MODE=$$0 REPORT_CORNER=$$1 REPORT_WORK=$$REPORT_ROOT/$${0}_$$1 \
+	    openroad -exit -no_splash -threads 1 scripts/report_timing.tcl > $$REPORT_ROOT/$${0}_$$1/log.txt 2>&1 \
+	    || { echo "timing of $$0 at $$1 failed, see $$REPORT_ROOT/$${0}_$$1/log.txt"; exit 1; }' \
+	    < $(REPORT_WORK)/scenes.txt
+	BUILD_DIR=$(BUILD) REPORT_WORK=$(REPORT_WORK)/clock $(PNR) -log $(REPORT_WORK)/clock/log.txt scripts/report_clock.tcl \
+	    > /dev/null 2>&1 || { tail -20 $(REPORT_WORK)/clock/log.txt; exit 1; }
+	$(PYTHON) scripts/signoff_reports.py write --signoff $(SIGNOFF_OUT) --build $(BUILD) --work $(REPORT_WORK) \
+	    --run $(RUN) --out $(REPORTS)
+	$(KLAYOUT_PYTHON) scripts/ir_picture.py --ir $(SIGNOFF_OUT)/ir --def $(BUILD)/final.def --run $(RUN) \
+	    --out $(REPORTS)/ir_drop.png
+	@echo "reports: run $(RUN) from $(SIGNOFF_OUT) in $$(( $$(date +%s) - $$(cat $(REPORT_WORK)/started) )) s"
 
 # routed bus plan: width, layers, repeaters, wire length and worst setup slack of every hop
 bus-plan: $(BUILD)/final.def

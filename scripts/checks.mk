@@ -20,7 +20,7 @@ FINAL_NETLIST ?= $(BUILD)/final.v
 .PHONY: checks checks-selftest signoff model \
         scan-test scan-test-final scan-test-selftest reset-check reset-check-selftest \
         design-figures design-figures-final design-figures-selftest latency-run latency-check latency-check-selftest \
-        mutant-proofs mutant-proofs-selftest
+        mutant-proofs mutant-proofs-selftest reports-selftest
 
 # scan shift through every chain
 SCAN_NETLIST ?= $(BUILD)/scan.v
@@ -113,10 +113,14 @@ mutant-proofs:
 mutant-proofs-selftest:
 	$(PYTHON) scripts/mutant_proofs.py --work $(CHECK_BUILD)/mutant-proofs --observable
 
+# readers of the report excerpts (make reports), on bad inputs
+reports-selftest:
+	$(PYTHON) scripts/signoff_reports.py selftest --cases tests/cases/reports_bad
+
 # all checks and self-tests, each run even when another fails
 CHECKS = scan-test reset-check design-figures latency-check mutant-proofs
 SELFTESTS = scan-test-selftest reset-check-selftest design-figures-selftest latency-check-selftest \
-            mutant-proofs-selftest
+            mutant-proofs-selftest reports-selftest
 
 define run_all
 	@failed=""; for target in $(1); do \
