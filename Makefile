@@ -109,8 +109,8 @@ $(VIEWS)/primula_%.lib $(VIEWS)/primula_%.spef &: $(BUILD)/finish.odb flow/views
 	@mkdir -p $(VIEWS)
 	BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS) VIEW=$* $(PNR) -log $(VIEWS)/$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEWS)/$*.log; exit 1; }
 
-# Reports are made from a finished build folder and the sign-off run on it, and name the run
-# (make reports RUN=15 SIGNOFF_OUT=...). They never start the layout flow.
+# Pictures are made from a finished build folder, reports also from the sign-off run on it, and
+# both name the run (make reports RUN=15 SIGNOFF_OUT=...). They never start the layout flow.
 SIGNOFF_OUT ?= build/signoff/primula
 REPORTS ?= reports
 REPORT_WORK ?= build/reports-work
@@ -120,9 +120,11 @@ define need_run
 	@test -n "$(RUN)" || { echo "$@: name the run, for example make $@ RUN=15"; exit 1; }
 endef
 
-# layout picture for the README
-picture: $(BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -threads $(THREADS) scripts/layout_picture.tcl > $(BUILD)/picture.log 2>&1 || { tail -20 $(BUILD)/picture.log; exit 1; }
+# floorplan picture for the README
+picture:
+	$(need_run)
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(BUILD)/final.def --run $(RUN) --out doc/layout.png \
+	    > build/picture.log 2>&1 || { tail -20 build/picture.log; exit 1; }
 
 # worst paths, clock arrivals, power by group and IR drop of a sign-off run
 reports:
