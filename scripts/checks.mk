@@ -20,7 +20,7 @@ FINAL_NETLIST ?= $(BUILD)/final.v
 .PHONY: checks checks-selftest signoff model \
         scan-test scan-test-final scan-test-selftest reset-check reset-check-selftest \
         design-figures design-figures-final design-figures-selftest latency-run latency-check latency-check-selftest \
-        mutant-proofs mutant-proofs-selftest \
+        mutant-proofs mutant-proofs-selftest reports-selftest \
         check-views check-views-selftest check-views-pins check-views-pins-selftest check-views-liberty \
         check-views-liberty-selftest check-views-clock-selftest check-views-netlist check-views-netlist-selftest
 
@@ -191,10 +191,14 @@ check-views:
 check-views-selftest:
 	$(call run_all,$(VIEW_SELFTESTS))
 
+# readers of the report excerpts (make reports), on bad inputs
+reports-selftest:
+	$(PYTHON) scripts/signoff_reports.py selftest --cases tests/cases/reports_bad
+
 # all checks and self-tests, each run even when another fails
 CHECKS = scan-test reset-check design-figures latency-check mutant-proofs
 SELFTESTS = scan-test-selftest reset-check-selftest design-figures-selftest latency-check-selftest \
-            mutant-proofs-selftest
+            mutant-proofs-selftest reports-selftest
 
 define run_all
 	@failed=""; for target in $(1); do \
