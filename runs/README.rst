@@ -27,12 +27,15 @@ Run                          Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Over
 `13-eco-setup-margin`_       sign-off       +13.1     0.0        +1.6       0          0       38,798     148,739
 `14-clock-balance`_ (run 13) detailed route +6.2      0.0        +2.3       0          0       38,798     148,739
 `15-post-freeze-closure`_    detailed route +5.6      0.0        +6.2       1          0       39,755     153,743
+`17-clock-leaves`_           detailed route +10.6     0.0        +7.0       5          0       not read   157,178
+`18-release`_                sign-off       +10.5     0.0        +6.8       1          0       39,704     152,827
 ============================ ============== ========= ========== ========== ========== ======= ========== =========
 
 Synthesis slack is the synthesis tool's own timing of the netlist with ideal clocks and
 fan-out wire loads, before any repair, so it reads far worse than the placed figure. Hold at
 placement is read with ideal clocks and means little before the tree. Routed rows give the worst
-hold of both corners and the global route's overflow after its first route. Area at synthesis is
+hold of both corners and the global route's overflow after its first route (runs 17 and 18:
+after its last, which the route check reads). Area at synthesis is
 the Liberty area, in which the SRAM macros count smaller than their LEF outlines; area after
 routing is the placer's design area (cells and macros, no fill).
 
@@ -51,3 +54,5 @@ routing is the placer's design area (cells and macros, no fill).
 .. _13-eco-setup-margin: 13-eco-setup-margin.rst
 .. _14-clock-balance: 14-clock-balance.rst
 .. _15-post-freeze-closure: 15-post-freeze-closure.rst
+.. _17-clock-leaves: 17-clock-leaves.rst
+.. _18-release: 18-release.rst
