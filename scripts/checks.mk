@@ -218,7 +218,8 @@ checks-selftest:
 SIGNOFF_CHECKS = scan-test scan-test-final reset-check design-figures-final latency-check mutant-proofs \
                  check-views $(SELFTESTS) check-views-selftest
 
-# The release run passes SIGNOFF_FLAGS="--release --record".
+# The release run passes SIGNOFF_FLAGS=--release. The sign-off command records figures only in a
+# run of its own (signoff run signoff/primula.toml --record), never with --release.
 SIGNOFF_FLAGS ?=
 
 signoff:
