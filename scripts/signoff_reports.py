@@ -95,7 +95,8 @@ def read_slacks(path):
         need(ends[side], "slack", "%s lists no %s endpoint" % (path, word))
         need(side in worst, "slack", "%s gives no worst %s slack" % (path, word))
         least = min(value for value, _ in ends[side].values())
-        need(abs(least - worst[side]) < 1e-9, "slack",
+        # Sign-off rounds its worst slack and its endpoint list apart (4e-6 ns on run 18).
+        need(abs(least - worst[side]) < 1e-4, "slack",
              "%s: worst %s slack %.6f differs from its endpoints' %.6f" % (path, word, worst[side], least))
     return ends, worst
 
