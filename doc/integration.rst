@@ -10,10 +10,10 @@ inside the block.
 
 These notes are for the chip team that places and connects the block. What the ports carry, cycle
 by cycle, is in the Primula-MSU interface specification. The hand-off views (GDS, LEF abstract,
-Liberty and SPEF for SS and FF, netlist and SDC) come from ``make views``. The tables below are
-included from the Primula-MSU integration figures, which ``make integration-figures RUN=NN``
-generates from the layout of run NN and the sign-off report on the same layout. Each table names
-its run, and the figures quoted in the text are those of run 15.
+Liberty and SPEF for SS, TT and FF, netlist and SDC of both modes) come from ``make views``. The
+tables below are included from the Primula-MSU integration figures, which ``make
+integration-figures RUN=NN`` generates from the layout of run NN and the sign-off report on the
+same layout. Each table names its run, and the figures quoted in the text are those of run 18.
 
 Outline and keep-out
 --------------------
@@ -28,12 +28,14 @@ keep-out. Bus wires on M5 to M7 cross it (the Primula-MSU bus plan, section "Pas
 keep-out", gives them per bus), the M8 and M9 supply straps run over it, and the M5 and M6 straps
 stop at the edge of the cut rows.
 
-Note that the LEF abstract does not show this hole. In run 15 it marks the keep-out as obstruction
-on M1 to M4 and M6 and on 95% of M5, because it copies the block's routing blockages on M1 to M4
-into its obstructions and merges the block's wires on the layers above into large shapes. A chip
-tool that reads the abstract will therefore see no free layer in the keep-out below M7. How the
-monitor is placed inside the block's outline, and how its wires reach it, is still to be agreed with
-the chip team. The GDS and the DEF show the real shapes.
+The LEF abstract shows this hole on M1 to M4 and nothing else of the keep-out. The abstract writer
+copies the block's routing blockages into its obstructions and merges the block's wires into large
+shapes, so ``make views`` cuts every obstruction on M1 to M4 back to the keep-out's edge, and the
+view read-back fails if one covers it. On M5 to M7 the abstract still marks most of the keep-out
+as obstructed (the table above gives the share per layer), because the block's own buses and
+straps pass over it there. The monitor and its wires must therefore stay on M1 to M4 inside the
+keep-out, and how its wires reach it from outside the block is still to be agreed with the chip
+team. The GDS and the DEF show the real shapes.
 
 Pins
 ----
@@ -69,11 +71,11 @@ register, clock gate and SRAM.
 
 The port budgets below count from the mean arrival of the clock at the block's registers, not from
 the ``clk`` pin. The chip's tree should therefore treat ``clk`` as a sink with the block's mean
-insertion delay, and balance the neighbours' registers to that mean. For example, at SS in run 15
-the mean lies 446.0 ps after the pin. If a neighbour's registers see the clock edge at *T*, the
-block's pin should see it at *T* - 446.0 ps, and then a 260 ps input budget means that
+insertion delay, and balance the neighbours' registers to that mean. For example, at SS in run 18
+the mean lies 417.4 ps after the pin. If a neighbour's registers see the clock edge at *T*, the
+block's pin should see it at *T* - 417.4 ps, and then a 260 ps input budget means that
 ``desc_data`` must be stable at the pin 260 ps after *T*. Every port register lies within 5% of
-the period (37.0 ps) of the mean, and run 15's worst lies 22.5 ps from it.
+the period (37.0 ps) of the mean, and run 18's worst lies 29.5 ps from it.
 
 Reset
 -----
@@ -146,8 +148,8 @@ cells.
 
 The 3% limit on static drop (21 mV at 0.7 V) is shared by the block and the chip, since their
 drops add. The sign-off run fed the block with ideal supplies at every M9 pin shape, so its drop is
-the block's share, and the rest is left for the chip's grid from the bumps to those pins. In run 15
-that leaves 6.8 mV on VDD and 8.2 mV on VSS. The worst nodes lie in the copy-buffer column at the
+the block's share, and the rest is left for the chip's grid from the bumps to those pins. In run 18
+that leaves 8.6 mV on VDD and 7.9 mV on VSS. The worst nodes lie in the copy-buffer column at the
 east edge, where the register files draw the most current, so the chip's feed matters most over
 the east 50 um of the block. The power is the workload's, with the SRAMs at their estimated
 access power.
@@ -218,8 +220,9 @@ every port       in scan shift (10 ns)                         2.0 ns        2.0
   section "Hops"), so each budget stands alone. ``verdict_valid`` has no ready, and the
   match-action stage must take a verdict in every cycle in which it is high.
 
-The bus plan also gives the setup slack that each port hop keeps inside the block. In run 15 the
-tightest are the descriptor intake (5.9 ps) and the packet data intake (16.4 ps).
+The bus plan also gives the setup slack that each port hop keeps inside the block. In run 18 the
+tightest are the descriptor intake (10.5 ps), the mirror output (12.6 ps) and the packet data
+intake (13.1 ps).
 
 Hold in a flat chip run
 -----------------------
@@ -228,10 +231,10 @@ Hold in a flat chip run
    :start-after: .. begin timing
    :end-before: .. end timing
 
-The block's own sign-off leaves +6.2 ps of hold at FF in run 15. There the worst hold paths at FF
-are scan connections between neighbouring flops of the copy path, whose launch and capture share the
+The block's own sign-off leaves +6.9 ps of hold at FF in run 18. There the worst hold paths at FF
+are scan connections between neighbouring flops of the banks, whose launch and capture share the
 top of the clock tree. A chip run that times the block flat should expect its hold at FF 4 to 6 ps
-worse than this, which leaves about 0 to 2 ps. The chip's run differs from the block's in the clock
+worse than this, which leaves about 1 to 3 ps. The chip's run differs from the block's in the clock
 in front of the ``clk`` pin and its variation, in the wires extracted beside the block's edge, and
 in the real drivers and loads at the pins. A boundary path that fails there can be repaired outside
 the block. A path inside the block that fails must be reported back, so that the block's own hold
@@ -240,12 +243,14 @@ repair can aim higher.
 Open points
 -----------
 
-* The LEF abstract hides the keep-out's free layers, and the monitor's placement and wiring are
-  not agreed (see `Outline and keep-out`_).
+* The LEF abstract leaves the keep-out open on M1 to M4 only, and how the monitor's wires reach it
+  from outside the block is not agreed (see `Outline and keep-out`_).
 * Verdicts of held descriptors can arrive after the 14-cycle window (see `Verdict latency`_).
-* The Liberty and SPEF views were not written again for run 15. The Liberty views count port
-  budgets from the early clock arrival of one reference register, and on run 13 the SS view showed
-  an output port 10.5 ps short that sign-off passed with margin. A flat chip run with the netlist
-  and the block's SPEF does not depend on them.
-* The block is not signed off: 32 register clock pins carry more than the 60 ps of slew allowed at
-  TT (worst 63.1 ps in run 15).
+* The Liberty views are held to the block's own timing within 1 ps, but only at its own operating
+  point (zero input slew, 4 fF on each output), and a top that uses them must apply the block's 5%
+  cell derate and a propagated clock. A flat chip run with the netlist and the block's SPEF does
+  not depend on them.
+* The block is signed off (release run of the sign-off command on run 18, SIGNOFF PASS), but five
+  of its eight bank clock groups arrive 12 to 25 ps after the ungated registers at SS, more than
+  the 10 ps aimed at, and the worst port register lies 29.5 ps from the mean arrival, 7.5 ps inside
+  its 37.0 ps window.

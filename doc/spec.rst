@@ -8,7 +8,7 @@ one with a 40-bit verdict exactly 12 cycles later. Flow state lives in ``NUM_BAN
 from the packet buffer into a 16 KB copy buffer, and a scheduler sends them to four rate-limited
 mirror sessions. Idle bank cycles age flows out, and flow records leave on an export stream. The
 block is one flat level in ASAP7 at 1.35 GHz. As built with eight banks it has 127,703 cells
-after synthesis, 153,743 after routing and 32 macros (run 15).
+after synthesis, 152,827 after routing and 32 macros (run 18).
 
 What is seen at the ports (formats, registers, outcomes) is in the Primula-MSU interface
 specification. This document explains how the block produces it, and derives the floorplan,
@@ -493,19 +493,19 @@ Floorplan
 The outline is a 2:1 rectangle (width *W* = 2 *H*), long edges north and south, at 58% starting
 utilization. Utilization counts the cell area of the scan-inserted netlist plus the macro area over
 the whole core, before taps. The outline was frozen at RTL freeze from the netlist of the frozen
-RTL (see `RTL freeze`_). The table gives the block as built with eight banks, in run 15.
+RTL (see `RTL freeze`_). The table gives the block as built with eight banks, in run 18.
 
 ==========================  =========================================  ========================
-Item                        Derivation                                 Run 15
+Item                        Derivation                                 Run 18
 ==========================  =========================================  ========================
 banks *B*                   ``NUM_BANKS``, from the first synthesis    8
 cells after synthesis       synthesis at SS                            127,703
 registers                   every one a scan flop                      34,792
-cells after routing         with hold buffers, without taps and fill   153,743
+cells after routing         with hold buffers, without taps and fill   152,827
 macros                      *B* x 2 fakeram_256x64, 16 register files  32
 flow-state macros           *B* x 2 x 16.72 x 42.0 um                  11,236 um2
 copy-buffer macros          16 x 8.36 x 33.6 um                        4,494 um2
-standard cells              scan flops counted                         21,702 um2
+standard cells              scan flops counted                         21,701 um2
 core *W* x *H*              frozen at RTL freeze                       356.40 x 177.12 um
 utilization                 (macros + cells) / core area               59.30%
 bank tile                   2 x 16.72 um + 9 um channel                42.44 um
