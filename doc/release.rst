@@ -1,0 +1,147 @@
+Primula-MSU release 1.0
+=======================
+
+Release 1.0 is the eight-bank Primula-MSU block as laid out in run 18: 32 SRAM macros, 127,703
+cells after synthesis and 152,827 after routing, on the frozen die of 358.56 x 179.28 um at
+1.35 GHz. ``make signoff SIGNOFF_FLAGS=--release`` on commit 65e8fb2, from a clean checkout with an
+empty build folder, rebuilt the layout and its views bit for bit and ran ``signoff run
+signoff/primula.toml --release`` on them: SIGNOFF PASS, 30 checks passed, nothing pending. The
+project's own checks in the same run passed, and the whole run took 131 minutes on 15 cores. The
+run records are in ``runs/`` (runs/17 and runs/18 for this layout).
+
+Contents
+--------
+
+The views are made by ``make views`` and gathered with a manifest of names, sizes and sha256 by
+``make handoff`` into ``build/handoff``. The LEF abstract and the Liberty views are also committed
+in ``views/``, and the sign-off command checks that they equal the ones just built.
+
+=========================  ==============================  ==========================================
+View                       File                            Notes
+=========================  ==============================  ==========================================
+GDS                        ``primula.gds``                 cells and SRAMs merged from the kit's GDS
+LEF abstract               ``primula.lef``, ``views/``     pins as placed, M9 supply pins,
+                                                           obstructions; keep-out open on M1 to M4
+Liberty, SS, TT, FF        ``primula_CORNER.lib``,         one session per corner, no driver on
+                           ``views/``                      ``clk``; read back within 1 ps
+Netlist                    ``primula.v``                   routed, without taps and fill; proved
+                                                           equal to the RTL
+SPEF, SS, TT, FF           ``primula_CORNER.spef``         the routed design's extraction (the kit
+                                                           has one set of rules, so all three equal)
+SDC, func and scan_shift   ``primula_MODE.sdc``            port budgets resolved on the routed tree
+=========================  ==============================  ==========================================
+
+The documents that go with them:
+
+=================================  ===========================================================
+Document                           Contents
+=================================  ===========================================================
+Primula-MSU specification          function, interfaces, floorplan, clocking, sizes as built
+Primula-MSU interface              cycle-level behaviour at every port
+specification
+Primula-MSU integration notes      outline, keep-out, pins, clock, reset, scan, power, verdict
+                                   latency, boundary budgets, hold in a flat chip run
+Primula-MSU bus plan               every long bus, hop by hop, from the routed database
+Design review                      findings on the plan and on the changes after freeze
+``reports/``                       worst paths per mode and corner, clock arrivals by group,
+                                   power by group, IR drop with its worst points and a map
+``runs/``                          the record of every run that decided something
+=================================  ===========================================================
+
+Results
+-------
+
+===========================================  ==================  ==========================================
+Item                                         Limit               Release 1.0 (run 18)
+===========================================  ==================  ==========================================
+Verdict latency, uncontended                 at most 14 cycles   12 cycles at every bank
+Descriptor rate, 16,384-descriptor workload  1.0 per cycle       1.0, no hold
+Mirror burst rate                            1.0 per cycle       1.0 (320 beats in 320 cycles)
+Record drops with ``rec_tready`` high        0                   0 of 3,701 replacements
+Setup, func, SS / FF                         >= 0                +16.1 / +151.9 ps
+Hold, both modes, SS / FF                    >= 0                +11.6 / +6.9 ps
+Setup, scan_shift, SS                        >= 0                +7.54 ns
+Clock slew at register pins, TT              at most 60 ps       42.8 ps
+Static IR drop, VDD / VSS                    within 3%           1.77% / 1.88%
+Die                                          frozen              358.56 x 179.28 um (64,282 um2)
+Cells after synthesis / after routing        at most 170,000     127,703 / 152,827
+Utilization, frozen outline / after routing  58% within 2%       59.30% / 62.90%
+SLVT share of cells                          at most 32%         5.5%
+Router DRC / global-route overflow           0 / 0               0 / 1 track (listed miss)
+===========================================  ==================  ==========================================
+
+Timing and IR figures are those of the sign-off command's release run. The bench figures come from
+the testbench that the sign-off command runs, and the layout figures from the flow's own reports
+(runs/18). The SRAMs and register files are abstract models, so their timing, their access power
+and the power and IR figures that include it are estimates.
+
+Known weaknesses
+----------------
+
+Clock balance
+    The bank groups of the gated clock tree arrive up to 25.3 ps after the ungated registers at SS
+    (bank 2; bank 0 +20.8 ps, banks 3, 6 and 4 +12.2 to +14.3 ps), against the 10 ps aimed at.
+    The clock-tree stage balances the gates on estimated wires, and routing moved every bank group
+    7 to 13 ps later against the ungated registers. runs/17 traces the error to the estimate's
+    clock wire, which is higher in capacitance than the routed clock nets and lower in resistance
+    than their leaves. The sign-off checks of port-register skew, setup and hold pass with it.
+
+Global-route overflow
+    The global route ends 1 track over the adjusted capacity on one gcell edge at the keep-out's
+    west edge. The edge keeps free tracks and the detailed route has no violation. The route check
+    lists it as a miss (``tests/route_misses.txt``).
+
+Hold in a flat chip run
+    Hold at FF is +6.9 ps in the block's sign-off. A chip run that times the block flat may read
+    4 to 6 ps less, leaving about 1 to 3 ps (Primula-MSU integration notes, "Hold in a flat chip
+    run").
+
+Clock-gate rules and mutants
+    The copy fill's intake-gate rule is asserted in the RTL in every testbench run, and the bank
+    gate's rule is not asserted. Two drawn mutants survive the testbench, 107 (bank gate) and 110
+    (intake gate); each only keeps a clock gate open, and a k-induction proof shows that neither
+    changes an output of its unit (``make mutant-proofs``). The bank's proof assumes that its write
+    buffer and record slot never overflow, which dispatch's credits ensure and the testbench
+    asserts.
+
+Equivalence
+    The project's proofs of the netlists run with ``scan_en`` held low, so scan mode rests on the
+    scan shift test through all 16 chains. The sign-off command's equivalence of the RTL notes
+    that 27 of 108,857 compare points (the key hash's entry registers) rest on 20,000 random
+    cycles.
+
+Late verdicts
+    A descriptor that dispatch holds gets its verdict late by the held cycles, which can pass the
+    match-action stage's 14-cycle reorder window. A hold needs seven or more updates to one bank
+    within about ten cycles, and the workload sees none. The chip team is asked to confirm that a
+    late verdict is accepted.
+
+Views
+    The Liberty views agree with the block within 1 ps at its own operating point only (zero input
+    slew, 4 fF per output); the SS clock-to-output of ``mir_tvalid`` differs by 0.95 ps. Their
+    clock-to-output arcs carry no derate, so a top must apply the block's 5% cell derate and a
+    propagated clock. The kit has one set of extraction rules, so the three SPEF views are one
+    extraction. The SDC and SPEF views are not read back on their own. The LEF abstract leaves the
+    keep-out open on M1 to M4 and obstructed above, and how the monitor's wires reach it is not
+    agreed.
+
+Port registers
+    The packet-data intake and mirror output registers were not placed at their pins by region.
+    Their hops keep 13.1 and 12.6 ps of setup slack (Primula-MSU bus plan).
+
+Reference model and tests
+    The reference model's counter check is off by default, and the case generator computes the
+    interim records of the counter test with its own helpers. No test sends an update that races
+    the aging scan of its row; the Murphi bank model covers that case.
+
+Continuous integration
+    CI takes 34 minutes on 15 cores, over the 30 minutes aimed at.
+Record
+    ``runs/signoff.csv`` holds the figures recorded on run 15's layout. The release run found all
+    29 of run 18's figures within 2% of it, but the record was not renewed for run 18: the
+    sign-off command records only in a run of its own, and that run, started beside the release
+    run, was killed by the machine's memory limit and not repeated.
+
+Port registers and the clock window
+    The worst port register lies 29.5 ps from the registers' mean arrival at SS, inside the
+    37.0 ps that sign-off allows but 7.5 ps from its edge, where 15 ps was aimed at.
