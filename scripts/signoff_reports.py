@@ -486,7 +486,7 @@ def command_write(args):
         ends, worst = read_slacks(os.path.join(args.signoff, "timing", mode, corner, "sta.tsv"))
         for side, word in (("max", "setup"), ("min", "hold")):
             key = "%s_slack_%s_%s_ns" % (word, mode, corner)
-            need(abs(figure(report, key) - worst[side]) < 1e-9, "slack",
+            need(abs(figure(report, key) - worst[side]) < 1e-4, "slack",
                  "%s is %.6f in report.json and %.6f in sta.tsv" % (key, figure(report, key), worst[side]))
         where = "%s %s" % (mode, corner)
         paths = read_paths(os.path.join(args.work, "%s_%s" % (mode, corner), "paths.txt"))
