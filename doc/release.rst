@@ -136,11 +136,12 @@ Reference model and tests
 
 Continuous integration
     CI takes 34 minutes on 15 cores, over the 30 minutes aimed at.
+
 Record
-    ``runs/signoff.csv`` holds the figures recorded on run 15's layout. The release run found all
-    29 of run 18's figures within 2% of it, but the record was not renewed for run 18: the
-    sign-off command records only in a run of its own, and that run, started beside the release
-    run, was killed by the machine's memory limit and not repeated.
+    ``runs/signoff.csv`` holds run 18's figures, from a run of the sign-off command with
+    ``--record`` on the same layout (SIGNOFF PASS). The release run compared run 18 with run 15's
+    record, since the command records only in a run of its own, and found all 29 figures within
+    2%. Its figures and the record run's are the same.
 
 Port registers and the clock window
     The worst port register lies 29.5 ps from the registers' mean arrival at SS, inside the

@@ -88,8 +88,10 @@ The worst drop on VDD is at a cell in the copy-buffer column (347.7, 122.3 um) a
 SRAM clock buffer there (324.4, 88.0 um). The worst port register lies 29.5 ps from the registers'
 mean arrival, inside the 37.0 ps that sign-off allows but not the 15 ps of margin aimed at.
 
-The record check compared run 18 with ``runs/signoff.csv``, which still holds the figures
-recorded on run 15's layout, and found all 29 within 2%. A run with ``--record`` on the same
-layout, started beside the release run, was killed by the machine's memory limit after 29 minutes
-(the two runs and a trial of the flow needed more than the 47 GB), and it was not repeated, so the
-record was not renewed for run 18.
+The record check compared run 18 with ``runs/signoff.csv``, which then held the figures recorded
+on run 15's layout, and found all 29 within 2%. The sign-off command records only in a run of its
+own. A first ``--record`` run on the same layout, started beside the release run, was killed by the
+machine's memory limit after 29 minutes (the two runs and a trial of the flow needed more than the
+47 GB). The second, alone at ``-j 6`` in the project's checkout, gave SIGNOFF PASS (29 checks
+passed, lock passed, record not applicable) in 86 minutes with the same figures as the release
+run, and ``runs/signoff.csv`` now holds them.
