@@ -134,9 +134,6 @@ Reference model and tests
     interim records of the counter test with its own helpers. No test sends an update that races
     the aging scan of its row; the Murphi bank model covers that case.
 
-Continuous integration
-    CI takes 34 minutes on 15 cores, over the 30 minutes aimed at.
-
 Record
     ``runs/signoff.csv`` holds run 18's figures, from a run of the sign-off command with
     ``--record`` on the same layout (SIGNOFF PASS). The release run compared run 18 with run 15's
