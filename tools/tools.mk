@@ -8,7 +8,7 @@ SYNTH = SYNTH_THREADS=$(THREADS) gatesyn tools/synth.tcl
 
 # place and route
 PNR_VERSION := $(shell laypnr --version 2>/dev/null)
-PNR = laypnr -exit -no_splash -threads $(THREADS)
+PNR = CLOCK_REPAIR_HOOK=tools/clock_repair.tcl laypnr -exit -no_splash -threads $(THREADS)
 
 # simulation
 SIM_VERSION := $(shell poppy --version 2>/dev/null)
