@@ -11,7 +11,7 @@ KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
 
-.PHONY: synth floorplan scan taps grid place cts groute droute eco finish gds views handoff views-commit bus-plan \
+.PHONY: synth floorplan scan taps grid place cts groute droute clock_eco eco finish gds views handoff views-commit bus-plan \
     integration-figures ci-flow ci-route check-floorplan check-floorplan-selftest check-route check-route-selftest equiv \
     picture reports FORCE
 .DELETE_ON_ERROR:
@@ -25,6 +25,7 @@ place: $(BUILD)/place.def
 cts: $(BUILD)/cts.odb
 groute: $(BUILD)/groute.odb
 droute: $(BUILD)/droute.odb
+clock_eco: $(BUILD)/clock_eco.odb
 eco: $(BUILD)/eco.odb
 finish: $(BUILD)/final.def
 gds: $(BUILD)/final.gds
@@ -71,7 +72,10 @@ $(BUILD)/groute.inputs: $(BUILD)/cts.odb flow/groute.tcl flow/settings.tcl FORCE
 $(BUILD)/droute.inputs: $(BUILD)/groute.odb flow/droute.tcl flow/settings.tcl scripts/extract_rc.tcl FORCE
 	$(call stage_inputs,$(PNR_VERSION))
 
-$(BUILD)/eco.inputs: $(BUILD)/droute.odb flow/eco.tcl flow/settings.tcl scripts/extract_rc.tcl FORCE
+$(BUILD)/clock_eco.inputs: $(BUILD)/droute.odb flow/clock_eco.tcl flow/settings.tcl scripts/clock_report.tcl scripts/extract_rc.tcl tools/clock_repair.tcl FORCE
+	$(call stage_inputs,$(PNR_VERSION))
+
+$(BUILD)/eco.inputs: $(BUILD)/clock_eco.odb flow/eco.tcl flow/settings.tcl scripts/extract_rc.tcl FORCE
 	$(call stage_inputs,$(PNR_VERSION))
 
 $(BUILD)/finish.inputs: $(BUILD)/eco.odb flow/finish.tcl flow/settings.tcl scripts/clock_report.tcl scripts/extract_rc.tcl FORCE

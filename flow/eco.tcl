@@ -4,7 +4,7 @@ source flow/settings.tcl
 set build_dir $::env(BUILD_DIR)
 set report_dir $build_dir/reports
 
-read_db $build_dir/droute.odb
+read_db $build_dir/clock_eco.odb
 set ::clock_tree_built 1
 load_timing
 set_dont_use $dont_use_cells

@@ -94,6 +94,8 @@ set clock_sink_slew 40
 set clock_cluster_size 16
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_R
+set clock_repair_skew 25
+set clock_repair_rounds 3
 set hold_cells {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 set setup_margin 5
 set hold_margin 5

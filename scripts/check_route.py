@@ -64,7 +64,7 @@ def check(build, pending):
                     faults.append(("constrained", "%s: %s" % (mode, line.strip())))
 
     # constraints that match nothing, in any layout stage that reads them
-    for stage in ("cts", "groute", "droute", "eco", "finish"):
+    for stage in ("cts", "groute", "droute", "clock_eco", "eco", "finish"):
         text = read(os.path.join(build, stage + ".log"), faults, "sdc")
         if text is not None:
             for match in SDC_WARNING.finditer(text):
