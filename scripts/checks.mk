@@ -20,7 +20,7 @@ FINAL_NETLIST ?= $(BUILD)/final.v
 .PHONY: checks checks-selftest signoff model \
         scan-test scan-test-final scan-test-selftest reset-check reset-check-selftest \
         design-figures design-figures-final design-figures-selftest latency-run latency-check latency-check-selftest \
-        mutant-proofs mutant-proofs-selftest reports-selftest \
+        mutant-proofs mutant-proofs-selftest gate-rules gate-rules-selftest reports-selftest \
         check-views check-views-selftest check-views-pins check-views-pins-selftest check-views-liberty \
         check-views-liberty-selftest check-views-clock-selftest check-views-netlist check-views-netlist-selftest
 
@@ -115,6 +115,20 @@ mutant-proofs:
 mutant-proofs-selftest:
 	$(PYTHON) scripts/mutant_proofs.py --work $(CHECK_BUILD)/mutant-proofs --observable
 
+# clock-gate rules in every testbench run, on the RTL and on mutants 107 and 110
+GATE_RULES = $(CHECK_TIMEOUT) $(PYTHON) scripts/gate_rules.py --sim "$(GATE_RULES_SIM)" \
+    --mutant-sim "$(GATE_RULES_MUTANT_SIM)" --models $(MACRO_MODELS) $(KIT_SEQ_MODEL) --design $(DESIGN)
+
+gate-rules:
+	@test -n "$(KIT_SEQ_MODEL)" || { echo "gate rules: FAIL, no cell models in $(KIT_MODEL_DIR)"; exit 1; }
+	@$(GATE_RULES) --work $(CHECK_BUILD)/gate-rules
+
+# The self-test tells the gate rules of one bank more than the testbench has, and passes only
+# when every run then fails on the probe count.
+gate-rules-selftest:
+	@test -n "$(KIT_SEQ_MODEL)" || { echo "gate rules self-test: FAIL, no cell models in $(KIT_MODEL_DIR)"; exit 1; }
+	@$(GATE_RULES) --selftest --work $(CHECK_BUILD)/gate-rules-bad
+
 # hand-off views read back: LEF pins against the DEF, each Liberty view against the block's own
 # timing at its corner, the view netlist by the equivalence proof
 VIEW_CHECK = $(CHECK_BUILD)/views
@@ -196,9 +210,9 @@ reports-selftest:
 	$(PYTHON) scripts/signoff_reports.py selftest --cases tests/cases/reports_bad
 
 # all checks and self-tests, each run even when another fails
-CHECKS = scan-test reset-check design-figures latency-check mutant-proofs
+CHECKS = scan-test reset-check design-figures latency-check mutant-proofs gate-rules
 SELFTESTS = scan-test-selftest reset-check-selftest design-figures-selftest latency-check-selftest \
-            mutant-proofs-selftest reports-selftest
+            mutant-proofs-selftest gate-rules-selftest reports-selftest
 
 define run_all
 	@failed=""; for target in $(1); do \
@@ -216,7 +230,7 @@ checks-selftest:
 # command and every project check on the final layout, the scan-inserted netlist included. The
 # views are built first, because the sign-off command compares the committed ones with them.
 SIGNOFF_CHECKS = scan-test scan-test-final reset-check design-figures-final latency-check mutant-proofs \
-                 check-views $(SELFTESTS) check-views-selftest
+                 gate-rules check-views $(SELFTESTS) check-views-selftest
 
 # The release run passes SIGNOFF_FLAGS=--release. The sign-off command records figures only in a
 # run of its own (signoff run signoff/primula.toml --record), never with --release.

@@ -3,7 +3,7 @@
 CI_SIGNOFF_CHECKS ?= lock,design,bench,coverage,mutants
 
 CI_STEPS = ci-bench ci-flow check-floorplan-selftest ci-route scan-test-final reset-check \
-           design-figures-final latency-check checks-selftest
+           design-figures-final latency-check gate-rules checks-selftest
 
 .PHONY: ci ci-bench
 
