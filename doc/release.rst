@@ -97,12 +97,17 @@ Hold in a flat chip run
     run").
 
 Clock-gate rules and mutants
-    The copy fill's intake-gate rule is asserted in the RTL in every testbench run, and the bank
-    gate's rule is not asserted. Two drawn mutants survive the testbench, 107 (bank gate) and 110
-    (intake gate); each only keeps a clock gate open, and a k-induction proof shows that neither
+    The sign-off bench may only use the ports, where a gate held open changes nothing. The
+    project's own gate-rule check (``make gate-rules``) binds a probe into every clock-gate cell
+    and checks the bank gates and the copy fill's intake gate against their rules in all 12
+    testbench runs. On commit 36b87f5 every run passed on the RTL, and the check caught the two
+    drawn mutants that survive sign-off's mutant check, 107 (bank gate) and 110 (intake gate), in
+    every run. Sign-off still lists both as survivors, and a k-induction proof shows that neither
     changes an output of its unit (``make mutant-proofs``). The bank's proof assumes that its write
     buffer and record slot never overflow, which dispatch's credits ensure and the testbench
-    asserts.
+    asserts. The intake gate's rule is also asserted in the RTL, and the bank gate's is not. The
+    check does not judge a bank gate between reset and a quiet period, so the rule that it stays
+    open while the bank holds an operation rests on the testbench's checks at the ports.
 
 Equivalence
     The project's proofs of the netlists run with ``scan_en`` held low, so scan mode rests on the
