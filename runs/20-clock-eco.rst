@@ -55,7 +55,16 @@ offset, and bank 0 6.7 ps. The worst port register is now an early one, ``slot_s
 bank 2, 18.4 ps before the mean, which leaves 18.6 ps of the 37.0 ps window. The repair made the
 whole tree about 17 ps later (ungated mean 427.6 ps) and the SRAM clock pins 22.4 ps later than
 the registers, against 13.1 ps. The port registers that the clock-tree stage moves to other leaves
-are still moved. Whether they are still needed was not tried.
+are still moved.
+
+The repair takes back any step that makes a met setup or hold check fail, also when it is judged
+by skew. In run 20 it could act only because setup at SS was already 10.7 ps short in its session
+before it started. A trial of the same flow without the port-register moves of the clock-tree
+stage (at 4 threads, from run 20's placement) reached the clock ECO stage with setup met at
++6.9 ps. There the repair's round would have missed setup by 2.1 ps and hold by 3.2 ps, so it was
+taken back whole, and bank 2's group stayed 27.9 ps after the ungated mean. The stage therefore
+does not even out a tree whose routed timing is already met, and whether the moves are still
+needed is not settled.
 
 Timing
 ------
