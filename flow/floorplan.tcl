@@ -388,4 +388,111 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $unplaced]} { error "pins left unplaced: [lrange $unplaced 0 9]" }
 
+# port register regions
+# The registers of a port group are the first registers behind its pins, traced through the logic
+# between. The cells on that logic join the group as well, because the placer keeps every cell
+# outside a region out of it, whatever its type, and a port inverter left outside would take the
+# path out of the region and back to the pin.
+proc port_group {pattern io_type} {
+    set pending {}
+    foreach bterm [$::block getBTerms] {
+        if {[string match $pattern [$bterm getName]] && [$bterm getIoType] eq $io_type} { lappend pending [$bterm getNet] }
+    }
+    set backward [expr {$io_type eq "OUTPUT"}]
+    set members {}
+    set register_count 0
+    for {set i 0} {$i < [llength $pending]} {incr i} {
+        set net [lindex $pending $i]
+        if {[info exists seen($net)]} continue
+        set seen($net) 1
+        foreach iterm [$net getITerms] {
+            if {$backward ? ![$iterm isOutputSignal] : ![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [dict exists $members $inst]} continue
+            dict set members $inst 1
+            if {[$master isSequential]} {
+                incr register_count
+                continue
+            }
+            foreach other [$inst getITerms] {
+                if {($backward ? [$other isInputSignal] : [$other isOutputSignal]) && [$other getNet] ne "NULL"} {
+                    lappend pending [$other getNet]
+                }
+            }
+        }
+    }
+    list [dict keys $members] $register_count
+}
+
+proc pin_extent {pattern io_type} {
+    set extent {}
+    foreach bterm [$::block getBTerms] {
+        if {![string match $pattern [$bterm getName]] || [$bterm getIoType] ne $io_type} continue
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            set corners [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+            if {$extent eq {}} {
+                set extent $corners
+            } else {
+                lassign $extent x1 y1 x2 y2
+                set extent [list [expr {min($x1, [lindex $corners 0])}] [expr {min($y1, [lindex $corners 1])}] \
+                    [expr {max($x2, [lindex $corners 2])}] [expr {max($y2, [lindex $corners 3])}]]
+            }
+        }
+    }
+    return $extent
+}
+
+proc make_port_region {name members box} {
+    lassign $box x1 y1 x2 y2
+    set region [odb::dbRegion_create $::block $name]
+    odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+}
+
+proc members_area {members} {
+    set area 0.0
+    foreach inst $members { set area [expr {$area + [scan_area $inst]}] }
+    return $area
+}
+
+# Mirror output registers: a strip along the north edge under the mir_t* pins, as deep as whole
+# rows need to hold the group at the region density.
+lassign [port_group mir_t* OUTPUT] mirror_members mirror_registers
+set mirror_pins [pin_extent mir_t* OUTPUT]
+set mirror_left [expr {max($core_left, [lindex $mirror_pins 0])}]
+set mirror_right [expr {min($core_right, [lindex $mirror_pins 2])}]
+set mirror_area [members_area $mirror_members]
+set mirror_rows [expr {int(ceil($mirror_area / $port_region_density / ($mirror_right - $mirror_left) / $row_height))}]
+set mirror_box [list $mirror_left [expr {$core_top - $mirror_rows * $row_height}] $mirror_right $core_top]
+make_port_region port_mirror $mirror_members $mirror_box
+puts [format "region port_mirror: %d registers, %d cells, %.1f um2 in %.2f %.2f %.2f %.2f" $mirror_registers \
+    [llength $mirror_members] $mirror_area {*}$mirror_box]
+
+# Packet-data intake registers: the pb_rd_t* pins stand on the east edge behind the copy-buffer
+# column, so the nearest free room is the channel of the east pairs. The group takes a strip down
+# the middle of that channel over the pins' height, which leaves the room beside both macro pin
+# edges to the copy buffer's own logic.
+lassign [port_group pb_rd_t* INPUT] intake_members intake_registers
+set intake_pins [pin_extent pb_rd_t* INPUT]
+set intake_bottom [lindex $intake_pins 1]
+set intake_top [lindex $intake_pins 3]
+set intake_area [members_area $intake_members]
+
+# A row of the strip holds whole scan flops, so its width is rounded up to a number of them.
+set flop_width [um [[[ord::get_db] findMaster [lindex $scan_twins 1]_ASAP7_75t_R] getWidth]]
+set intake_width [expr {$intake_area / $port_region_density / ($intake_top - $intake_bottom)}]
+set intake_width [expr {ceil($intake_width / $flop_width) * $flop_width}]
+if {$intake_width > $copy_channel_width} {
+    error [format "intake registers need a %.2f um strip in a %.2f um channel" $intake_width $copy_channel_width]
+}
+set channel_middle [expr {$column_left + $pair_pitch + $file_width + $copy_channel_width / 2.0}]
+set intake_box [list [expr {$channel_middle - $intake_width / 2.0}] $intake_bottom \
+    [expr {$channel_middle + $intake_width / 2.0}] $intake_top]
+make_port_region port_intake $intake_members $intake_box
+puts [format "region port_intake: %d registers, %d cells, %.1f um2 in %.2f %.2f %.2f %.2f" $intake_registers \
+    [llength $intake_members] $intake_area {*}$intake_box]
+
 write_db $build_dir/floorplan.odb
