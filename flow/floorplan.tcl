@@ -444,12 +444,21 @@ proc pin_extent {pattern io_type} {
     return $extent
 }
 
+# A box that cuts a site or a row loses it to the legalizer, so the box is widened to whole
+# sites and rows.
 proc make_port_region {name members box} {
+    global core_left core_bottom row_height
+    set site_width [um [[[lindex [$::block getRows] 0] getSite] getWidth]]
     lassign $box x1 y1 x2 y2
+    set x1 [expr {$core_left + floor(($x1 - $core_left) / $site_width + 1e-6) * $site_width}]
+    set x2 [expr {$core_left + ceil(($x2 - $core_left) / $site_width - 1e-6) * $site_width}]
+    set y1 [expr {$core_bottom + floor(($y1 - $core_bottom) / $row_height + 1e-6) * $row_height}]
+    set y2 [expr {$core_bottom + ceil(($y2 - $core_bottom) / $row_height - 1e-6) * $row_height}]
     set region [odb::dbRegion_create $::block $name]
     odb::dbBox_create $region [dbu $x1] [dbu $y1] [dbu $x2] [dbu $y2]
     set group [odb::dbGroup_create $region $name]
     foreach inst $members { $group addInst $inst }
+    list $x1 $y1 $x2 $y2
 }
 
 proc members_area {members} {
@@ -467,7 +476,7 @@ set mirror_right [expr {min($core_right, [lindex $mirror_pins 2])}]
 set mirror_area [members_area $mirror_members]
 set mirror_rows [expr {int(ceil($mirror_area / $port_region_density / ($mirror_right - $mirror_left) / $row_height))}]
 set mirror_box [list $mirror_left [expr {$core_top - $mirror_rows * $row_height}] $mirror_right $core_top]
-make_port_region port_mirror $mirror_members $mirror_box
+set mirror_box [make_port_region port_mirror $mirror_members $mirror_box]
 puts [format "region port_mirror: %d registers, %d cells, %.1f um2 in %.2f %.2f %.2f %.2f" $mirror_registers \
     [llength $mirror_members] $mirror_area {*}$mirror_box]
 
@@ -491,7 +500,7 @@ if {$intake_width > $copy_channel_width} {
 set channel_middle [expr {$column_left + $pair_pitch + $file_width + $copy_channel_width / 2.0}]
 set intake_box [list [expr {$channel_middle - $intake_width / 2.0}] $intake_bottom \
     [expr {$channel_middle + $intake_width / 2.0}] $intake_top]
-make_port_region port_intake $intake_members $intake_box
+set intake_box [make_port_region port_intake $intake_members $intake_box]
 puts [format "region port_intake: %d registers, %d cells, %.1f um2 in %.2f %.2f %.2f %.2f" $intake_registers \
     [llength $intake_members] $intake_area {*}$intake_box]
 
