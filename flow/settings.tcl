@@ -59,8 +59,6 @@ set fence_density 0.73
 set fence_least_area 800.0
 set fence_least_gap 4.0
 set column_pin_reach 10.0
-# port register regions, filled as the bank fences are
-set port_region_density 0.73
 
 # scan
 set scan_chain_count 16
