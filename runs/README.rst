@@ -29,15 +29,18 @@ Run                          Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Over
 `15-post-freeze-closure`_    detailed route +5.6      0.0        +6.2       1          0       39,755     153,743
 `17-clock-leaves`_           detailed route +10.6     0.0        +7.0       5          0       not read   157,178
 `18-release`_                sign-off       +10.5     0.0        +6.8       1          0       39,704     152,827
+`19-port-regions`_           finish         +11.4     0.0        +6.5       1          0       not read   150,689
+`20-clock-eco`_              sign-off       +10.9     0.0        +6.6       1          0       39,668     153,151
 ============================ ============== ========= ========== ========== ========== ======= ========== =========
 
 Synthesis slack is the synthesis tool's own timing of the netlist with ideal clocks and
 fan-out wire loads, before any repair, so it reads far worse than the placed figure. Hold at
 placement is read with ideal clocks and means little before the tree. Routed rows give the worst
-hold of both corners and the global route's overflow after its first route (runs 17 and 18:
+hold of both corners and the global route's overflow after its first route (runs 17 to 20:
 after its last, which the route check reads). Area at synthesis is
 the Liberty area, in which the SRAM macros count smaller than their LEF outlines; area after
-routing is the placer's design area (cells and macros, no fill).
+routing is the placer's design area (cells and macros, no fill), in run 20 the placed utilization
+of the design figures times the core area.
 
 .. _01-bank-count: 01-bank-count.rst
 .. _02-first-placement: 02-first-placement.rst
@@ -56,3 +59,5 @@ routing is the placer's design area (cells and macros, no fill).
 .. _15-post-freeze-closure: 15-post-freeze-closure.rst
 .. _17-clock-leaves: 17-clock-leaves.rst
 .. _18-release: 18-release.rst
+.. _19-port-regions: 19-port-regions.rst
+.. _20-clock-eco: 20-clock-eco.rst
