@@ -87,3 +87,44 @@ Before the timing ECO the evened-out tree left setup at SS 4.4 ps short (run 18:
 at FF 3.5 ps short (run 18: +3.2 ps). The timing ECO repaired both, and the routed design has 324
 more cells than run 18's. The global route is the same as
 in run 18, so its one track over the adjusted capacity stays a listed miss of the route check.
+
+Sign-off
+--------
+
+``make signoff SIGNOFF_FLAGS="--record -j 6"`` on commit 3fa50e5, from a clean checkout with an
+empty build folder, rebuilt run 20's layout bit for bit (``final.def`` sha256 659f8834...) and ran
+``signoff run signoff/primula.toml --record -j 6`` on it: SIGNOFF PASS, 29 checks passed, lock
+passed, not applicable: frozen, antenna, levels, faults and record (the run wrote
+``runs/signoff.csv``). The command took 98 minutes, and every project check after it passed.
+
+==========================================  ==================  ==================
+Extracted, 5% OCV                           Run 18              Run 20
+==========================================  ==================  ==================
+Setup, func, SS / TT / FF                   +16.1 / +110.4 /    +7.4 / +98.9 /
+                                            +151.9 ps           +140.8 ps
+Hold, both modes, SS / FF                   +11.6 / +6.9 ps     +9.3 / +6.4 ps
+Setup, scan_shift, SS                       +7.54 ns            +7.53 ns
+Worst register clock slew, TT               42.8 ps             41.5 ps
+Worst port register from the mean, SS       29.5 ps             18.3 ps
+Clock skew over the registers, SS           65.9 ps             43.8 ps
+Mean clock arrival at the registers, SS     417.4 ps            428.7 ps
+Static IR drop, VDD / VSS                   1.77% / 1.88%       1.75% / 1.88%
+Power at the workload (SRAMs estimated)     330.4 mW            328.9 mW
+Routed wire                                 1,138,178 um        1,140,254 um
+Verdict                                     SIGNOFF PASS        SIGNOFF PASS
+==========================================  ==================  ==================
+
+The worst setup path at SS is now the input path from ``desc_valid`` into
+``u_desc_ingress.intake_data[163]``, +7.4 ps, which the flow reads +10.9 ps. Both count its input
+budget from a reference register nearest the mean clock arrival, but the flow's stages pick it
+when they read the constraints, before their parasitics are loaded, and sign-off picks it on its
+own extracted wires. In run 18 the same difference went the other way, and sign-off read
++16.1 ps where the flow read +10.5 ps. A session on run 20's final database that read the
+constraints a second time after the extraction reported the worst input path at +4.4 ps and the
+worst output path at +4.7 ps, both about 7 ps worse than after the first read, so the second read
+did not simply replace the first reference. The 10 ps aimed at for setup at SS is missed by
+2.6 ps, and the flow does not yet time its port paths as sign-off does.
+
+The worst hold path at FF runs from ``g_bank[3].u_bank.entry_state[0][12]`` into its SRAM's write
+data (+6.4 ps), and at SS between scan neighbours in bank 6 (+9.3 ps). The worst port register is
+``g_bank[2].u_bank.slot_state[3][80]``, 18.3 ps before the mean.
