@@ -148,3 +148,37 @@ Record
 Port registers and the clock window
     The worst port register lies 29.5 ps from the registers' mean arrival at SS, inside the
     37.0 ps that sign-off allows but 7.5 ps from its edge, where 15 ps was aimed at.
+
+After release 1.0
+-----------------
+
+The repository now carries the layout of run 20, which is release 1.0's flow with a clock ECO
+stage after the detailed route. That stage has the router even out the routed clock tree on its
+extracted wires and reroutes it (runs/20). The committed views, ``reports/``, the bus plan, the
+integration figures and the picture are run 20's. ``make signoff SIGNOFF_FLAGS="--record -j 6"``
+on commit 3fa50e5, from a clean checkout with an empty build folder, rebuilt the layout bit for
+bit and gave SIGNOFF PASS with 29 checks passed and lock passed, and ``runs/signoff.csv`` now
+holds its figures.
+
+===========================================  ==================  ==================  ==================
+Item (sign-off unless named)                 Aim or limit        Run 18 (1.0)        Run 20
+===========================================  ==================  ==================  ==================
+Setup, func, SS                              >= 0, aim +10 ps    +16.1 ps            +7.4 ps
+Hold, FF, both modes                         >= 0, aim +5 ps     +6.9 ps             +6.4 ps
+Gated groups from the ungated mean, SS       aim within 10 ps    -6.5 to +25.3 ps    -3.3 to +9.0 ps
+(flow's clock report)
+Worst port register from the mean, SS        within 37.0 ps,     29.5 ps             18.3 ps
+                                             aim 15 ps inside
+Clock skew over the registers, SS            none                65.9 ps             43.8 ps
+Worst register clock slew, TT                at most 60 ps       42.8 ps             41.5 ps
+Static IR drop, VDD / VSS                    within 3%           1.77% / 1.88%       1.75% / 1.88%
+Cells after routing                          at most 170,000     152,827             153,151
+===========================================  ==================  ==================  ==================
+
+Run 20 closes the weaknesses "Clock balance" and "Port registers and the clock window" above, and
+the port-register regions of "Port registers" were tried and taken out (runs/19). It opens two
+others. Setup at SS misses its 10 ps aim by 2.6 ps on the ``desc_valid`` input path, where the
+flow reads +10.9 ps, because the flow and sign-off pick different reference registers for the
+port budgets. The clock ECO stage also acts only where the routed setup is already short, since
+the router's clock repair takes back any step that makes a met check fail. Hold at FF is 0.5 ps
+lower than in release 1.0, which leaves about 0.4 to 2.4 ps in a flat chip run.
