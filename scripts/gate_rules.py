@@ -12,7 +12,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from mutant_proofs import PROOFS, statement_span  # noqa: E402
+from mutant_proofs import PROOFS, mutation_hits  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RULES = "scripts/gate_rules.sv"
@@ -31,10 +31,7 @@ def fail(message):
 
 
 def mutate(text, proof):
-    hits = []
-    for start, end in statement_span(text, proof["target"]):
-        for found in re.finditer(proof["pattern"], text[start:end]):
-            hits.append((start + found.start(), start + found.end()))
+    hits = mutation_hits(text, proof)
     if len(hits) != 1:
         fail("%s: pattern %r found %d times in the statements that assign %s, not once"
              % (proof["name"], proof["pattern"], len(hits), proof["target"]))

@@ -142,11 +142,16 @@ def statement_span(text, target):
     return spans
 
 
-def apply_mutation(text, proof):
+def mutation_hits(text, proof):
     hits = []
     for start, end in statement_span(text, proof["target"]):
         for found in re.finditer(proof["pattern"], text[start:end]):
             hits.append((start + found.start(), start + found.end()))
+    return hits
+
+
+def apply_mutation(text, proof):
+    hits = mutation_hits(text, proof)
     if len(hits) != 1:
         fail("%s: pattern %r found %d times in the statements that assign %s, not once"
              % (proof["name"], proof["pattern"], len(hits), proof["target"]))
