@@ -124,7 +124,8 @@ A session on run 20's final database that read the constraints after the extract
 read, or the SPEF read before the first, gave the same) picked a reference at 460.8 ps and read the
 input path at +4.4 ps and the worst output path (``mir_tdata[345]``) at +4.7 ps, where sign-off
 reads +52.1 ps. On extracted wires the flow is therefore the stricter of the two, and an ECO stage
-that reads its port budgets after the extraction would have repaired this path. That change is not
+that reads its port budgets after the extraction would see this path below its 12 ps repair
+margin, which the present one did not. That change is not
 in the flow yet. The 10 ps aimed at for setup at SS is missed by 2.6 ps.
 
 The worst hold path at FF runs from ``g_bank[3].u_bank.entry_state[0][12]`` into its SRAM's write
