@@ -119,14 +119,20 @@ The worst setup path at SS is now the input path from ``desc_valid`` into
 budget from a reference register nearest the mean clock arrival, but the flow's stages pick it
 when they read the constraints, before their parasitics are loaded, and sign-off picks it on its
 own extracted wires. In run 18 the same difference went the other way, and sign-off read
-+16.1 ps where the flow read +10.5 ps. Sign-off's reference is ``g_bank[6].u_bank.b0_request[80]``, whose clock arrives at 458.1 ps.
-A session on run 20's final database that read the constraints after the extraction (a second
-read, or the SPEF read before the first, gave the same) picked a reference at 460.8 ps and read the
-input path at +4.4 ps and the worst output path (``mir_tdata[345]``) at +4.7 ps, where sign-off
-reads +52.1 ps. On extracted wires the flow is therefore the stricter of the two, and an ECO stage
-that reads its port budgets after the extraction would see this path below its 12 ps repair
-margin, which the present one did not. That change is not
-in the flow yet. The 10 ps aimed at for setup at SS is missed by 2.6 ps.
++16.1 ps where the flow read +10.5 ps. Sign-off's reference is
+``g_bank[6].u_bank.b0_request[80]``, whose clock arrives at 458.1 ps. A session on run 20's final
+database that read the constraints after the extraction (a second read, or the SPEF read before
+the first, gave the same) picked a reference at 460.8 ps and read the input path at +4.4 ps and
+the worst output path (``mir_tdata[345]``) at +4.7 ps, where sign-off reads +52.1 ps. On
+extracted wires the flow is therefore the stricter of the two, and an ECO stage that reads its
+port budgets after the extraction would see this path below its 12 ps repair margin, which the
+present one did not. The 10 ps aimed at for setup at SS is missed by 2.6 ps.
+
+A trial made that change in the ECO and finish stages (``read_constraints`` after each
+extraction) and ran both from run 20's clock ECO database at 4 threads. Before the repair the flow
+read setup at SS -11.4 ps (run 20: -4.4 ps), and after it +11.9 ps on the stricter reference, at
+``mir_tdata[171]``, with hold at FF +6.6 ps and 153,115 cells. The trial was not signed off and
+is not in the flow.
 
 The worst hold path at FF runs from ``g_bank[3].u_bank.entry_state[0][12]`` into its SRAM's write
 data (+6.4 ps), and at SS between scan neighbours in bank 6 (+9.3 ps). The worst port register is
