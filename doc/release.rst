@@ -149,16 +149,18 @@ Port registers and the clock window
     The worst port register lies 29.5 ps from the registers' mean arrival at SS, inside the
     37.0 ps that sign-off allows but 7.5 ps from its edge, where 15 ps was aimed at.
 
-After release 1.0
------------------
+Release 1.1
+-----------
 
-The repository now carries the layout of run 20, which is release 1.0's flow with a clock ECO
+Release 1.1 is the layout of run 20, which is release 1.0's flow with a clock ECO
 stage after the detailed route. That stage has the router even out the routed clock tree on its
 extracted wires and reroutes it (runs/20). The committed views, ``reports/``, the bus plan, the
 integration figures and the picture are run 20's. ``make signoff SIGNOFF_FLAGS="--record -j 6"``
 on commit 3fa50e5, from a clean checkout with an empty build folder, rebuilt the layout bit for
 bit and gave SIGNOFF PASS with 29 checks passed and lock passed, and ``runs/signoff.csv`` now
-holds its figures.
+holds its figures. ``signoff run signoff/primula.toml --release -j 6`` on the same build gave
+SIGNOFF PASS, 30 checks passed and nothing pending, with all 29 figures within their tolerance of
+the record.
 
 ===========================================  ==================  ==================  ==================
 Item (sign-off unless named)                 Aim or limit        Run 18 (1.0)        Run 20

@@ -96,6 +96,10 @@ empty build folder, rebuilt run 20's layout bit for bit (``final.def`` sha256 65
 ``signoff run signoff/primula.toml --record -j 6`` on it: SIGNOFF PASS, 29 checks passed, lock
 passed, not applicable: frozen, antenna, levels, faults and record (the run wrote
 ``runs/signoff.csv``). The command took 98 minutes, and every project check after it passed.
+``signoff run signoff/primula.toml --release -j 6`` then ran on the same build folder, with a CI
+run beside it: SIGNOFF PASS, 30 checks passed, nothing pending (not applicable: frozen, antenna,
+levels, faults), and its record check found all 29 figures within their
+tolerance of the record. It took 108 minutes.
 
 ==========================================  ==================  ==================
 Extracted, 5% OCV                           Run 18              Run 20
