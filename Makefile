@@ -121,7 +121,7 @@ $(VIEWS)/primula_%.spef: $(BUILD)/final.spef
 	cp $< $@
 
 $(VIEWS)/primula.lef $(VIEWS)/primula.v $(foreach mode,$(VIEW_MODES),$(VIEWS)/primula_$(mode).sdc) &: \
-    $(BUILD)/finish.odb flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/scan_shift.sdc scripts/lef_keepout.py
+    $(BUILD)/finish.odb $(BUILD)/final.spef flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/scan_shift.sdc scripts/lef_keepout.py
 	@mkdir -p $(VIEWS) $(VIEW_WORK)
 	BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW=abstract $(PNR) -log $(VIEW_WORK)/abstract.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
 	$(VIEW_STAMP) $(VIEWS)/primula.lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/primula_$(mode).sdc)

@@ -11,7 +11,13 @@ set_dont_use $dont_use_cells
 unset_dont_use $hold_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
+# Port budgets count from the register whose clock arrives nearest the mean, and that pick is
+# made when the constraints are read. Read before the extracted wires, it fell on another register
+# than the one sign-off picks on its extracted wires, and the ECO repaired against the wrong
+# reference (run 20: flow +10.9 ps, sign-off +7.4 ps on desc_valid). The constraints are therefore
+# read again after every extraction, so that the pick is made on the extracted wires.
 extract_rc $build_dir/eco_before.spef
+read_constraints
 report_stage eco_before
 
 # Every repair runs, and each changes nothing where nothing misses. Nets whose cells were added,
@@ -57,6 +63,7 @@ detailed_route -output_drc $report_dir/eco_drc.rpt \
     -bottom_routing_layer $min_routing_layer -top_routing_layer $max_routing_layer -verbose 1
 
 extract_rc $build_dir/eco.spef
+read_constraints
 report_stage eco
 
 write_db $build_dir/eco.odb

@@ -58,8 +58,10 @@ foreach net [$block getNets] {
 puts $out "unrouted nets $unrouted"
 close $out
 
-# timing on extracted wires, both modes and corners
+# timing on extracted wires, both modes and corners, port budgets counted from the reference
+# register picked on those wires (see the ECO stage)
 extract_rc $build_dir/final.spef
+read_constraints
 report_stage final
 foreach mode {func scan_shift} {
     set_mode $mode

@@ -24,8 +24,11 @@ if {$view eq "abstract"} {
     }
     write_verilog -remove_cells $physical_cells $view_dir/primula.v
 
-    # constraints of both modes, port budgets resolved against the routed tree
+    # constraints of both modes, port budgets resolved against the routed tree on its extracted
+    # wires, so that the reference register is the one the finish stage and sign-off pick
     load_timing
+    read_spef $build_dir/final.spef
+    read_constraints
     foreach mode {func scan_shift} {
         write_sdc -mode $mode $view_dir/primula_$mode.sdc
     }
