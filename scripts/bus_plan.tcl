@@ -34,6 +34,9 @@ if {[catch {read_db $build_dir/finish.odb} message]} {
 set ::clock_tree_built 1
 load_timing
 read_spef $build_dir/final.spef
+# the port budgets count from a reference register picked on the clock's arrivals, so read them
+# again now that the extracted wires are loaded, as the finish stage and sign-off do
+read_constraints
 set_mode func
 if {![llength [all_clocks]]} { error "mode func has no clock, so no slack can be measured" }
 set block [ord::get_db_block]
