@@ -135,8 +135,8 @@ present one did not. The 10 ps aimed at for setup at SS is missed by 2.6 ps.
 A trial made that change in the ECO and finish stages (``read_constraints`` after each
 extraction) and ran both from run 20's clock ECO database at 4 threads. Before the repair the flow
 read setup at SS -11.4 ps (run 20: -4.4 ps), and after it +11.9 ps on the stricter reference, at
-``mir_tdata[171]``, with hold at FF +6.6 ps and 153,115 cells. The trial was not signed off and
-is not in the flow.
+``mir_tdata[171]``, with hold at FF +6.6 ps and 153,115 cells. The trial was not signed off here;
+the change went into the flow afterwards, and run 21 (runs/21) is that flow, signed off.
 
 The worst hold path at FF runs from ``g_bank[3].u_bank.entry_state[0][12]`` into its SRAM's write
 data (+6.4 ps), and at SS between scan neighbours in bank 6 (+9.3 ps). The worst port register is

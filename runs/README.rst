@@ -31,15 +31,16 @@ Run                          Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Over
 `18-release`_                sign-off       +10.5     0.0        +6.8       1          0       39,704     152,827
 `19-port-regions`_           finish         +11.4     0.0        +6.5       1          0       not read   150,689
 `20-clock-eco`_              sign-off       +10.9     0.0        +6.6       1          0       39,668     153,151
+`21-port-reference`_         sign-off       +11.9     0.0        +6.6       1          0       39,668     153,115
 ============================ ============== ========= ========== ========== ========== ======= ========== =========
 
 Synthesis slack is the synthesis tool's own timing of the netlist with ideal clocks and
 fan-out wire loads, before any repair, so it reads far worse than the placed figure. Hold at
 placement is read with ideal clocks and means little before the tree. Routed rows give the worst
-hold of both corners and the global route's overflow after its first route (runs 17 to 20:
+hold of both corners and the global route's overflow after its first route (runs 17 to 21:
 after its last, which the route check reads). Area at synthesis is
 the Liberty area, in which the SRAM macros count smaller than their LEF outlines; area after
-routing is the placer's design area (cells and macros, no fill), in run 20 the placed utilization
+routing is the placer's design area (cells and macros, no fill), in runs 20 and 21 the placed utilization
 of the design figures times the core area.
 
 .. _01-bank-count: 01-bank-count.rst
@@ -61,3 +62,4 @@ of the design figures times the core area.
 .. _18-release: 18-release.rst
 .. _19-port-regions: 19-port-regions.rst
 .. _20-clock-eco: 20-clock-eco.rst
+.. _21-port-reference: 21-port-reference.rst
