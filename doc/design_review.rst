@@ -103,7 +103,7 @@ of the protocol models are in the specification, "What the models decided".
        4,000-cell budget, and 2,400 wires meet at the south edge.
      - serious
      - Records are arbitrated within each quadrant and carried on one bus per quadrant.
-     - Run 01 (cells by unit). Run 20: the Primula-MSU bus plan, section "Hops" (``make
+     - Run 01 (cells by unit). Run 21: the Primula-MSU bus plan, section "Hops" (``make
        bus-plan``).
    * - DR-11
      - With only M1 rails under the logic and M8 parallel to them, each rail reached the grid
@@ -252,16 +252,21 @@ Routed bus plan
 The routed bus plan is its own generated document, the Primula-MSU bus plan, which ``make
 bus-plan`` writes from the routed database of the run it names. Its section "Hops" gives the width,
 layers, repeaters, hold cells, wire length and worst setup slack of every hop, and its section
-"Passing the keep-out" how each bus passes the keep-out. It covers DR-10 and DR-12 for run 20.
+"Passing the keep-out" how each bus passes the keep-out. It covers DR-10 and DR-12 for run 21.
 
-In run 20 one hop is longer than the planned 200 um between stations: the packet data's write to
-the copy-buffer SRAMs reaches 222.7 um and meets timing with 199.5 ps to spare, so no station was
-added. The tightest hops are the descriptor intake (10.9 ps), the mirror output to its ports
-(11.9 ps) and the packet data intake (12.9 ps), and in run 18 they were 10.5, 12.6 and 13.1 ps. In
+In run 21 one hop is longer than the planned 200 um between stations: the packet data's write to
+the copy-buffer SRAMs reaches 222.7 um and meets timing with 179.3 ps to spare, so no station was
+added. The tightest hops are the mirror output to its ports (11.9 ps), the record output to its
+ports (12.2 ps) and the descriptor intake (17.3 ps), with the packet data intake at 26.0 ps. Since
+run 21 the bus plan reads the port budgets after the extracted wires, as the flow's ECO and
+sign-off do (runs/21). In run 20, read before them, the tightest were the descriptor intake
+(10.9 ps), the mirror output (11.9 ps) and the packet data intake (12.9 ps), and in run 18 10.5,
+12.6 and 13.1 ps. In
 run 15 they were the descriptor intake (5.9 ps)
 and the packet data intake (16.4 ps), with the mirror output at 39.5 ps. All three count their port
 budgets from the registers' mean clock arrival. The packet data and mirror hops carry most of the
-hold cells (1,520 at the packet data intake, 598 into the macros and 1,214 at the mirror ports), as
+hold cells (1,477 at the packet data intake, 601 into the macros and 1,212 at the mirror ports in
+run 21), as
 DR-12 expected for paths into and out of the copy buffer.
 
 IR drop per rail
@@ -282,10 +287,11 @@ run 13, the same grid                               2.17%           1.86%
 run 15 (RTL after DR-16 and DR-17), the same grid   2.02%           1.83%
 run 18 (release 1.0), the same grid                 1.77%           1.88%
 run 20 (clock ECO stage), the same grid             1.75%           1.88%
+run 21 (port budgets after extraction), same grid   1.75%           1.88%
 ==================================================  ==============  ==============
 
 The limit is 3% (21 mV). Run 11's worst points are still at the copy-buffer column (15.3 mV on
 VDD beside the east register files, 12.8 mV on VSS at a macro clock buffer there); runs/11 gives
 the grid trials. Run 13 reads 15.2 mV on VDD and 13.0 mV on VSS, run 15 14.2 mV and 12.8 mV, run
-18 12.4 mV and 13.1 mV, and run 20 12.2 mV and 13.1 mV (the worst node voltages of the sign-off
+18 12.4 mV and 13.1 mV, and runs 20 and 21 12.2 mV and 13.1 mV (the worst node voltages of the sign-off
 run's ``ir`` output).

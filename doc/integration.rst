@@ -13,7 +13,7 @@ by cycle, is in the Primula-MSU interface specification. The hand-off views (GDS
 Liberty and SPEF for SS, TT and FF, netlist and SDC of both modes) come from ``make views``. The
 tables below are included from the Primula-MSU integration figures, which ``make
 integration-figures RUN=NN`` generates from the layout of run NN and the sign-off report on the
-same layout. Each table names its run, and the figures quoted in the text are those of run 20.
+same layout. Each table names its run, and the figures quoted in the text are those of run 21.
 
 Outline and keep-out
 --------------------
@@ -71,11 +71,11 @@ register, clock gate and SRAM.
 
 The port budgets below count from the mean arrival of the clock at the block's registers, not from
 the ``clk`` pin. The chip's tree should therefore treat ``clk`` as a sink with the block's mean
-insertion delay, and balance the neighbours' registers to that mean. For example, at SS in run 20
+insertion delay, and balance the neighbours' registers to that mean. For example, at SS in run 21
 the mean lies 428.7 ps after the pin. If a neighbour's registers see the clock edge at *T*, the
 block's pin should see it at *T* - 428.7 ps, and then a 260 ps input budget means that
 ``desc_data`` must be stable at the pin 260 ps after *T*. Every port register lies within 5% of
-the period (37.0 ps) of the mean, and run 20's worst lies 18.3 ps from it.
+the period (37.0 ps) of the mean, and run 21's worst lies 18.3 ps from it.
 
 Reset
 -----
@@ -148,7 +148,7 @@ cells.
 
 The 3% limit on static drop (21 mV at 0.7 V) is shared by the block and the chip, since their
 drops add. The sign-off run fed the block with ideal supplies at every M9 pin shape, so its drop is
-the block's share, and the rest is left for the chip's grid from the bumps to those pins. In run 20
+the block's share, and the rest is left for the chip's grid from the bumps to those pins. In run 21
 that leaves 8.8 mV on VDD and 7.9 mV on VSS. The worst nodes lie in the copy-buffer column at the
 east edge, where the register files draw the most current, so the chip's feed matters most over
 the east 50 um of the block. The power is the workload's, with the SRAMs at their estimated
@@ -220,10 +220,12 @@ every port       in scan shift (10 ns)                         2.0 ns        2.0
   section "Hops"), so each budget stands alone. ``verdict_valid`` has no ready, and the
   match-action stage must take a verdict in every cycle in which it is high.
 
-The bus plan also gives the setup slack that each port hop keeps inside the block. In run 20 the
-tightest are the descriptor intake (10.9 ps), the mirror output (11.9 ps) and the packet data
-intake (12.9 ps), as the flow times them. Sign-off reads the descriptor intake 3.5 ps worse
-(+7.4 ps), because it picks the reference register of the port budgets on its own wires.
+The bus plan also gives the setup slack that each port hop keeps inside the block. In run 21 the
+tightest are the mirror output (11.9 ps), the record output (12.2 ps) and the descriptor intake
+(17.3 ps), as the flow times them on its extracted wires. Sign-off picks the reference register
+of the port budgets on its own extraction, which chose another register nearest the mean, and
+reads every port path at SS above its worst internal path (+12.4 ps). The hand-off SDC names the
+flow's reference register.
 
 Hold in a flat chip run
 -----------------------
@@ -232,7 +234,7 @@ Hold in a flat chip run
    :start-after: .. begin timing
    :end-before: .. end timing
 
-The block's own sign-off leaves +6.4 ps of hold at FF in run 20. There the worst hold path at FF
+The block's own sign-off leaves +6.4 ps of hold at FF in run 21. There the worst hold path at FF
 runs from a bank register into its SRAM's write data, and the next ones are scan connections
 between neighbouring flops of the banks. A chip run that times the block flat should expect its
 hold at FF 4 to 6 ps worse than this, which leaves about 0.4 to 2.4 ps. The chip's run differs from the block's in the clock
@@ -251,5 +253,7 @@ Open points
   point (zero input slew, 4 fF on each output), and a top that uses them must apply the block's 5%
   cell derate and a propagated clock. A flat chip run with the netlist and the block's SPEF does
   not depend on them.
-* The block is signed off (record run of the sign-off command on run 20, SIGNOFF PASS), but its
-  setup at SS is +7.4 ps, on the ``desc_valid`` input path, short of the 10 ps aimed at.
+* The block is signed off (record run of the sign-off command on run 21, SIGNOFF PASS, setup at
+  SS +12.4 ps). The port budgets count from a register nearest the mean clock arrival, and the
+  flow (whose register the hand-off SDC names) and sign-off each pick it on their own extraction,
+  so they name different registers, and a port path's slack can differ by a few ps between them.

@@ -8,7 +8,7 @@ one with a 40-bit verdict exactly 12 cycles later. Flow state lives in ``NUM_BAN
 from the packet buffer into a 16 KB copy buffer, and a scheduler sends them to four rate-limited
 mirror sessions. Idle bank cycles age flows out, and flow records leave on an export stream. The
 block is one flat level in ASAP7 at 1.35 GHz. As built with eight banks it has 127,703 cells
-after synthesis, 153,151 after routing and 32 macros (run 20).
+after synthesis, 153,115 after routing and 32 macros (run 21).
 
 What is seen at the ports (formats, registers, outcomes) is in the Primula-MSU interface
 specification. This document explains how the block produces it, and derives the floorplan,
@@ -461,7 +461,7 @@ point of the tree, or sizes the buffer the gate drives, and moves a port registe
 than 20 ps from the mean onto a leaf nearer the mean behind the same gate, at most three to a leaf.
 Both work on estimated wires, and routing moved the bank groups 7 to 13 ps later than the estimate,
 so after the detailed route the tree is evened out once more on extracted wires and rerouted. In
-run 20 every gated group then lay within 9.0 ps of the ungated registers' mean at SS.
+run 21 every gated group then lay within 9.1 ps of the ungated registers' mean at SS.
 
 A bank's gate is open during reset and the init sweep, while aging is on, and while the bank holds
 an operation in B0 to B3, a write-buffer entry (the reserved one included) or a record in its slot.
@@ -495,15 +495,15 @@ Floorplan
 The outline is a 2:1 rectangle (width *W* = 2 *H*), long edges north and south, at 58% starting
 utilization. Utilization counts the cell area of the scan-inserted netlist plus the macro area over
 the whole core, before taps. The outline was frozen at RTL freeze from the netlist of the frozen
-RTL (see `RTL freeze`_). The table gives the block as built with eight banks, in run 20.
+RTL (see `RTL freeze`_). The table gives the block as built with eight banks, in run 21.
 
 ==========================  =========================================  ========================
-Item                        Derivation                                 Run 20
+Item                        Derivation                                 Run 21
 ==========================  =========================================  ========================
 banks *B*                   ``NUM_BANKS``, from the first synthesis    8
 cells after synthesis       synthesis at SS                            127,703
 registers                   every one a scan flop                      34,792
-cells after routing         with hold buffers, without taps and fill   153,151
+cells after routing         with hold buffers, without taps and fill   153,115
 macros                      *B* x 2 fakeram_256x64, 16 register files  32
 flow-state macros           *B* x 2 x 16.72 x 42.0 um                  11,236 um2
 copy-buffer macros          16 x 8.36 x 33.6 um                        4,494 um2

@@ -50,8 +50,9 @@ Before the repair the flow now reads setup at SS 11.4 ps short (run 20: 4.4 ps, 
 reference). The repair brought it to +11.9 ps, at the mirror output ``mir_tdata[171]``: its
 register's clock arrives at 454.9 ps, the path passes the port inverter, two hold cells and the
 port cell, and the output budget counts from ``g_bank[5].u_bank.entry_state[3][78]``. The clock
-tree is that of run 20 (ungated mean 427.6 ps at SS, gated groups -3.3 to +9.0 ps, skew 42.9 ps,
-SRAM clock pins +22.4 ps), since the clock ECO stage comes before the timing ECO.
+tree is that of run 20, since the clock ECO stage comes before the timing ECO: ungated mean
+427.6 ps at SS, gated groups -3.3 to +9.1 ps (run 20: +9.0 ps; the ECO's cell changes move the
+copy buffer's write group by a tenth), skew 42.9 ps, SRAM clock pins +22.4 ps.
 
 A first build of this flow at 4 threads, from run 20's clock ECO database, gave the same figures
 after the ECO.
