@@ -256,4 +256,8 @@ Open points
 * The block is signed off (record run of the sign-off command on run 21, SIGNOFF PASS, setup at
   SS +12.4 ps). The port budgets count from a register nearest the mean clock arrival, and the
   flow (whose register the hand-off SDC names) and sign-off each pick it on their own extraction,
-  so they name different registers, and a port path's slack can differ by a few ps between them.
+  so they name different registers, and an input path's slack can differ by a few ps between
+  them. For an output budget the flow's timing takes the reference register's early clock
+  arrival, with OCV, and sign-off its late one, so sign-off reads the block's output paths about
+  49 ps better than the flow, which repairs against its own reading. A chip run that times the
+  boundary flat sees neither budget but the real paths.

@@ -184,3 +184,44 @@ flow reads +10.9 ps, because the flow and sign-off pick different reference regi
 port budgets. The clock ECO stage also acts only where the routed setup is already short, since
 the router's clock repair takes back any step that makes a met check fail. Hold at FF is 0.5 ps
 lower than in release 1.0, which leaves about 0.4 to 2.4 ps in a flat chip run.
+
+Release 1.2
+-----------
+
+Release 1.2 is the layout of run 21, which is release 1.1's flow with the timing ECO, the finish
+stage and the hand-off SDC reading the port budgets again after each extraction (runs/21). The
+port budgets count from the register whose clock arrives nearest the mean, and the flow had picked
+it before its parasitics were loaded, so its ECO repaired against budgets that sign-off does not
+use. The committed views, ``reports/``, the bus plan, the integration figures and the picture are
+run 21's. ``make signoff SIGNOFF_FLAGS="--record -j 6"`` on commit 8f2fc86, from a clean checkout
+with an empty build folder, rebuilt the layout and the committed views and gave SIGNOFF PASS with
+29 checks passed and lock passed, and ``runs/signoff.csv`` now holds its figures.
+``signoff run signoff/primula.toml --release -j 6`` on the same build gave SIGNOFF PASS, 30
+checks passed and nothing pending (not applicable: frozen, antenna, levels, faults), with all 29
+figures within their tolerance of the record. It took 122 minutes, with a CI run beside it.
+
+===========================================  ==================  ==================  ==================
+Item (sign-off unless named)                 Aim or limit        Run 20 (1.1)        Run 21
+===========================================  ==================  ==================  ==================
+Setup, func, SS                              >= 0, aim +10 ps    +7.4 ps             +12.4 ps
+Setup, func, TT / FF                         >= 0                +98.9 / +140.8 ps   +113.1 / +148.3 ps
+Hold, FF, both modes                         >= 0, aim +5 ps     +6.4 ps             +6.4 ps
+Gated groups from the ungated mean, SS       aim within 10 ps    -3.3 to +9.0 ps     -3.3 to +9.1 ps
+(flow's clock report)
+Worst port register from the mean, SS        within 37.0 ps,     18.3 ps             18.3 ps
+                                             aim 15 ps inside
+Clock skew over the registers, SS            none                43.8 ps             43.9 ps
+Worst register clock slew, TT                at most 60 ps       41.5 ps             41.5 ps
+Static IR drop, VDD / VSS                    within 3%           1.75% / 1.88%       1.75% / 1.88%
+Cells after routing                          at most 170,000     153,151             153,115
+===========================================  ==================  ==================  ==================
+
+Run 21 closes the setup weakness of release 1.1: setup at SS is 2.4 ps above its 10 ps aim, and
+its worst path now lies inside the block, from ``u_key_hash.head_rule[16]`` into dispatch's
+product register. The flow and sign-off still name different reference registers, each nearest
+the mean arrival on its own extraction (the hand-off SDC names the flow's), so an
+input path's slack can differ by a few ps between them. For an output budget the flow's timing
+takes the reference register's early clock arrival and sign-off its late one, so sign-off reads
+output paths about 49 ps better (``mir_tdata[171]``: +61.2 ps against the flow's +11.9 ps). The
+flow repairs against its own, stricter reading. The clock tree, hold and the other weaknesses are
+those of release 1.1.

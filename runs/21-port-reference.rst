@@ -1,9 +1,9 @@
 21 Port budgets read on extracted wires
 =======================================
 
-Run 21 is the flow of commit afa0201 at 8 threads on the RTL of run 15. It is run 20 up to the
-clock ECO stage, bit for bit (same clock report, same cells before the timing ECO), and changes only
-when the timing ECO, the finish stage and the hand-off SDC read the constraints.
+Run 21 is the flow of commit afa0201 at 8 threads on the RTL of run 15. Its stages up to the
+clock ECO are run 20's, unchanged in their scripts and inputs, and it changes only when the timing
+ECO, the finish stage and the hand-off SDC read the constraints.
 
 Cause
 -----
@@ -62,11 +62,15 @@ Sign-off
 
 ``make signoff SIGNOFF_FLAGS="--record -j 6"`` on commit 8f2fc86 (the flow of afa0201 and the views
 that it built), from a clean checkout with an empty build folder, rebuilt the layout and the
-views (``final.def`` sha256 06c50487..., the same as the build that committed the views, whose
-rebuilt check passed 4 of 4) and ran ``signoff run signoff/primula.toml --record -j 6`` on them:
+views (``final.def`` sha256 06c50487...; sign-off's rebuilt check found the LEF and the three
+Liberty views equal to those committed from the first build, 4 of 4) and ran ``signoff run signoff/primula.toml --record -j 6`` on them:
 SIGNOFF PASS, 29 checks passed, lock passed, not applicable: frozen, antenna, levels, faults and
 record (the run wrote ``runs/signoff.csv``). The sign-off command took 131 minutes with a CI run
 beside it, and every project check after it passed (``make signoff: PASS``).
+``signoff run signoff/primula.toml --release -j 6`` then ran on the same build folder: SIGNOFF
+PASS, 30 checks passed, nothing pending (not applicable: frozen, antenna, levels, faults), and
+its record check found all 29 figures within their tolerance of the record. It took 122 minutes,
+with a CI run beside it.
 
 ==========================================  ==================  ==================
 Extracted, 5% OCV                           Run 20              Run 21
@@ -91,7 +95,14 @@ tree into ``u_dispatch.product_sum[20]``. The port paths at SS all lie above it,
 repair against the reference picked on extracted wires has reached sign-off's budgets too. The
 two still pick different registers: the flow ``g_bank[5].u_bank.entry_state[3][78]``, sign-off
 ``u_key_hash.skid[3][89]`` at SS (and other registers at TT and FF), each nearest the mean on
-its own extraction. The worst setup path at TT is the input path from ``pb_req_ready`` into
+its own extraction. The worst input path, from ``desc_valid`` into
+``u_desc_ingress.intake_data[158]``, reads +18.6 ps in sign-off, where the flow's bus plan reads
+the descriptor intake hop at +17.3 ps. The output paths differ more: the flow's timing takes the
+reference register's early clock arrival for an output budget, with the OCV derate and the
+pessimism removal (396.6 + 14.1 = 410.7 ps at SS), and sign-off's its late arrival (459.9 ps).
+A session with sign-off's database, parasitics and constraints read ``mir_tdata[171]``, the flow's
+worst path at +11.9 ps, at +61.2 ps, with the same data arrival (744.4 ps). The flow repairs
+against its own, stricter reading. The worst setup path at TT is the input path from ``pb_req_ready`` into
 ``u_copy_alloc.queued[3]`` (+113.1 ps).
 
 Hold is that of run 20: at FF +6.4 ps from ``g_bank[3].u_bank.entry_state[0][12]`` into its
