@@ -2,14 +2,25 @@
 
 include tools/tools.mk
 
-BUILD ?= build/primula
+# CONFIG=primula16 selects the 16-bank derivative: its design file, build folder and sign-off
+# configuration. The default is the eight-bank block.
+CONFIG ?= primula
+ifeq ($(CONFIG),primula16)
+DESIGN ?= design16.json
+NUM_BANKS ?= 16
+else ifneq ($(CONFIG),primula)
+$(error CONFIG must be primula or primula16)
+endif
+BUILD ?= build/$(CONFIG)
 DESIGN ?= design.json
 NUM_BANKS ?= 8
+SIGNOFF_CONFIG = signoff/$(CONFIG).toml
 PYTHON ?= python3
 SIGNOFF ?= signoff
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 RTL_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["files"]))')
+RTL_DEFINES = $(shell $(PYTHON) -c 'import json; print(" ".join("+define+" + d for d in json.load(open("$(DESIGN)")).get("defines") or []))')
 
 .PHONY: synth floorplan scan taps grid place cts groute droute clock_eco eco finish gds views handoff views-commit bus-plan \
     integration-figures ci-flow ci-route check-floorplan check-floorplan-selftest check-route check-route-selftest equiv \
@@ -82,7 +93,7 @@ $(BUILD)/finish.inputs: $(BUILD)/eco.odb flow/finish.tcl flow/settings.tcl scrip
 	$(call stage_inputs,$(PNR_VERSION))
 
 $(BUILD)/%.odb: $(BUILD)/%.inputs
-	BUILD_DIR=$(BUILD) $(PNR) -log $(BUILD)/$*.log flow/$*.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$*.log; exit 1; }
+	BUILD_DIR=$(BUILD) NUM_BANKS=$(NUM_BANKS) $(PNR) -log $(BUILD)/$*.log flow/$*.tcl > /dev/null 2>&1 || { tail -20 $(BUILD)/$*.log; exit 1; }
 
 $(BUILD)/place.def: $(BUILD)/place.odb
 	@test -s $@ || { echo "$@ is missing: remove $(BUILD)/place.odb and make place again"; exit 1; }
@@ -150,7 +161,7 @@ views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 # Layout figures that the integration notes include: outline, keep-out, pins, clock, scan and
 # supply, from the abstract and the reports of the layout built, and from the sign-off report on
 # the same final DEF. RUN names the run that built the layout.
-SIGNOFF_REPORT ?= build/signoff/primula/report.json
+SIGNOFF_REPORT ?= build/signoff/$(CONFIG)/report.json
 
 integration-figures: $(VIEWS)/primula.lef
 	@test -n "$(RUN)" || { echo "integration figures: FAIL, no run named (make integration-figures RUN=NN)"; exit 1; }
@@ -160,7 +171,7 @@ integration-figures: $(VIEWS)/primula.lef
 
 # Pictures are made from a finished build folder, reports also from the sign-off run on it, and
 # both name the run (make reports RUN=15 SIGNOFF_OUT=...). They never start the layout flow.
-SIGNOFF_OUT ?= build/signoff/primula
+SIGNOFF_OUT ?= build/signoff/$(CONFIG)
 REPORTS ?= reports
 REPORT_WORK ?= build/reports-work
 REPORT_JOBS ?= 4
@@ -225,7 +236,7 @@ ci-route:
 	status=$$?; echo "ci-route: $$(( ($$(date +%s) - start) / 60 )) minutes, exit $$status"; exit $$status
 
 ci-flow: $(BUILD)/place.def
-	$(SIGNOFF) run signoff/primula.toml --early $(BUILD)/place.def --out build/signoff-early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/place.def --out build/signoff-early$(subst primula,,$(CONFIG))
 	$(MAKE) check-floorplan
 
 # project checks outside the sign-off command

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Writes the testbench's stimulus and expected results into tests/cases/ (python3 model/make_cases.py)."""
+"""Writes the testbench's stimulus and expected results into tests/cases/ (python3 model/make_cases.py),
+or for the 16-bank derivative into tests/cases16/ (--banks 16 --out tests/cases16)."""
 
 import argparse
 import os
@@ -1490,7 +1491,7 @@ RUNS = [make_latency, make_workload, make_flows, make_hold, make_aging, make_exp
 def default_banks(root):
     top = os.path.join(root, "rtl", "primula.sv")
     if os.path.exists(top):
-        found = re.search(r"parameter\s+int\s+NUM_BANKS\s*=\s*(\d+)", open(top).read())
+        found = re.search(r"`define\s+PRIMULA_NUM_BANKS\s+(\d+)", open(top).read())
         if found:
             return int(found.group(1))
     return 16
@@ -1502,9 +1503,12 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--banks", type=int, choices=(8, 16),
                         help="NUM_BANKS of the design (default: the top's own default)")
-    NUM_BANKS = parser.parse_args().banks or default_banks(root)
-    print("cases for %d banks" % NUM_BANKS)
-    folder = os.path.join(root, "tests", "cases")
+    parser.add_argument("--out", default="tests/cases",
+                        help="folder for the case files, from the project's root (default: tests/cases)")
+    arguments = parser.parse_args()
+    NUM_BANKS = arguments.banks or default_banks(root)
+    print("cases for %d banks in %s" % (NUM_BANKS, arguments.out))
+    folder = os.path.join(root, arguments.out)
     os.makedirs(folder, exist_ok=True)
     for make in RUNS:
         case = make()

@@ -1,8 +1,14 @@
 // Primula-MSU top level
+
+// The 16-bank derivative defines PRIMULA_NUM_BANKS=16 in its design file.
+`ifndef PRIMULA_NUM_BANKS
+`define PRIMULA_NUM_BANKS 8
+`endif
+
 module primula
   import primula_pkg::*;
 #(
-  parameter int NUM_BANKS = 8
+  parameter int NUM_BANKS = `PRIMULA_NUM_BANKS
 ) (
   input  logic                  clk,
   input  logic                  rst_n,

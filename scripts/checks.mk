@@ -2,7 +2,7 @@
 
 include tools/checks.mk
 
-CHECK_BUILD = build/checks
+CHECK_BUILD = build/checks$(subst primula,,$(CONFIG))
 CHECK_TIMEOUT = timeout 1200
 
 KIT_MODEL_DIR = $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -12,6 +12,7 @@ MACRO_MODELS = macros/fakeram_256x64.sv macros/fakeregfile_128x64.sv
 
 BENCH_FILES = $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("$(DESIGN)"))["bench"]["files"]))')
 BENCH_TOP = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["top"])')
+BENCH_CASES = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["bench"]["data"][0])')
 PERIOD_NS = $(shell $(PYTHON) -c 'import json; print(json.load(open("$(DESIGN)"))["clocks"][0]["period_ns"])')
 
 FINAL_DEF ?= $(BUILD)/final.def
@@ -61,7 +62,7 @@ RESET_WORK ?= reset
 reset-check:
 	@test -n "$(KIT_SEQ_MODEL)" || { echo "reset check: FAIL, no cell models in $(KIT_MODEL_DIR)"; exit 1; }
 	@mkdir -p $(CHECK_BUILD)/$(RESET_WORK)
-	@$(CHECK_TIMEOUT) $(CHECK_SIM) --top reset_check_tb $(addprefix $(RESET_RTL_DIR)/,$(RTL_FILES)) \
+	@$(CHECK_TIMEOUT) $(CHECK_SIM) --top reset_check_tb $(RTL_DEFINES) $(addprefix $(RESET_RTL_DIR)/,$(RTL_FILES)) \
 	    $(MACRO_MODELS) $(KIT_SEQ_MODEL) scripts/reset_check_tb.sv \
 	    > $(CHECK_BUILD)/$(RESET_WORK)/sim.log 2>&1; status=$$?; \
 	    grep -E '^(unknown|RESET|FATAL)' $(CHECK_BUILD)/$(RESET_WORK)/sim.log; \
@@ -98,8 +99,8 @@ design-figures-selftest:
 latency-run:
 	@test -n "$(KIT_SEQ_MODEL)" || { echo "latency check: FAIL, no cell models in $(KIT_MODEL_DIR)"; exit 1; }
 	@mkdir -p $(CHECK_BUILD)/latency
-	@$(CHECK_TIMEOUT) $(ZERO_START_SIM) --top $(BENCH_TOP) $(RTL_FILES) $(MACRO_MODELS) $(KIT_SEQ_MODEL) $(BENCH_FILES) \
-	    +test=latency +period_ns=$(PERIOD_NS) > $(CHECK_BUILD)/latency/sim.log 2>&1; \
+	@$(CHECK_TIMEOUT) $(ZERO_START_SIM) --top $(BENCH_TOP) $(RTL_DEFINES) $(RTL_FILES) $(MACRO_MODELS) $(KIT_SEQ_MODEL) $(BENCH_FILES) \
+	    +test=latency +cases=$(BENCH_CASES) +period_ns=$(PERIOD_NS) > $(CHECK_BUILD)/latency/sim.log 2>&1; \
 	    echo "simulator exit $$?" >> $(CHECK_BUILD)/latency/sim.log
 
 latency-check: latency-run
@@ -240,7 +241,7 @@ signoff:
 	rm -rf $(BUILD)
 	$(MAKE) gds views
 	@failed=""; \
-	$(SIGNOFF) run signoff/primula.toml $(SIGNOFF_FLAGS) || failed=" signoff"; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || failed=" signoff"; \
 	for target in $(SIGNOFF_CHECKS); do \
 	    $(MAKE) --no-print-directory $$target || failed="$$failed $$target"; done; \
 	if [ -n "$$failed" ]; then echo "make signoff: FAILED:$$failed"; exit 1; fi; echo "make signoff: PASS"

@@ -126,6 +126,7 @@ module primula_tb;
 
   // run selection and clock
   string test_name;
+  string case_folder;
   real   period_ns;
   int    errors = 0;
   bit    loaded = 1'b0;
@@ -138,18 +139,19 @@ module primula_tb;
     int handle;
     if (!$value$plusargs("test=%s", test_name)) test_name = "latency";
     if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.7407;
+    if (!$value$plusargs("cases=%s", case_folder)) case_folder = "tests/cases";
     for (int i = 0; i < COMMANDS; i++) command_mem[i] = '0;
     for (int i = 0; i < RECORDS; i++) record_mem[i] = '1;
     foreach (key_mem[i]) key_mem[i] = '0;
-    handle = $fopen({"tests/cases/", test_name, ".cmd"}, "r");
+    handle = $fopen({case_folder, "/", test_name, ".cmd"}, "r");
     if (handle == 0) begin
       $display("BENCH FAIL");
-      $fatal(1, "no case files for run %s under tests/cases", test_name);
+      $fatal(1, "no case files for run %s under %s", test_name, case_folder);
     end
     $fclose(handle);
-    $readmemh({"tests/cases/", test_name, ".cmd"}, command_mem);
-    $readmemh({"tests/cases/", test_name, ".keys"}, key_mem);
-    $readmemh({"tests/cases/", test_name, ".rec"}, record_mem);
+    $readmemh({case_folder, "/", test_name, ".cmd"}, command_mem);
+    $readmemh({case_folder, "/", test_name, ".keys"}, key_mem);
+    $readmemh({case_folder, "/", test_name, ".rec"}, record_mem);
     $display("run %s, clock period %0.4f ns", test_name, period_ns);
     loaded = 1'b1;
     forever #(period_ns / 2.0) clk = ~clk;
@@ -673,16 +675,20 @@ module primula_tb;
 
   task automatic report_latency(input int banks);
     int largest;
+    int measured;
     largest = 0;
+    measured = 0;
     for (int b = 0; b < banks; b++) begin
       if (bank_latency[b] < 0) begin
         fail($sformatf("no uncontended verdict was measured for bank %0d", b));
       end else begin
         $display("bank %2d: verdict latency %0d cycles (%0d descriptors)", b, bank_latency[b], bank_samples[b]);
+        measured++;
         if (bank_latency[b] > largest) largest = bank_latency[b];
       end
     end
     $display("FIGURE verdict_latency_cycles %0d", largest);
+    $display("FIGURE latency_banks %0d", measured);
     if (largest > LATENCY_BOUND) fail($sformatf("verdict latency %0d is over the bound of %0d", largest, LATENCY_BOUND));
   endtask
 
