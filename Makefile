@@ -110,8 +110,8 @@ VIEWS ?= $(BUILD)/views
 VIEW_WORK = $(BUILD)/views_work
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func scan_shift
-VIEW_FILES = primula.gds primula.lef primula.v $(foreach mode,$(VIEW_MODES),primula_$(mode).sdc) \
-    $(foreach corner,$(VIEW_CORNERS),primula_$(corner).lib primula_$(corner).spef)
+VIEW_FILES = $(CONFIG).gds $(CONFIG).lef $(CONFIG).v $(foreach mode,$(VIEW_MODES),$(CONFIG)_$(mode).sdc) \
+    $(foreach corner,$(VIEW_CORNERS),$(CONFIG)_$(corner).lib $(CONFIG)_$(corner).spef)
 HANDOFF ?= build/handoff
 
 # The views name the script that wrote them in place of the writer's own stamp.
@@ -122,27 +122,27 @@ views: $(addprefix $(VIEWS)/,$(VIEW_FILES))
 $(BUILD)/final.spef: $(BUILD)/finish.odb
 	@test -s $@ || { echo "$@ is missing: remove $(BUILD)/finish.odb and make finish again"; exit 1; }
 
-$(VIEWS)/primula.gds: $(BUILD)/final.gds
+$(VIEWS)/$(CONFIG).gds: $(BUILD)/final.gds
 	@mkdir -p $(@D)
 	cp $< $@
 
 # The kit has one set of extraction rules, so every corner gets the finish stage's extraction.
-$(VIEWS)/primula_%.spef: $(BUILD)/final.spef
+$(VIEWS)/$(CONFIG)_%.spef: $(BUILD)/final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS)/primula.lef $(VIEWS)/primula.v $(foreach mode,$(VIEW_MODES),$(VIEWS)/primula_$(mode).sdc) &: \
+$(VIEWS)/$(CONFIG).lef $(VIEWS)/$(CONFIG).v $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(CONFIG)_$(mode).sdc) &: \
     $(BUILD)/finish.odb $(BUILD)/final.spef flow/views.tcl flow/settings.tcl constraints/func.sdc constraints/scan_shift.sdc scripts/lef_keepout.py
 	@mkdir -p $(VIEWS) $(VIEW_WORK)
-	BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW=abstract $(PNR) -log $(VIEW_WORK)/abstract.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
-	$(VIEW_STAMP) $(VIEWS)/primula.lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/primula_$(mode).sdc)
-	$(PYTHON) scripts/lef_keepout.py --lef $(VIEWS)/primula.lef --settings flow/settings.tcl
+	BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_NAME=$(CONFIG) VIEW=abstract $(PNR) -log $(VIEW_WORK)/abstract.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEW_WORK)/abstract.log; exit 1; }
+	$(VIEW_STAMP) $(VIEWS)/$(CONFIG).lef $(foreach mode,$(VIEW_MODES),$(VIEWS)/$(CONFIG)_$(mode).sdc)
+	$(PYTHON) scripts/lef_keepout.py --lef $(VIEWS)/$(CONFIG).lef --settings flow/settings.tcl
 
-$(VIEWS)/primula_%.lib $(VIEW_WORK)/block_%.txt &: $(VIEWS)/primula_%.spef $(BUILD)/finish.odb flow/views.tcl flow/settings.tcl \
+$(VIEWS)/$(CONFIG)_%.lib $(VIEW_WORK)/block_%.txt &: $(VIEWS)/$(CONFIG)_%.spef $(BUILD)/finish.odb flow/views.tcl flow/settings.tcl \
     scripts/port_arcs.tcl constraints/func.sdc
 	@mkdir -p $(VIEWS) $(VIEW_WORK)
-	BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW=$* $(PNR) -log $(VIEW_WORK)/$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEW_WORK)/$*.log; exit 1; }
-	$(VIEW_STAMP) $(VIEWS)/primula_$*.lib
+	BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEWS) VIEW_WORK=$(VIEW_WORK) VIEW_NAME=$(CONFIG) VIEW=$* $(PNR) -log $(VIEW_WORK)/$*.log flow/views.tcl > /dev/null 2>&1 || { tail -20 $(VIEW_WORK)/$*.log; exit 1; }
+	$(VIEW_STAMP) $(VIEWS)/$(CONFIG)_$*.lib
 
 # views for chip integration, with the size and sha256 of each file
 handoff: views
@@ -152,7 +152,7 @@ handoff: views
 	$(PYTHON) scripts/handoff_manifest.py --folder $(HANDOFF) --files $(VIEW_FILES)
 
 # committed copies of the LEF abstract and the Liberty views, which sign-off compares with a rebuild
-COMMITTED_VIEWS = primula.lef $(foreach corner,$(VIEW_CORNERS),primula_$(corner).lib)
+COMMITTED_VIEWS = $(CONFIG).lef $(foreach corner,$(VIEW_CORNERS),$(CONFIG)_$(corner).lib)
 
 views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 	@mkdir -p views
@@ -163,9 +163,9 @@ views-commit: $(addprefix $(VIEWS)/,$(COMMITTED_VIEWS))
 # the same final DEF. RUN names the run that built the layout.
 SIGNOFF_REPORT ?= build/signoff/$(CONFIG)/report.json
 
-integration-figures: $(VIEWS)/primula.lef
+integration-figures: $(VIEWS)/$(CONFIG).lef
 	@test -n "$(RUN)" || { echo "integration figures: FAIL, no run named (make integration-figures RUN=NN)"; exit 1; }
-	$(PYTHON) scripts/integration_figures.py --run $(RUN) --lef $(VIEWS)/primula.lef --def $(BUILD)/final.def \
+	$(PYTHON) scripts/integration_figures.py --run $(RUN) --lef $(VIEWS)/$(CONFIG).lef --def $(BUILD)/final.def \
 	    --settings flow/settings.tcl --clock $(BUILD)/reports/final_clock.txt --chains $(BUILD)/scan_chains.txt \
 	    --signoff $(SIGNOFF_REPORT) --out doc/integration_figures.rst
 

@@ -6,6 +6,7 @@ set build_dir $::env(BUILD_DIR)
 set view_dir $::env(VIEW_DIR)
 set work_dir $::env(VIEW_WORK)
 set view $::env(VIEW)
+set view_name [expr {[info exists ::env(VIEW_NAME)] ? $::env(VIEW_NAME) : "primula"}]
 if {$view ni {abstract ss tt ff}} { error "VIEW must be abstract, ss, tt or ff, not '$view'" }
 
 read_db $build_dir/finish.odb
@@ -13,7 +14,7 @@ set ::clock_tree_built 1
 
 if {$view eq "abstract"} {
     # abstract with the pins as placed, the supply straps and the obstructions
-    write_abstract_lef $view_dir/primula.lef
+    write_abstract_lef $view_dir/$view_name.lef
 
     # netlist without taps and fill
     set physical_cells {}
@@ -22,7 +23,7 @@ if {$view eq "abstract"} {
             if {[regexp {^(TAPCELL|FILLER)} [$master getName]]} { lappend physical_cells [$master getName] }
         }
     }
-    write_verilog -remove_cells $physical_cells $view_dir/primula.v
+    write_verilog -remove_cells $physical_cells $view_dir/$view_name.v
 
     # constraints of both modes, port budgets resolved against the routed tree on its extracted
     # wires, so that the reference register is the one the finish stage and sign-off pick
@@ -30,7 +31,7 @@ if {$view eq "abstract"} {
     read_spef $build_dir/final.spef
     read_constraints
     foreach mode {func scan_shift} {
-        write_sdc -mode $mode $view_dir/primula_$mode.sdc
+        write_sdc -mode $mode $view_dir/${view_name}_$mode.sdc
     }
 } else {
     # Each corner gets a session of its own. With several loaded, the fast model would take the
@@ -38,7 +39,7 @@ if {$view eq "abstract"} {
     set libs [dict get [list ss $slow_libs tt $typical_libs ff $fast_libs] $view]
     foreach lib $libs { read_liberty $lib }
     source $platform_dir/setRC.tcl
-    read_spef $view_dir/primula_$view.spef
+    read_spef $view_dir/${view_name}_$view.spef
 
     # The model is written from a copy of the constraints without set_driving_cell, because the
     # model writer counts the clock port's driver into every arc.
@@ -69,7 +70,7 @@ if {$view eq "abstract"} {
     # timing model
     report_worst_slack -max -digits 1
     report_worst_slack -min -digits 1
-    write_timing_model -library_name primula_$view $view_dir/primula_$view.lib
+    write_timing_model -library_name ${view_name}_$view $view_dir/${view_name}_$view.lib
 
     # the block's own arcs at the probe ports, for the read-back check
     write_port_arcs $view_probe_ports $work_dir/block_$view.txt

@@ -136,10 +136,10 @@ VIEW_CHECK = $(CHECK_BUILD)/views
 VIEW_TOLERANCE_PS = 1.0
 
 check-views-pins:
-	$(PYTHON) scripts/check_views.py pins --lef $(VIEWS)/primula.lef --def $(FINAL_DEF)
+	$(PYTHON) scripts/check_views.py pins --lef $(VIEWS)/$(CONFIG).lef --def $(FINAL_DEF)
 
 check-views-pins-selftest:
-	$(PYTHON) scripts/check_views.py pins --selftest --lef $(VIEWS)/primula.lef --def $(FINAL_DEF)
+	$(PYTHON) scripts/check_views.py pins --selftest --lef $(VIEWS)/$(CONFIG).lef --def $(FINAL_DEF)
 
 # Words: Liberty view, figures file, log. The session's own errors go to the log.
 define view_readback
@@ -149,10 +149,10 @@ endef
 
 check-views-liberty:
 	@mkdir -p $(VIEW_CHECK)
-	$(PYTHON) scripts/check_views.py wrapper --netlist $(VIEWS)/primula.v --out $(VIEW_CHECK)/wrapper.v
+	$(PYTHON) scripts/check_views.py wrapper --netlist $(VIEWS)/$(CONFIG).v --out $(VIEW_CHECK)/wrapper.v
 	@failed=""; for corner in $(VIEW_CORNERS); do \
 	    rm -f $(VIEW_CHECK)/view_$$corner.txt; \
-	    if ! $(call view_readback,$(VIEWS)/primula_$$corner.lib,$(VIEW_CHECK)/view_$$corner.txt,$(VIEW_CHECK)/readback_$$corner.log); then \
+	    if ! $(call view_readback,$(VIEWS)/$(CONFIG)_$$corner.lib,$(VIEW_CHECK)/view_$$corner.txt,$(VIEW_CHECK)/readback_$$corner.log); then \
 	        tail -5 $(VIEW_CHECK)/readback_$$corner.log; echo "liberty $$corner: FAIL, the read-back session stopped"; \
 	        failed="$$failed $$corner"; continue; fi; \
 	    $(PYTHON) scripts/check_views.py arcs --block $(VIEW_WORK)/block_$$corner.txt \
@@ -164,8 +164,8 @@ check-views-liberty:
 # of verdict_valid raised by 2 ps, and passes only when both ports fail.
 check-views-liberty-selftest:
 	@mkdir -p $(VIEW_CHECK)
-	$(PYTHON) scripts/check_views.py wrapper --netlist $(VIEWS)/primula.v --out $(VIEW_CHECK)/wrapper.v
-	$(PYTHON) scripts/check_views.py shift --lib $(VIEWS)/primula_ss.lib --out $(VIEW_CHECK)/shifted_ss.lib \
+	$(PYTHON) scripts/check_views.py wrapper --netlist $(VIEWS)/$(CONFIG).v --out $(VIEW_CHECK)/wrapper.v
+	$(PYTHON) scripts/check_views.py shift --lib $(VIEWS)/$(CONFIG)_ss.lib --out $(VIEW_CHECK)/shifted_ss.lib \
 	    --shift desc_valid:-2 verdict_valid:2
 	@$(call view_readback,$(VIEW_CHECK)/shifted_ss.lib,$(VIEW_CHECK)/shifted_ss.txt,$(VIEW_CHECK)/readback_shifted.log) || \
 	    { tail -5 $(VIEW_CHECK)/readback_shifted.log; echo "liberty self-test: FAIL, the read-back session stopped"; exit 1; }
@@ -181,9 +181,9 @@ check-views-liberty-selftest:
 # lines are stripped, here a set_drive added to a copy of the functional constraints.
 check-views-clock-selftest:
 	@rm -rf $(VIEW_CHECK)/clock && mkdir -p $(VIEW_CHECK)/clock/views $(VIEW_CHECK)/clock/work
-	@ln -s $(abspath $(VIEWS)/primula_ss.spef) $(VIEW_CHECK)/clock/views/primula_ss.spef
+	@ln -s $(abspath $(VIEWS)/$(CONFIG)_ss.spef) $(VIEW_CHECK)/clock/views/$(CONFIG)_ss.spef
 	@{ cat constraints/func.sdc; echo 'set_drive 0.1 [get_ports clk]'; } > $(VIEW_CHECK)/clock/func_driven.sdc
-	@if BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEW_CHECK)/clock/views VIEW_WORK=$(VIEW_CHECK)/clock/work VIEW=ss \
+	@if BUILD_DIR=$(BUILD) VIEW_DIR=$(VIEW_CHECK)/clock/views VIEW_WORK=$(VIEW_CHECK)/clock/work VIEW_NAME=$(CONFIG) VIEW=ss \
 	    VIEW_SDC=$(VIEW_CHECK)/clock/func_driven.sdc $(PNR) -log $(VIEW_CHECK)/clock/ss.log flow/views.tcl > /dev/null 2>&1; then \
 	    echo "clock driver self-test: FAIL, the session wrote a view with a driven clock port"; exit 1; fi
 	@grep -h 'the clock port still has a driver' $(VIEW_CHECK)/clock/ss.log || \
@@ -191,10 +191,10 @@ check-views-clock-selftest:
 	@echo "clock driver self-test: PASS (the driven clock port was found)"
 
 check-views-netlist:
-	$(EQUIV_RUN) --netlist $(VIEWS)/primula.v --work equiv-views $(BUILD) $(RTL_FILES)
+	$(EQUIV_RUN) --netlist $(VIEWS)/$(CONFIG).v --work equiv-views $(BUILD) $(RTL_FILES)
 
 check-views-netlist-selftest:
-	$(EQUIV_RUN) --selftest --job route --netlist $(VIEWS)/primula.v --work equiv-views $(BUILD) $(RTL_FILES)
+	$(EQUIV_RUN) --selftest --job route --netlist $(VIEWS)/$(CONFIG).v --work equiv-views $(BUILD) $(RTL_FILES)
 
 VIEW_CHECKS = check-views-pins check-views-liberty check-views-netlist
 VIEW_SELFTESTS = check-views-pins-selftest check-views-liberty-selftest check-views-clock-selftest \
