@@ -36,8 +36,24 @@ foreach inst [$block getInsts] {
     }
 }
 
+# flow-state banks
+set bank_macros {}
+foreach inst [$block getInsts] {
+    if {[regexp {^g_bank\[(\d+)\]\.u_bank\.u_ram_(lo|hi)\.u_macro$} [plain_name $inst] -> bank half]} {
+        dict set bank_macros $bank $half $inst
+    }
+}
+set bank_count [dict size $bank_macros]
+dict for {bank halves} $bank_macros {
+    if {[dict size $halves] != 2} { error "bank $bank has only RAM_[dict keys $halves] in the netlist" }
+}
+if {$bank_count != 8 && $bank_count != 16} { error "the netlist has $bank_count banks" }
+if {[info exists ::env(NUM_BANKS)] && $::env(NUM_BANKS) != $bank_count} {
+    error "the netlist has $bank_count banks, but NUM_BANKS is $::env(NUM_BANKS)"
+}
+
 # outline
-lassign $die_size die_width die_height
+lassign [set die_size_$bank_count] die_width die_height
 set core_width [expr {$die_width - 2.0 * $core_margin}]
 set core_height [expr {$die_height - 2.0 * $core_margin}]
 initialize_floorplan -site $site_name \
@@ -55,22 +71,11 @@ puts [format "utilization: cells %.1f um2 (scan flops counted), macros %.1f um2,
     $cell_area $macro_area [expr {$core_width * $core_height}] \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 
-# flow-state banks
+# bank tiles
 # Each tile holds RAM_lo mirrored and RAM_hi upright, so both pin edges face the channel between them.
 # place_macro moves a macro by up to half an M4 pitch to put its pins on tracks, so the rows
 # are aimed that far inside the core to stay flush without crossing its edge.
 set snap_allowance [expr {[um [[$tech findLayer M4] getPitch]] / 2.0}]
-set bank_macros {}
-foreach inst [$block getInsts] {
-    if {[regexp {^g_bank\[(\d+)\]\.u_bank\.u_ram_(lo|hi)\.u_macro$} [plain_name $inst] -> bank half]} {
-        dict set bank_macros $bank $half $inst
-    }
-}
-set bank_count [dict size $bank_macros]
-dict for {bank halves} $bank_macros {
-    if {[dict size $halves] != 2} { error "bank $bank has only RAM_[dict keys $halves] in the netlist" }
-}
-if {$bank_count != 8 && $bank_count != 16} { error "the netlist has $bank_count banks" }
 set ram_master [[dict get $bank_macros 0 lo] getMaster]
 set ram_width [um [$ram_master getWidth]]
 set ram_height [um [$ram_master getHeight]]
@@ -170,12 +175,15 @@ create_blockage -region [list $keepout_left $keepout_bottom $keepout_right $keep
 create_blockage -region [list [expr {$keepout_left - $keepout_halo}] [expr {$keepout_bottom - $keepout_halo}] \
     [expr {$keepout_right + $keepout_halo}] [expr {$keepout_top + $keepout_halo}]] -soft
 
-# Routes from the middle band to the western banks turn round the keep-out's west corners through
-# the corners of the fences of banks 2 and 6. Global placement leaves a 12 um band below and above
-# the halo there empty as well (global route overflow 5 tracks in run 17, 1 in run 18).
-foreach {bottom top} [list [expr {$keepout_bottom - $keepout_halo - 12.0}] [expr {$keepout_bottom - $keepout_halo}] \
-    [expr {$keepout_top + $keepout_halo}] [expr {$keepout_top + $keepout_halo + 12.0}]] {
-    create_blockage -region [list [expr {$keepout_left - 5.0}] $bottom [expr {$keepout_left + 6.0}] $top] -soft
+# At eight banks, routes from the middle band to the western banks turn round the keep-out's west
+# corners through the corners of the fences of banks 2 and 6. Global placement leaves a 12 um band
+# below and above the halo there empty as well (global route overflow 5 tracks in run 17, 1 in
+# run 18). The 16-bank band is wide enough that its fences stop well short of the keep-out.
+if {$bank_count == 8} {
+    foreach {bottom top} [list [expr {$keepout_bottom - $keepout_halo - 12.0}] [expr {$keepout_bottom - $keepout_halo}] \
+        [expr {$keepout_top + $keepout_halo}] [expr {$keepout_top + $keepout_halo + 12.0}]] {
+        create_blockage -region [list [expr {$keepout_left - 5.0}] $bottom [expr {$keepout_left + 6.0}] $top] -soft
+    }
 }
 foreach layer_name $keepout_layers {
     odb::dbObstruction_create $block [$tech findLayer $layer_name] \
@@ -343,8 +351,14 @@ proc bus_ports {pattern} {
 }
 
 # West edge: descriptors below the middle of the band, verdicts above it, clear of both bank rows.
+# At 16 banks they also keep clear of the fences, which leave a wide band open between them, so
+# that the intake and verdict registers beside the pins need not go round the fences of banks 0 and 8.
 set band_bottom [expr {$core_bottom + $ram_height + 2.0}]
 set band_top [expr {$core_top - $ram_height - 2.0}]
+if {$bank_count == 16} {
+    set band_bottom [expr {[dict get $mouth_reach 0] + 2.0}]
+    set band_top [expr {[dict get $mouth_reach [expr {$bank_count / 2}]] - 2.0}]
+}
 set band_middle [expr {($band_bottom + $band_top) / 2.0}]
 set west_in [concat desc_valid desc_ready [bus_ports desc_data*]]
 set west_out [concat verdict_valid [bus_ports verdict_data*]]

@@ -44,8 +44,12 @@ set max_routing_layer M7
 set top_supply_layer M9
 
 # floorplan
-# outline frozen at RTL freeze (58% utilization of the frozen netlist, W = 2H)
-set die_size {358.56 179.28}
+# Each bank count has its own outline, picked by the bank count of the netlist. Its height is the
+# smallest whole number of rows at which cells and macros fill at most 58% of the core, with W = 2H.
+# Eight banks: the netlist of the frozen RTL. 16 banks: the first 16-bank synthesis, 35,615.5 um2
+# of cells as scan flops and 26,966.0 um2 of macros (57.90%).
+set die_size_8 {358.56 179.28}
+set die_size_16 {468.18 234.09}
 set target_utilization 0.58
 set core_margin 1.08
 set bank_channel_width 9.0

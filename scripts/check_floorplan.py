@@ -146,17 +146,22 @@ def check(def_path, netlist_path, settings_path):
     die_width, die_height = die_right - die_left, die_top - die_bottom
     components = design["components"]
 
+    # The bank count picks the frozen outline.
+    macros = {name: c for name, c in components.items() if classes.get(c["master"], "").startswith("BLOCK")}
+    bank_pattern = re.compile(r"g_bank\[(\d+)\]\.u_bank\.u_ram_(lo|hi)\.u_macro$")
+    banks = sorted({int(bank_pattern.match(n).group(1)) for n in macros if bank_pattern.match(n)})
+
     # outline and utilization
-    frozen = [float(v) for v in settings["die_size"]]
-    report.figure("outline", "die %.3f x %.3f um, ratio %.4f, frozen %.2f x %.2f um" % (
-        die_width, die_height, die_width / die_height, frozen[0], frozen[1]),
-        abs(die_width - frozen[0]) < 0.001 and abs(die_height - frozen[1]) < 0.001)
+    frozen = [float(v) for v in settings.get("die_size_%d" % len(banks), [])]
+    report.figure("outline", "die %.3f x %.3f um, ratio %.4f, frozen for %d banks %s" % (
+        die_width, die_height, die_width / die_height, len(banks),
+        "%.2f x %.2f um" % tuple(frozen) if len(frozen) == 2 else "nowhere in the settings"),
+        len(frozen) == 2 and abs(die_width - frozen[0]) < 0.001 and abs(die_height - frozen[1]) < 0.001)
     rows = design["rows"]
     row_height = float(settings["row_height"][0])
     core = (min(r[0] for r in rows) / dbu, min(r[1] for r in rows) / dbu,
             max(r[2] for r in rows) / dbu, max(r[3] for r in rows) / dbu + row_height)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
-    macros = {name: c for name, c in components.items() if classes.get(c["master"], "").startswith("BLOCK")}
     macro_area = sum(sizes[c["master"]][0] * sizes[c["master"]][1] for c in macros.values())
     cell_area, cell_count = netlist_area(netlist_path, {m: s for m, s in sizes.items() if not classes.get(m, "").startswith("BLOCK")})
     target = 100.0 * float(settings["target_utilization"][0])
@@ -201,9 +206,7 @@ def check(def_path, netlist_path, settings_path):
 
     # macros
     bad = []
-    bank_pattern = re.compile(r"g_bank\[(\d+)\]\.u_bank\.u_ram_(lo|hi)\.u_macro$")
     copy_pattern = re.compile(r"u_copy_buffer\.g_ram\[(\d+)\]\.u_ram\.u_macro$")
-    banks = sorted({int(bank_pattern.match(n).group(1)) for n in macros if bank_pattern.match(n)})
     for name, macro in sorted(macros.items()):
         box = cell_box(macro, sizes, dbu)
         bank = bank_pattern.match(name)
