@@ -396,6 +396,162 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         [expr {$strip_left + 0.25 * $strip_width}] [expr {$strip_left + 0.75 * $strip_width}] {M7}
 }
 
+# bus stations
+# At 16 banks each quadrant's stations are fenced where the wire on either side of them is about
+# equally long. Left to the placer they gather at the hub, and the hop to the far banks carries
+# all of its length after them. The dispatch root is fenced as well, since the stations' centroid
+# falls in the keep-out and would push the root to whichever side of it the placement draw gives.
+proc snap_down {value origin step} { expr {$origin + floor(($value - $origin) / $step + 1e-6) * $step} }
+proc snap_up {value origin step} { expr {$origin + ceil(($value - $origin) / $step - 1e-6) * $step} }
+
+proc distance {from to} {
+    expr {abs([lindex $from 0] - [lindex $to 0]) + abs([lindex $from 1] - [lindex $to 1])}
+}
+
+proc box_center {box} {
+    lassign $box x1 y1 x2 y2
+    list [expr {($x1 + $x2) / 2.0}] [expr {($y1 + $y2) / 2.0}]
+}
+
+# x on the line at height y where a point is as far from one end as from the other
+proc balance_x {from to y} {
+    lassign $from x1 y1
+    lassign $to x2 y2
+    set x [expr {($x1 + $x2) / 2.0 + ($x2 >= $x1 ? 1.0 : -1.0) * (abs($y - $y2) - abs($y - $y1)) / 2.0}]
+    expr {min(max($x, min($x1, $x2)), max($x1, $x2))}
+}
+
+# cells whose names match one of the patterns, and their area as scan flops
+proc pattern_cells {name patterns} {
+    set members {}
+    set area 0.0
+    foreach inst [$::block getInsts] {
+        set inst_name [plain_name $inst]
+        foreach pattern $patterns {
+            if {[string match $pattern $inst_name]} {
+                lappend members $inst
+                set area [expr {$area + [scan_area $inst]}]
+                break
+            }
+        }
+    }
+    if {![llength $members]} { error "$name has no cells named $patterns" }
+    list $members $area
+}
+
+# A square of whole rows and sites that holds the area at the fence density.
+proc fence_size {area} {
+    global fence_density row_height site_width
+    set height [expr {ceil(sqrt($area / $fence_density) / $row_height) * $row_height}]
+    set width [expr {ceil($area / $fence_density / $height / $site_width) * $site_width}]
+    list $width $height
+}
+
+proc fence_cells {name box members area} {
+    global block core_left core_bottom core_right core_top fenced_boxes keepout_halo_box
+    lassign $box x1 y1 x2 y2
+    if {$x1 < $core_left || $y1 < $core_bottom || $x2 > $core_right || $y2 > $core_top} {
+        error [format "%s at %.2f %.2f %.2f %.2f leaves the core" $name {*}$box]
+    }
+    foreach other [concat [list $keepout_halo_box] [dict values $fenced_boxes]] {
+        if {[box_minus $box $other] ne [list $box]} {
+            error [format "%s at %.2f %.2f %.2f %.2f meets the keep-out or another fence" $name {*}$box]
+        }
+    }
+    dict set fenced_boxes $name $box
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box {dbu $value}]
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members { $group addInst $inst }
+    puts [format "fence %s: %d cells, %.1f um2 in %.2f %.2f %.2f %.2f" $name [llength $members] $area {*}$box]
+}
+
+# A station stands in the band just off its quadrant's fences, centred on x. One that meets a
+# fence placed before it moves east past it.
+proc fence_station {name patterns center_x y side} {
+    global site_width core_left core_bottom row_height fenced_boxes
+    lassign [pattern_cells $name $patterns] members area
+    lassign [fence_size $area] width height
+    set x1 [snap_down [expr {$center_x - $width / 2.0}] $core_left $site_width]
+    if {$side eq "south"} {
+        set y1 [snap_up $y $core_bottom $row_height]
+    } else {
+        set y1 [expr {[snap_down $y $core_bottom $row_height] - $height}]
+    }
+    set box [list $x1 $y1 [expr {$x1 + $width}] [expr {$y1 + $height}]]
+    dict for {other other_box} $fenced_boxes {
+        if {[box_minus $box $other_box] ne [list $box]} {
+            set x1 [expr {[lindex $other_box 2] + $site_width}]
+            set box [list $x1 $y1 [expr {$x1 + $width}] [expr {$y1 + $height}]]
+            puts "station $name moves east of $other"
+        }
+    }
+    fence_cells $name $box $members $area
+}
+
+if {$bank_count == 16} {
+    set site_width [um [[[lindex [$block getRows] 0] getSite] getWidth]]
+    set fenced_boxes {}
+    set keepout_halo_box [list [expr {$keepout_left - $keepout_halo}] [expr {$keepout_bottom - $keepout_halo}] \
+        [expr {$keepout_right + $keepout_halo}] [expr {$keepout_top + $keepout_halo}]]
+
+    # Each bank is reached at the middle of its fence's mouth.
+    set mouths {}
+    dict for {bank tile} $bank_tiles {
+        dict set mouths $bank [list [expr {[lindex $tile 0] + $ram_width + $bank_channel_width / 2.0}] [dict get $mouth_reach $bank]]
+    }
+
+    # dispatch root
+    # The hub of the dispatch and return trees belongs at the banks' centroid. That lies in the
+    # keep-out, so the root's registers stand against the keep-out's east side, toward the copy
+    # buffer and the record pins.
+    set hub_x [expr {[tcl::mathop::+ {*}[lmap point [dict values $mouths] {lindex $point 0}]] / $bank_count}]
+    set hub_y [expr {[tcl::mathop::+ {*}[lmap point [dict values $mouths] {lindex $point 1}]] / $bank_count}]
+    lassign [pattern_cells dispatch_root {u_dispatch.issue_* u_dispatch.product_* u_dispatch.random* u_dispatch.occupancy* \
+        u_dispatch.entered* u_dispatch.in_flight* u_dispatch.credits_used*}] members area
+    lassign [fence_size $area] width height
+    if {[box_minus [list $hub_x $hub_y $hub_x $hub_y] $keepout_halo_box] eq {}} {
+        set x1 [snap_up [lindex $keepout_halo_box 2] $core_left $site_width]
+    } else {
+        set x1 [snap_down [expr {$hub_x - $width / 2.0}] $core_left $site_width]
+    }
+    set y1 [snap_down [expr {$hub_y - $height / 2.0}] $core_bottom $row_height]
+    fence_cells dispatch_root [list $x1 $y1 [expr {$x1 + $width}] [expr {$y1 + $height}]] $members $area
+    set hub [box_center [dict get $fenced_boxes dispatch_root]]
+
+    # Records leave the band's south edge toward the middle of the record pins.
+    set record_end [list [expr {($north_start + $die_width) / 2.0}] [dict get $mouth_reach 0]]
+    puts [format "stations: hub at %.2f %.2f, records leave at %.2f %.2f" {*}$hub {*}$record_end]
+
+    # Command, time base and return stations sit between the hub and the quadrant's bank farthest
+    # from it, the record station between the record pins and the bank farthest from them.
+    for {set quadrant 0} {$quadrant < $bank_count / 4} {incr quadrant} {
+        set banks [list [expr {4 * $quadrant}] [expr {4 * $quadrant + 1}] [expr {4 * $quadrant + 2}] [expr {4 * $quadrant + 3}]]
+        set south [expr {[lindex $banks 0] < $bank_count / 2}]
+        set reaches [lmap bank $banks {dict get $mouth_reach $bank}]
+        if {$south} {
+            set y [expr {[tcl::mathfunc::max {*}$reaches] + $station_gap}]
+        } else {
+            set y [expr {[tcl::mathfunc::min {*}$reaches] - $station_gap}]
+        }
+        set side [expr {$south ? "south" : "north"}]
+
+        set far [lindex [lsort -real -decreasing -index 0 [lmap bank $banks {list [distance $hub [dict get $mouths $bank]] $bank}]] 0 1]
+        fence_station station_q$quadrant [list u_dispatch.g_quadrant\\\[$quadrant\\\].u_cmd_station.* \
+            u_config_regs.g_quadrant\\\[$quadrant\\\].u_time_station.* u_verdict_merge.g_quadrant\\\[$quadrant\\\].u_return_station.*] \
+            [balance_x $hub [dict get $mouths $far] $y] $y $side
+
+        set far [lindex [lsort -real -decreasing -index 0 [lmap bank $banks {list [distance $record_end [dict get $mouths $bank]] $bank}]] 0 1]
+        fence_station record_station_q$quadrant [list u_record_export.g_quadrant\\\[$quadrant\\\].u_record_station.*] \
+            [balance_x [dict get $mouths $far] $record_end $y] $y $side
+    }
+
+    # The verdict station stands halfway between the hub and the verdict pins.
+    set verdict_point [list $core_left [expr {($band_middle + 6.0 + $band_top) / 2.0}]]
+    set y [expr {([lindex $hub 1] + [lindex $verdict_point 1]) / 2.0}]
+    fence_station verdict_station [list u_verdict_merge.u_verdict_station.*] [balance_x $hub $verdict_point $y] $y south
+}
+
 set unplaced {}
 foreach bterm [$block getBTerms] {
     if {![llength [$bterm getBPins]]} { lappend unplaced [$bterm getName] }

@@ -63,6 +63,7 @@ set fence_density 0.73
 set fence_least_area 800.0
 set fence_least_gap 4.0
 set column_pin_reach 10.0
+set station_gap 4.0
 
 # scan
 set scan_chain_count 16

@@ -58,6 +58,7 @@ class Floorplan:
         self.die = None
         self.macros = []
         self.fences = {}
+        self.unit_fences = {}
         self.keepout = None
         units = None
         section = None
@@ -145,17 +146,22 @@ class Floorplan:
                 raise FloorplanError("macro %s belongs to no bank or copy-buffer pair" % name)
         elif section == "REGIONS" and words[0] == "-":
             bank = re.match(r"bank_(\d+)$", words[1])
-            if not bank:
-                raise FloorplanError("region %s is not a bank fence" % words[1])
+            unit = re.match(r"((record_)?station_q\d+|verdict_station|dispatch_root)$", words[1])
+            if not bank and not unit:
+                raise FloorplanError("region %s is no fence of a bank, a bus station or the dispatch root" % words[1])
             numbers = [float(word) / units for word in re.findall(r"-?\d+", text.split(None, 2)[2].split("+")[0])]
-            self.fences[int(bank.group(1))] = [tuple(numbers[at:at + 4]) for at in range(0, len(numbers) - 3, 4)]
+            boxes = [tuple(numbers[at:at + 4]) for at in range(0, len(numbers) - 3, 4)]
+            if bank:
+                self.fences[int(bank.group(1))] = boxes
+            else:
+                self.unit_fences[words[1]] = boxes
         elif section == "BLOCKAGES" and "PLACEMENT" in words and "SOFT" not in words and "PARTIAL" not in words:
             numbers = [float(word) / units for word in re.findall(r"-?\d+", text)]
             self.keepout = tuple(numbers[:4])
 
     def regions(self, x, y):
         """Region names of many points (numpy arrays): a bank tile, the copy-buffer column, the
-        keep-out, a fence or the rest of the middle band, or the row outside the tiles."""
+        keep-out, a fence of a bank or a unit, the rest of the middle band, or the row outside the tiles."""
         import numpy
 
         names = []
@@ -179,6 +185,11 @@ class Floorplan:
             for box in boxes:
                 mask |= within(box)
             assign(mask, "middle band, fence of bank %d" % bank)
+        for unit, boxes in sorted(self.unit_fences.items()):
+            mask = numpy.zeros(len(x), dtype=bool)
+            for box in boxes:
+                mask |= within(box)
+            assign(mask, "middle band, fence of %s" % unit.replace("_", " "))
         assign((y > self.band[0]) & (y < self.band[1]), "middle band")
         assign(y <= self.band[0], "south row")
         assign(codes < 0, "north row")
