@@ -216,8 +216,9 @@ bus-plan: $(BUILD)/final.def
 check-floorplan: $(BUILD)/place.def
 	$(PYTHON) scripts/check_floorplan.py --def $(BUILD)/place.def --netlist $(BUILD)/scan.v --settings flow/settings.tcl
 
+# The 16-bank layout has bad inputs of its own, since its bus stations are fenced.
 check-floorplan-selftest: $(BUILD)/place.def
-	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/floorplan_bad_inputs.txt \
+	$(PYTHON) scripts/check_floorplan.py --selftest tests/cases/floorplan_bad_inputs$(subst primula,,$(CONFIG)).txt \
 	    --def $(BUILD)/place.def --netlist $(BUILD)/scan.v --settings flow/settings.tcl
 
 check-route: $(BUILD)/final.def

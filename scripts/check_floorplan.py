@@ -53,7 +53,7 @@ def read_lef_sizes():
 
 def read_def(path):
     text = open(path).read()
-    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "rows": []}
+    design = {"components": {}, "pins": {}, "blockages": [], "nets": {}, "rows": [], "regions": {}, "groups": {}}
     design["dbu"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = [int(v) for v in re.search(r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
     design["die"] = die
@@ -94,6 +94,15 @@ def read_def(path):
         box = re.search(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement)
         if kind and box:
             design["blockages"].append((kind.group(1).split()[-1], [int(v) for v in box.groups()]))
+    for statement in section("REGIONS").split(";"):
+        found = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
+        if found:
+            numbers = [int(v) for v in re.findall(r"-?\d+", found.group(2).split("+")[0])]
+            design["regions"][found.group(1)] = [numbers[at:at + 4] for at in range(0, len(numbers) - 3, 4)]
+    for statement in section("GROUPS").split(";"):
+        found = re.match(r"\s*-\s+(\S+)(.*?)(?:\+\s+REGION\s+(\S+))?\s*$", statement, re.S)
+        if found:
+            design["groups"][found.group(1)] = (found.group(3), [plain(name) for name in found.group(2).split()])
     for statement in section("NETS").split(";"):
         found = re.match(r"\s*-\s+(\S+)(.*)", statement, re.S)
         if not found:
@@ -226,6 +235,44 @@ def check(def_path, netlist_path, settings_path):
     report.figure("macros", "%d macros (%d banks), %d misplaced%s" % (len(macros), len(banks), len(bad),
                   " (" + "; ".join(bad[:3]) + ")" if bad else ""), not bad and len(macros) == 2 * len(banks) + 16)
 
+    # bus stations
+    # At 16 banks every station stands in the fence of its quadrant, and the dispatch root in its own.
+    station_pattern = re.compile(r"(?:u_dispatch|u_config_regs|u_verdict_merge|u_record_export)"
+                                 r"(?:\.g_quadrant\[(\d+)\])?\.u_(cmd|time|return|record|verdict)_station\.")
+    root_pattern = re.compile(r"u_dispatch\.(issue_|product_|random|occupancy|entered|in_flight|credits_used)")
+    expected = {}
+    for name in components:
+        station = station_pattern.match(name)
+        if station:
+            quadrant, kind = station.groups()
+            if kind == "verdict":
+                expected[name] = "verdict_station"
+            else:
+                expected[name] = "%sstation_q%s" % ("record_" if kind == "record" else "", quadrant)
+        elif root_pattern.match(name):
+            expected[name] = "dispatch_root"
+    region_of = {}
+    for region, members in design["groups"].values():
+        for member in members:
+            region_of[member] = region
+    if len(banks) == 16:
+        strays = []
+        for name, region in sorted(expected.items()):
+            boxes = design["regions"].get(region, [])
+            box = cell_box(components[name], sizes, dbu) if components[name]["location"] else None
+            held = region_of.get(name) == region and box and any(
+                b[0] / dbu - 0.001 <= box[0] and b[1] / dbu - 0.001 <= box[1] and
+                b[2] / dbu + 0.001 >= box[2] and b[3] / dbu + 0.001 >= box[3] for b in boxes)
+            if not held:
+                strays.append("%s outside %s" % (name, region))
+        fenced = len({region for region in expected.values()})
+        report.figure("stations", "%d cells of %d fences, %d outside their fence%s" % (
+            len(expected), fenced, len(strays), " (" + "; ".join(strays[:3]) + ")" if strays else ""),
+            expected and fenced == 2 * len(banks) // 4 + 2 and not strays)
+    else:
+        report.figure("stations", "%d station and dispatch-root cells, placed freely at %d banks" % (
+            len(expected), len(banks)), True)
+
     # routing layers
     report.figure("layers", "signals %s-%s, supply up to %s" % (settings["min_routing_layer"][0],
                   settings["max_routing_layer"][0], settings["top_supply_layer"][0]),
@@ -303,6 +350,10 @@ def mutate(case, def_path, out_path):
         text, count = re.subn(r"(-\s+g_bank\\\[0\\\]\.u_bank\.u_ram_lo\.u_macro\s+\S+\s+\+\s+\S+\s*\(\s*-?\d+\s+-?\d+\s*\)\s*)FN", r"\g<1>N", text, count=1)
     elif case == "die_stretched":
         text, count = re.subn(r"(DIEAREA\s*\(\s*-?\d+\s+-?\d+\s*\)\s*\(\s*)(\d+)", lambda m: m.group(1) + str(int(m.group(2)) + 540), text, count=1)
+    elif case == "station_moved":
+        die = design["die"]
+        text, count = re.subn(r"(-\s+\S+u_cmd_station\S*\s+\S+\s+\+\s+PLACED\s*\()\s*-?\d+\s+-?\d+",
+                              r"\g<1> %d %d" % (die[2] // 2, die[3] // 2 + 40 * dbu), text, count=1)
     elif case == "scan_link_cut":
         text, count = re.subn(r"(\(\s*\S+\s+)SI(\s*\))", r"\g<1>SI_cut\g<2>", text, count=1)
     else:
