@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Floorplan picture of the routed primula for the README, drawn by KLayout from the final DEF."""
+"""Floorplan picture of a routed or placed primula, drawn by KLayout from its DEF."""
 
 import argparse
 import os
@@ -16,6 +16,7 @@ SUPPLY_DATATYPE = 5
 DIE = (200, 0)
 CELLS = (201, 0)
 FENCES = (202, 0)
+UNIT_FENCES = (207, 0)
 BANK_MACROS = (203, 0)
 COPY_MACROS = (204, 0)
 KEEPOUT = (205, 0)
@@ -68,6 +69,7 @@ def main():
     parser.add_argument("--run", required=True, help="name of the run, printed under the die")
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=480)
+    parser.add_argument("--placed", action="store_true", help="the DEF is placed, not routed, so it has no wires")
     args = parser.parse_args()
 
     tech_lefs, cell_lefs, macro_lefs = kit_lefs(args.settings)
@@ -84,7 +86,7 @@ def main():
             wires.append((info.layer, info.datatype))
         elif re.fullmatch(r"M[1-7]\.PIN", info.name):
             pins.append((info.layer, info.datatype))
-    if not wires:
+    if not wires and not args.placed:
         raise SystemExit("layout picture: no signal wires read from %s" % args.def_path)
 
     # placed cells without fill and taps, macros, fences and the keep-out
@@ -101,6 +103,10 @@ def main():
         for box in boxes:
             fence.insert(db.DBox(*box).to_itype(layout.dbu))
         fences.insert(fence.merged())
+    unit_fences = top.shapes(layout.layer(*UNIT_FENCES))
+    for boxes in plan.unit_fences.values():
+        for box in boxes:
+            unit_fences.insert(db.DBox(*box))
     top.shapes(layout.layer(*KEEPOUT)).insert(db.DBox(*plan.keepout))
 
     # B for a bank tile, C for a copy-buffer pair
@@ -130,6 +136,7 @@ def main():
     for layer in pins:
         add_style(view, layer, 0x7f3f00, 0x7f3f00, 0, 1)
     add_style(view, FENCES, 0x38761d, 0x38761d, 1, 2)
+    add_style(view, UNIT_FENCES, 0x7030a0, 0x7030a0, 0, 2)
     add_style(view, BANK_MACROS, 0x9fc5e8, 0x1f4e79, 0, 1)
     add_style(view, COPY_MACROS, 0xf9cb9c, 0x7f4f1f, 0, 1)
     add_style(view, KEEPOUT, 0xffffff, 0xc00000, 0, 2)
