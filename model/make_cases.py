@@ -69,8 +69,7 @@ WB_ENTRIES = 6
 # descriptors of the sustained workload, 16 for each of its 1,024 flows
 WORKLOAD_DESCRIPTORS = 16384
 
-# interim record type and the counters' top bits (interface specification, Interim records)
-REC_INTERIM = 5
+# the counters' top bits (interface specification, Interim records)
 PACKETS_TOP = 1 << 27
 BYTES_TOP = 1 << 39
 
@@ -166,9 +165,11 @@ class Case:
         word = (OP_DESC | (self.key(vport, key) << 8) | (length << 20) | (flags << 34)
                 | (outcome.copy_length << 40) | (gap << 48))
         self.commands.append(word)
-        # the specification sets no size for a bank's record slot, so any replacement record may be
-        # dropped, as long as RECORD_DROPS counts it
-        self.expect_records(outcome.records, droppable=droppable)
+        # The specification sets no size for a bank's record slot, so any replacement record may be
+        # dropped, as long as RECORD_DROPS counts it. An interim record is deferred, never dropped.
+        for record in outcome.records:
+            replacement = pm.bits(record, 0, 4) == pm.REC_REPLACEMENT
+            self.expect_records([record], droppable=droppable and replacement)
         return outcome
 
     def config(self, opcode, address=0, data=0, gap=0, select=SELECT_EXACT, figure=False, value=None):
@@ -243,8 +244,9 @@ class Case:
     def watch_sum(self, flow, packets, bytes_):
         index = self.flow_index(flow)
         totals = [0, 0]
+        kinds = (pm.REC_AGING, pm.REC_REPLACEMENT, pm.REC_INTERIM)
         for entry in self.records[self.watched.pop(index):]:
-            if entry is not None and pm.bits(entry[0], 4, 12) == index and pm.bits(entry[0], 0, 4) in (1, 2, REC_INTERIM):
+            if entry is not None and pm.bits(entry[0], 4, 12) == index and pm.bits(entry[0], 0, 4) in kinds:
                 state = pm.Flow(pm.bits(entry[0], 28, 128))
                 totals[0] += state.packets
                 totals[1] += state.bytes
@@ -256,34 +258,12 @@ class Case:
         return pm.Flow(self.model.flows[bank][row])
 
     def update(self, flow, length, room=True, **options):
-        """A descriptor with the counter check of an update: a hit that reads a top bit set sends an
-        interim record with the row before the packet and restarts the counts at this packet,
-        when its bank's record slot has room."""
-        bank, row, key_tag = pm.flow_lookup(*flow, NUM_BANKS)
-        before = pm.Flow(self.model.flows[bank][row])
-        topped = before.packets & PACKETS_TOP or before.bytes & BYTES_TOP
+        """A descriptor whose bank's record slot has room or not as it passes B2, which decides
+        whether the model sends or defers an interim record."""
+        self.model.record_room = room
         outcome = self.desc(flow, length, **options)
-        if before.valid and before.key_tag == key_tag and topped and room:
-            self.expect_records([pm.pack_record(REC_INTERIM, (bank << 8) | row, 0, before.word())])
-            after = pm.Flow(self.model.flows[bank][row])
-            after.packets = 1
-            after.bytes = length
-            self.model.flows[bank][row] = after.word()
+        self.model.record_room = True
         return outcome
-
-    def scan_check(self, flows):
-        """The scanner's counter check on the given flows that aging does not evict: an interim
-        record with the row as read, and the counts cleared."""
-        for flow in flows:
-            bank, row, key_tag = pm.flow_lookup(*flow, NUM_BANKS)
-            state = pm.Flow(self.model.flows[bank][row])
-            age = (self.model.time_base - state.last_seen) & pm.MASK22
-            due = self.model.aging_timeout < age < (1 << 21)
-            if state.valid and state.key_tag == key_tag and not due and (state.packets & PACKETS_TOP or state.bytes & BYTES_TOP):
-                self.expect_records([pm.pack_record(REC_INTERIM, (bank << 8) | row, 0, state.word())])
-                state.packets = 0
-                state.bytes = 0
-                self.model.flows[bank][row] = state.word()
 
     def flow_on_row(self, bank, row, vport, avoid=()):
         """A new key whose flow lands on (bank, row)."""
@@ -1376,7 +1356,6 @@ def make_counter_wrap():
     # record carrying its whole counts.
     case.phase(3)
     case.write(pm.AGING_TIMEOUT, 100000)
-    case.scan_check(flows.values())
     case.expect_records(case.model.age(base))
     case.wait(1200)
     case.idle()

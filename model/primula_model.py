@@ -221,8 +221,8 @@ class Model:
     before the next descriptor (mirror stream and packet buffer never hold a unit for long). With it
     clear, units stay held until drain() is called, which is how a stopped mirror stream behaves.
 
-    counter_check turns on the interim records of traffic descriptors and of the aging scan. It is
-    off by default, because the case generator applies the check with helpers of its own.
+    counter_check gives the interim records of traffic descriptors and of the aging scan, as the
+    block sends them. It is on, and every testbench run is generated with it on.
     record_room tells whether the bank of the next traffic descriptor has room in its record slot.
     Without room a replacement record is dropped and counted, and an interim record waits for the
     flow's next descriptor.
@@ -232,7 +232,7 @@ class Model:
         self.num_banks = num_banks
         self.drain_free = True
         self.queue_room = True
-        self.counter_check = False
+        self.counter_check = True
         self.record_room = True
         self.reset()
 
@@ -439,31 +439,38 @@ class Model:
     # aging
 
     def age(self, time_base=None):
-        """Evict every valid flow older than the timeout at this time base, as a full scan would, and
-        with the counter check on, send an interim record for every other flow with a top bit set."""
-        if time_base is None:
-            time_base = self.time_base
+        """A whole scan of every bank at this time base."""
         records = []
-        if self.aging_timeout == 0:
-            return records
         for bank in range(self.num_banks):
             for row in range(ROWS):
-                flow = Flow(self.flows[bank][row])
-                if not flow.valid:
-                    continue
-                flow_index = (bank << 8) | row
-                # an age of 2^21 or more is a timestamp newer than the time base
-                age = (time_base - flow.last_seen) & MASK22
-                if self.aging_timeout < age < (1 << 21):
-                    records.append(pack_record(REC_AGING, flow_index, 0, flow.word()))
-                    self.flows[bank][row] = 0
-                    self.count(EVICTIONS)
-                elif self.counter_check and flow.top_set():
-                    records.append(pack_record(REC_INTERIM, flow_index, 0, flow.word()))
-                    flow.packets = 0
-                    flow.bytes = 0
-                    self.flows[bank][row] = flow.word()
+                records += self.age_row(bank, row, time_base)
         return records
+
+    def age_row(self, bank, row, time_base=None):
+        """The scanner's check of one row: evict a valid flow older than the timeout, and with the
+        counter check on, send an interim record for any other valid flow with a top bit set and
+        clear its counts. An update that reaches the bank after the scan of its row sees the result."""
+        if time_base is None:
+            time_base = self.time_base
+        if self.aging_timeout == 0:
+            return []
+        flow = Flow(self.flows[bank][row])
+        if not flow.valid:
+            return []
+        flow_index = (bank << 8) | row
+        # an age of 2^21 or more is a timestamp newer than the time base
+        age = (time_base - flow.last_seen) & MASK22
+        if self.aging_timeout < age < (1 << 21):
+            self.flows[bank][row] = 0
+            self.count(EVICTIONS)
+            return [pack_record(REC_AGING, flow_index, 0, flow.word())]
+        if self.counter_check and flow.top_set():
+            record = pack_record(REC_INTERIM, flow_index, 0, flow.word())
+            flow.packets = 0
+            flow.bytes = 0
+            self.flows[bank][row] = flow.word()
+            return [record]
+        return []
 
     def flow_state(self, flow_index):
         return self.flows[(flow_index >> 8) & (self.num_banks - 1)][flow_index & 0xFF]
@@ -497,7 +504,6 @@ def self_test():
     # the counter example of the specification: a flow of 100-byte packets that reaches the top
     # bit of its packet count, with aging on
     model = Model()
-    model.counter_check = True
     model.register_write(AGING_TIMEOUT, 1000)
     bank, row, key_tag = flow_lookup(5, 0x1234)
     flow_index = (bank << 8) | row
