@@ -694,7 +694,101 @@ def make_aging():
     case.idle(300)
     case.write(pm.AGING_TIMEOUT, 0)
     case.counters()
+
+    scan_race_phases(case)
     return case
+
+
+# Aging turns on in a bank SCAN_START cycles after its AGING_TIMEOUT write is accepted (intake,
+# register, quadrant station, the bank's copy and its two window registers), and a descriptor
+# reaches its bank's B0 BANK_INPUT cycles after acceptance. From reset the scanner stands at row
+# 0, and in a bank with no command, buffer entry or record it reads one row per cycle, so it
+# reads row r at B0 exactly SCAN_START + r cycles after the write.
+SCAN_START = 5
+BANK_INPUT = 5
+
+# where the aging op of a row is when an update of that row reaches B0, in cycles behind the scan's
+# read: 0 takes the cycle in which the scan would read (the scan waits), 1 meets the macro read at
+# B1, 2 the record-slot push at B2, 3 the own-work write into the reserved entry at B3, 4 that
+# entry's drain into the macro, and 5 comes after it
+RACE_DELAYS = range(6)
+
+# rows of the race: (packets, bytes, last seen behind the time base)
+RACE_TIME = 60000
+RACE_TIMEOUT = 1000
+RACE_ROWS = {
+    "expired": (30, 3000, 5000),
+    "young": (40, 4000, 0),
+    "expired_top": (PACKETS_TOP + 3, 5000, 5000),
+    "young_top": (12, BYTES_TOP + 77, 0),
+}
+
+# Rows whose own-work write is held in the reserved entry by updates of four other rows of the bank
+# in the four cycles after the scan's read, so that the update 5 cycles behind merges its write
+# into that entry. The other rows are far beyond every raced row.
+HELD_RACES = ("expired", "young_top")
+HELD_DELAY = 5
+HELD_ROWS = range(230, 234)
+
+
+def scan_race_phases(case):
+    """Updates aimed at each cycle of the aging scan of their own row, from a reset, as the last
+    phases of the aging run."""
+    vport = 13
+    races = [(kind, delay, False) for kind in RACE_ROWS for delay in RACE_DELAYS]
+    races += [(kind, HELD_DELAY, True) for kind in HELD_RACES]
+    case.random = random.Random(67)
+    case.random.shuffle(races)
+    epochs = [races[first:first + NUM_BANKS] for first in range(0, len(races), NUM_BANKS)]
+    for number, epoch in enumerate(epochs):
+        case.idle()
+        case.phase(5 + number)
+        case.reset()
+        case.write(pm.RULE_BASE + 1, one_in_n(1, 2, 64))
+        case.write(pm.VPORT_MAP_BASE + vport, 1)
+        case.time(RACE_TIME, 0)
+        timer = case.flow_on_row(0, 250, vport)
+        case.desc(timer, 64)
+        case.idle()
+
+        # one race in each bank, on a row that the scanner reaches after rows left empty by the sweep
+        plan = []
+        for bank, (kind, delay, held) in enumerate(epoch):
+            row = 16 + 9 * bank + 3 * number
+            flow = case.flow_on_row(bank, row, vport, avoid={timer})
+            packets, bytes_, behind = RACE_ROWS[kind]
+            case.load_row(flow, packets, bytes_, (RACE_TIME - behind) & pm.MASK22)
+            read_offset = SCAN_START + row - BANK_INPUT
+            plan.append((read_offset + delay, bank, row, delay, flow))
+            if held:
+                for step, other in enumerate(HELD_ROWS, 1):
+                    plan.append((read_offset + step, bank, other, None, case.flow_on_row(bank, other, vport)))
+        for _, _, _, delay, flow in plan:
+            if delay is not None:
+                case.flow_read(case.flow_index(flow))
+        case.idle()
+
+        # Each update is accepted so that it reaches B0 delay cycles after the scan's read of its
+        # row. An aging op two or more cycles ahead checks the row first, and one that the update
+        # follows directly, or that has not issued, leaves the row to the update and checks the
+        # updated row on its next pass.
+        case.write(pm.AGING_TIMEOUT, RACE_TIMEOUT)
+        plan.sort(key=lambda entry: entry[0])
+        assert len({entry[0] for entry in plan}) == len(plan)
+        accepted = 0
+        for offset, bank, row, delay, flow in plan:
+            if delay is not None and delay >= 2:
+                case.expect_records(case.model.age_row(bank, row))
+            case.desc(flow, 100 + offset, gap=offset - accepted - 1)
+            accepted = offset
+        case.expect_records(case.model.age())
+        case.wait(700)
+        case.idle()
+        case.write(pm.AGING_TIMEOUT, 0)
+        for _, _, _, _, flow in plan:
+            case.flow_read(case.flow_index(flow))
+        case.idle()
+        case.counters(exact=(pm.REPLACEMENTS, pm.EVICTIONS))
 
 
 def make_export():
