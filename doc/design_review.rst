@@ -245,6 +245,42 @@ of the protocol models are in the specification, "What the models decided".
        read and fails the run when it does not match.
      - ``counterwrap`` on the RTL (every bench run) and on the netlist (the sign-off command's
        netlist runs).
+   * - DR-21
+     - No testbench case sent an update that races the aging scan of its own row, and only the
+       bank model covered it. Which op checks the row depends on the cycle in which the update
+       reaches B0. An update that takes the cycle in which the scan would read, or that meets the
+       aging read at B1, leaves the check to itself. One that follows the slot push at B2 or
+       later must see the row evicted or its counts cleared. An expired flow could otherwise be
+       both evicted and counted on, or a top bit could send two interim records.
+     - moderate
+     - Tests only. After a reset the scanner stands at row 0, turns on 5 cycles after the
+       ``AGING_TIMEOUT`` write is accepted, and in a bank without other work reads row *r* at B0
+       5 + *r* cycles after the write, while a descriptor reaches B0 5 cycles after acceptance.
+       The case generator therefore aims each update at one cycle of the scan of its row. The
+       reference model scans the row before the update when the update is 2 or more cycles
+       behind the read, and after it otherwise.
+     - Testbench case ``aging``, its last phases: a row expired or not, each with and without a
+       top bit set, updated 0 to 5 cycles after the scan's read (the waiting scan, the macro read
+       at B1, the push at B2, the own-work write at B3, the reserved entry's drain, and after it),
+       and two rows whose own-work write waits in the reserved entry behind four other rows'
+       writes until the update merges into it. Every verdict, record, flow read and counter is
+       exact, in both configurations. A simulator run with a temporary probe in every bank
+       confirmed each of the 26 aimed cycles at 8 and at 16 banks. With the model's boundary
+       moved to 1 or to 3 cycles the run fails. It passes on the RTL. At 16 banks no run had
+       reached a command write that merges into the reserved entry, and these phases now do, so
+       coverage there is 100% of lines and branches (99.8% before).
+   * - DR-22
+     - The reference model's counter check was off, and the case generator added the interim
+       records of ``counterwrap`` with helpers of its own, so the model did not predict the
+       interim records of traffic or of the aging scan, and the helpers marked them as records
+       that may be dropped.
+     - minor
+     - The model's check is on in every run, and a whole scan is the scanner's check of each row
+       in turn. The generator only tells the model when an update finds no room in its bank's
+       slot, and no interim record may be dropped.
+     - Both case folders regenerated. ``counterwrap`` expects the same records as before, now
+       from the model. With the model's check turned off it fails on its first interim record.
+       Every run passes on the RTL in both configurations.
 
 Routed bus plan
 ---------------
