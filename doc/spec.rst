@@ -12,8 +12,9 @@ after synthesis, 153,115 after routing and 32 macros (run 21).
 
 What is seen at the ports (formats, registers, outcomes) is in the Primula-MSU interface
 specification. This document explains how the block produces it, and derives the floorplan,
-the bus plan and the budgets. ``NUM_BANKS`` may be 8 to 16. The block is built with 8, the value
-that the first full synthesis chose (see `Floorplan`_). The floorplan gives the block as built,
+the bus plan and the budgets. ``NUM_BANKS`` may be 8 or 16. The block is built with 8, the value
+that the first full synthesis chose (see `Floorplan`_), and the derivative ``primula16`` with 16
+(see `The 16-bank derivative`_). The floorplan gives the block as built,
 and the bus plan and the power budget also keep the plan's figures for 16 banks.
 
 Constants
@@ -571,6 +572,55 @@ so a later netlist of another size would move it.
 
 The block is one flat level with no partitions, so there is no hierarchy whose timing has to be
 joined. Its hand-off timing views (``make views``) model the whole block at each corner.
+
+The 16-bank derivative
+----------------------
+
+The derivative ``primula16`` is the same RTL with ``NUM_BANKS`` = 16, which doubles the flow
+capacity to 4,096 flows and the bank macros to 32 (48 macros in all). Its design file
+``design16.json`` defines ``PRIMULA_NUM_BANKS=16``, which sets the top's default, and its
+testbench runs read the 16-bank cases in ``tests/cases16``. ``make CONFIG=primula16`` builds it
+into ``build/primula16`` with the same constraints and flow, and ``signoff/primula16.toml`` signs
+it off against the same limits. The targets are those of the eight-bank block. With 1,024 active
+flows, the share of flows that meet another on a row falls from 39% to 22%, so fewer
+replacement records leave early (1,875 in the workload against 3,701 at eight banks).
+
+The outline follows the eight-bank rule from the first 16-bank synthesis, and is then fixed as
+constants beside the eight-bank ones. The height is the smallest whole number of rows at which
+cells and macros fill at most 58% of the core, with *W* = 2 *H*.
+
+=========================  =============================
+Item                       16 banks
+=========================  =============================
+cells after synthesis      211,213
+registers                  56,781
+standard cells             35,615.5 um2, scan flops counted
+macros                     26,966.0 um2 (32 + 16)
+die                        468.18 x 234.09 um (867 rows)
+core                       466.02 x 231.93 um
+utilization                57.90%
+keep-out                   (163.86, 105.34) um, lower left
+=========================  =============================
+
+Banks 0 to 7 form the south row and banks 8 to 15 the north row, west to east from the west edge,
+and the fifth tile of each row steps past the keep-out, so each row ends at 365.8 um. The
+quadrants are row halves (banks 0 to 3, 4 to 7, 8 to 11, 12 to 15), which puts each quadrant's
+station about halfway to its far bank. A 2 x 2 arrangement would have put the first quadrant
+entirely west of 86 um and its first hop alone at about 160 um. The copy buffer is the eight-bank
+column at the east edge.
+
+At 16 banks the bus stations are fenced. The floorplan finds them by name in dispatch, the
+configuration registers, the verdict merge and the record export, and puts each quadrant's
+command, time-base and return stations in one fence and its record station in another, halfway
+along the wire to the quadrant's far bank. The dispatch root has a fence of its own against the
+keep-out's east side. Left free, it followed the stations' centroid into the keep-out's
+south-west corner, where the dispatch product path lost 50 ps. The hash settles west of the
+keep-out and the dispatch root east of it, so the hash-to-root hop, the west quadrants' command,
+time-base, return and record hops, and the verdict cross the keep-out's columns. They pass over it
+on M5 to M7 or through the 14 um and 7 um corridors between it and the bank fences.
+
+The uncontended verdict latency stays at 12 cycles at every bank. Two spare cycles remain within
+the 14-cycle bound for stations that longer hops might need, and the placed design needs none.
 
 Timing budgets
 --------------
