@@ -118,7 +118,8 @@ mutant-proofs-selftest:
 
 # clock-gate rules in every testbench run, on the RTL and on mutants 107 and 110
 GATE_RULES = $(CHECK_TIMEOUT) $(PYTHON) scripts/gate_rules.py --sim "$(GATE_RULES_SIM)" \
-    --mutant-sim "$(GATE_RULES_MUTANT_SIM)" --models $(MACRO_MODELS) $(KIT_SEQ_MODEL) --design $(DESIGN)
+    --mutant-sim "$(GATE_RULES_MUTANT_SIM)" --models $(MACRO_MODELS) $(KIT_SEQ_MODEL) --design $(DESIGN) \
+    --banks $(NUM_BANKS)
 
 gate-rules:
 	@test -n "$(KIT_SEQ_MODEL)" || { echo "gate rules: FAIL, no cell models in $(KIT_MODEL_DIR)"; exit 1; }

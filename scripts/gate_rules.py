@@ -69,9 +69,14 @@ def figures(text):
                       r"closed in (\d+) quiet cycles$", text, re.M)
     intake = re.search(r"^gate checks: intake gate open in (\d+) cycles and closed in (\d+) cycles$", text, re.M)
     design = re.search(r"design has (\d+) banks", text)
-    if not (probes and banks and intake and design):
+    found_open = re.search(r"^gate checks: bank gates found open when quiet:((?: \d+)+| none)$", text, re.M)
+    found_closed = re.search(r"^gate checks: bank gates found closed in reset or sweep:((?: \d+)+| none)$",
+                             text, re.M)
+    if not (probes and banks and intake and design and found_open and found_closed):
         return None
     return {
+        "found_open": [int(bank) for bank in found_open.group(1).split() if bank != "none"],
+        "found_closed": [int(bank) for bank in found_closed.group(1).split() if bank != "none"],
         "design_banks": int(design.group(1)),
         "bank_probes": int(probes.group(1)),
         "intake_probes": int(probes.group(2)),
@@ -92,7 +97,7 @@ def other_errors(text):
             if "gate rule:" not in line and "gate checks:" not in line]
 
 
-def judge_clean(status, text):
+def judge_clean(status, text, banks):
     """A run of the unmutated RTL: the testbench and every gate rule pass."""
     misses = ["gate rule: " + fault for fault in gate_faults(text)]
     if not misses and not re.search(r"^GATE PASS$", text, re.M):
@@ -104,9 +109,11 @@ def judge_clean(status, text):
     seen = figures(text)
     if seen is None:
         misses.append("the gate summary or the bank count is missing from the log")
-    elif seen["bank_probes"] != seen["design_banks"] or seen["intake_probes"] != 1:
+    elif seen["design_banks"] != banks:
+        misses.append("the testbench ran %d banks, the configuration has %d" % (seen["design_banks"], banks))
+    elif seen["bank_probes"] != banks or seen["intake_probes"] != 1:
         misses.append("probes in %d bank gates and %d intake gates, the design has %d banks" % (
-            seen["bank_probes"], seen["intake_probes"], seen["design_banks"]))
+            seen["bank_probes"], seen["intake_probes"], banks))
     elif min(seen["bank_open"], seen["bank_closed"], seen["intake_closed"]) == 0:
         misses.append("a rule had no cycle to judge")
     if misses:
@@ -116,8 +123,12 @@ def judge_clean(status, text):
                                         seen["intake_open"], seen["intake_closed"]))
 
 
-def judge_mutant(status, text, expected):
-    """A mutant run: the testbench passes, and the mutated gate's rule alone fails."""
+def judge_mutant(status, text, expected, banks):
+    """A mutant run: the testbench passes, and the mutated gate's rule alone fails.
+
+    The bank mutant is in every bank's copy of the RTL, so the rule must find every bank's gate
+    open, the banks above eight included in the 16-bank derivative.
+    """
     if isinstance(status, str):
         return False, status
     if not re.search(r"^BENCH PASS$", text, re.M):
@@ -131,6 +142,16 @@ def judge_mutant(status, text, expected):
     wrong = [fault for fault in faults if not re.search(expected, fault)]
     if wrong:
         return False, "caught by another rule: %s" % wrong[0]
+    seen = figures(text)
+    if seen is None:
+        return False, "the gate summary or the bank count is missing from the log"
+    if seen["design_banks"] != banks:
+        return False, "the testbench ran %d banks, the configuration has %d" % (seen["design_banks"], banks)
+    if expected == CAUGHT_BY["bank-gate"]:
+        if seen["found_open"] != list(range(banks)):
+            return False, "bank gates found open in banks %s of 0 to %d" % (
+                " ".join(map(str, seen["found_open"])) or "none", banks - 1)
+        return True, "caught in all %d banks, %s" % (banks, faults[0])
     return True, "caught, " + faults[0]
 
 
@@ -140,6 +161,7 @@ def main():
     parser.add_argument("--mutant-sim", required=True, help="simulator command line of the mutant runs")
     parser.add_argument("--models", nargs="+", required=True, help="macro and gate cell models")
     parser.add_argument("--design", default=os.path.join(ROOT, "design.json"))
+    parser.add_argument("--banks", type=int, required=True, help="bank count of the configuration")
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "checks", "gate-rules"))
     parser.add_argument("--selftest", action="store_true",
                         help="tell the rules of one bank more; every run must then fail")
@@ -148,18 +170,28 @@ def main():
     design = json.load(open(args.design))
     rtl_files = design["files"]
     bench = design["bench"]["files"] + [RULES]
-    plusargs = design["bench"]["plusargs"]
+    runs = [shlex.split(entry) for entry in design["bench"]["plusargs"]]
+    defines = ["+define+" + define for define in design.get("defines") or []]
     period = "+period_ns=%s" % design["clocks"][0]["period_ns"]
     top = ["--top", design["bench"]["top"]]
     for name in rtl_files + bench + args.models:
         if not os.path.isfile(os.path.join(ROOT, name)):
             fail("%s is missing" % name)
-    if not plusargs:
-        fail("design.json lists no testbench runs")
+    if not runs:
+        fail("%s lists no testbench runs" % args.design)
+    names = []
+    for words in runs:
+        tests = [word.split("=", 1)[1] for word in words if word.startswith("+test=")]
+        if len(tests) != 1:
+            fail("testbench run %r names no single test" % " ".join(words))
+        names.append(tests[0])
+    if len(set(names)) != len(names):
+        fail("two testbench runs share the test name")
 
     os.makedirs(args.work, exist_ok=True)
-    clean = shlex.split(args.sim) + top
-    mutant = shlex.split(args.mutant_sim) + top
+    clean = shlex.split(args.sim) + top + defines
+    mutant = shlex.split(args.mutant_sim) + top + defines
+    print("design %s, %d banks, defines: %s" % (args.design, args.banks, " ".join(defines) or "none"))
 
     cases = []
     if args.selftest:
@@ -176,15 +208,14 @@ def main():
     missed = []
     selftest_hits = 0
     for name, command, files, extra, expected in cases:
-        for plusarg in plusargs:
-            run = plusarg.split("=", 1)[-1]
+        for run, words in zip(names, runs):
             log_path = os.path.join(args.work, "%s-%s.log" % (name.replace(" ", "-"), run))
-            status, seconds, text = simulate(command, files + args.models + bench, [plusarg, period] + extra,
+            status, seconds, text = simulate(command, files + args.models + bench, words + [period] + extra,
                                              log_path)
             if expected is None:
-                passed, detail = judge_clean(status, text)
+                passed, detail = judge_clean(status, text, args.banks)
             else:
-                passed, detail = judge_mutant(status, text, expected)
+                passed, detail = judge_mutant(status, text, expected, args.banks)
             if args.selftest:
                 hit = not passed and "probes can't attach" in detail
                 selftest_hits += int(hit)
@@ -197,16 +228,16 @@ def main():
 
     minutes = (time.time() - start) / 60
     if args.selftest:
-        if selftest_hits != len(plusargs):
-            print("gate rules self-test: FAIL, %d of %d runs failed on the probe count" % (selftest_hits, len(plusargs)))
+        if selftest_hits != len(runs):
+            print("gate rules self-test: FAIL, %d of %d runs failed on the probe count" % (selftest_hits, len(runs)))
             sys.exit(1)
         print("gate rules self-test: PASS (every run failed on the probe count, %.1f minutes)" % minutes)
         return
     if missed:
-        print("gate rules: FAIL, %d of %d cases: %s" % (len(missed), len(cases) * len(plusargs), ", ".join(missed)))
+        print("gate rules: FAIL, %d of %d cases: %s" % (len(missed), len(cases) * len(runs), ", ".join(missed)))
         sys.exit(1)
-    print("gate rules: PASS (%d runs on the RTL, %d on each mutant, %.1f minutes)" % (
-        len(plusargs), len(plusargs), minutes))
+    print("gate rules: PASS (%d banks, %d runs on the RTL, %d on each mutant, %.1f minutes)" % (
+        args.banks, len(runs), len(runs), minutes))
 
 
 if __name__ == "__main__":

@@ -3,12 +3,14 @@
 
 // The probe is bound to the kit's gate cell rather than to the clock_gate wrapper, so it finds
 // the same gates in a flattened netlist. Each probe tells its gate from its own instance name.
+// Probes are counted for more banks than any configuration has, so that a missing gate shows.
 package gate_probe;
+  localparam int BANK_SLOTS = 32;
   int     bank_gates = 0;
   int     intake_gates = 0;
   int     other_gates = 0;
-  int     bank_probes [16] = '{default: 0};
-  longint bank_edges [16] = '{default: 0};
+  int     bank_probes [BANK_SLOTS] = '{default: 0};
+  longint bank_edges [BANK_SLOTS] = '{default: 0};
   longint intake_edges = 0;
 endpackage
 
@@ -30,7 +32,7 @@ module gate_cell_probe (
       end
       if (i + 19 <= path.len() && path.substr(i, i + 18) == "u_clock_gate_intake") intake = 1'b1;
     end
-    if (bank > 15 || (bank >= 0 && intake)) bank = -1;
+    if (bank >= gate_probe::BANK_SLOTS || (bank >= 0 && intake)) bank = -1;
     if (bank >= 0) begin
       gate_probe::bank_gates++;
       gate_probe::bank_probes[bank]++;
@@ -98,7 +100,9 @@ module gate_rules (
   int     bank_quiet = 0;
   int     high_edges = 0;
   bit     sweep_armed = 1'b0;
-  longint bank_seen [16] = '{default: 0};
+  longint bank_seen [gate_probe::BANK_SLOTS] = '{default: 0};
+  int     bank_open_faults [gate_probe::BANK_SLOTS] = '{default: 0};
+  int     bank_closed_faults [gate_probe::BANK_SLOTS] = '{default: 0};
   longint intake_seen = 0;
   longint bank_open_cycles = 0;
   longint bank_closed_cycles = 0;
@@ -109,6 +113,13 @@ module gate_rules (
   int     waiting_before = 0;
   int     waiting_earlier = 0;
 
+  function automatic string bank_list(input int counts [gate_probe::BANK_SLOTS]);
+    string banks_seen = "";
+    for (int b = 0; b < gate_probe::BANK_SLOTS; b++)
+      if (counts[b] > 0) banks_seen = {banks_seen, $sformatf(" %0d", b)};
+    return banks_seen == "" ? " none" : banks_seen;
+  endfunction
+
   task automatic fault(input string message);
     if (faults++ < GATE_REPORTS) $error("gate rule: %s", message);
   endtask
@@ -116,12 +127,12 @@ module gate_rules (
   // The probes count gated edges at the rising clock edge, so the rules are judged at the falling
   // edge, when those counts and the testbench's state of that edge have settled.
   always @(negedge clk) begin
-    int  bank_step [16];
+    int  bank_step [gate_probe::BANK_SLOTS];
     int  intake_step;
     int  waiting;
     bit  intake_due;
 
-    for (int b = 0; b < 16; b++) begin
+    for (int b = 0; b < gate_probe::BANK_SLOTS; b++) begin
       bank_step[b] = int'(gate_probe::bank_edges[b] - bank_seen[b]);
       bank_seen[b] = gate_probe::bank_edges[b];
     end
@@ -132,7 +143,7 @@ module gate_rules (
     if (primula_tb.loaded && primula_tb.cycle >= 2 && !gates_known) begin
       gates_known = 1'b1;
       gates_attached = gate_probe::intake_gates == 1 && gate_probe::bank_gates > 0;
-      for (int b = 0; b < 16; b++) if (gate_probe::bank_probes[b] > 1) gates_attached = 1'b0;
+      for (int b = 0; b < gate_probe::BANK_SLOTS; b++) if (gate_probe::bank_probes[b] > 1) gates_attached = 1'b0;
       $display("gate checks: probes in %0d bank gates, %0d intake gate and %0d other gates",
                gate_probe::bank_gates, gate_probe::intake_gates, gate_probe::other_gates);
     end
@@ -142,7 +153,7 @@ module gate_rules (
     if (primula_tb.running && !banks_compared) begin
       banks_compared = 1'b1;
       banks = primula_tb.case_banks + extra_banks;
-      for (int b = 0; b < 16; b++)
+      for (int b = 0; b < gate_probe::BANK_SLOTS; b++)
         if (gate_probe::bank_probes[b] != (b < banks ? 1 : 0)) gates_attached = 1'b0;
       if (!gates_attached)
         fault($sformatf("probes can't attach: %0d bank gates and %0d intake gate carry one, expected %0d and 1",
@@ -163,17 +174,21 @@ module gate_rules (
     if (gates_attached) begin
       if (primula_tb.low_count >= 5 || (sweep_armed && high_edges >= 1)) begin
         bank_open_cycles++;
-        for (int b = 0; b < 16; b++)
-          if (gate_probe::bank_probes[b] == 1 && bank_step[b] != 1)
+        for (int b = 0; b < gate_probe::BANK_SLOTS; b++)
+          if (gate_probe::bank_probes[b] == 1 && bank_step[b] != 1) begin
+            bank_closed_faults[b]++;
             fault($sformatf("bank %0d gate closed at cycle %0d, %0d cycles into %s", b, primula_tb.cycle,
                             primula_tb.low_count > 0 ? primula_tb.low_count : high_edges,
                             primula_tb.low_count > 0 ? "reset" : "the init sweep"));
+          end
       end else if (bank_quiet >= GATE_SETTLE) begin
         bank_closed_cycles++;
-        for (int b = 0; b < 16; b++)
-          if (gate_probe::bank_probes[b] == 1 && bank_step[b] != 0)
+        for (int b = 0; b < gate_probe::BANK_SLOTS; b++)
+          if (gate_probe::bank_probes[b] == 1 && bank_step[b] != 0) begin
+            bank_open_faults[b]++;
             fault($sformatf("bank %0d gate open at cycle %0d, after %0d cycles with no verdict owed, aging off and no record",
                             b, primula_tb.cycle, bank_quiet));
+          end
       end
     end
     if (primula_tb.running && primula_tb.low_count == 0 && primula_tb.owed.size() == 0 && aging_timeout == 0
@@ -206,6 +221,8 @@ module gate_rules (
              banks, bank_open_cycles, bank_closed_cycles);
     $display("gate checks: intake gate open in %0d cycles and closed in %0d cycles",
              intake_open_cycles, intake_closed_cycles);
+    $display("gate checks: bank gates found open when quiet:%s", bank_list(bank_open_faults));
+    $display("gate checks: bank gates found closed in reset or sweep:%s", bank_list(bank_closed_faults));
     if (!banks_compared) begin
       faults++;
       $error("gate rule: the run ended before the init sweep, so no gate was checked");
