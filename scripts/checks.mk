@@ -109,14 +109,17 @@ latency-check: latency-run
 latency-check-selftest: latency-run
 	$(PYTHON) scripts/latency_check.py --selftest $(CHECK_BUILD)/latency/sim.log
 
-# miter proofs of the surviving mutants
+# miter proofs of the surviving mutants, decided by z3
+MUTANT_PROOFS = $(PYTHON) scripts/mutant_proofs.py --design $(DESIGN) --banks $(NUM_BANKS) \
+    --work $(CHECK_BUILD)/mutant-proofs
+
 mutant-proofs:
-	$(PYTHON) scripts/mutant_proofs.py --work $(CHECK_BUILD)/mutant-proofs
+	$(MUTANT_PROOFS)
 
 mutant-proofs-selftest:
-	$(PYTHON) scripts/mutant_proofs.py --work $(CHECK_BUILD)/mutant-proofs --observable
+	$(MUTANT_PROOFS) --observable
 
-# clock-gate rules in every testbench run, on the RTL and on mutants 107 and 110
+# clock-gate rules in every testbench run, on the RTL and on the two gate mutants
 GATE_RULES = $(CHECK_TIMEOUT) $(PYTHON) scripts/gate_rules.py --sim "$(GATE_RULES_SIM)" \
     --mutant-sim "$(GATE_RULES_MUTANT_SIM)" --models $(MACRO_MODELS) $(KIT_SEQ_MODEL) --design $(DESIGN) \
     --banks $(NUM_BANKS)

@@ -12,7 +12,7 @@ import sys
 import time
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from mutant_proofs import PROOFS, mutation_hits  # noqa: E402
+from mutant_proofs import PROOFS, mutation_hits, survivor_label  # noqa: E402
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 RULES = "scripts/gate_rules.sv"
@@ -40,7 +40,7 @@ def mutate(text, proof):
 
 
 def mutant_rtl(work, proof, rtl_files):
-    folder = os.path.join(work, "mutant-%d" % proof["survivor"])
+    folder = os.path.join(work, "mutant-" + proof["name"])
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
     shutil.copytree(os.path.join(ROOT, "rtl"), os.path.join(folder, "rtl"))
@@ -199,10 +199,12 @@ def main():
     else:
         cases.append(("rtl", clean, rtl_files, [], None))
         for proof in PROOFS:
+            if args.banks not in proof["survivors"]:
+                fail("no mutant draw is known at %d banks" % args.banks)
             files, found = mutant_rtl(args.work, proof, rtl_files)
-            print("mutant %d (%s): '%s' -> '%s' in %s" % (proof["survivor"], proof["name"], found,
-                                                          proof["replacement"], proof["file"]))
-            cases.append(("mutant %d" % proof["survivor"], mutant, files, [], CAUGHT_BY[proof["name"]]))
+            print("mutant %s (%s): '%s' -> '%s' in %s" % (proof["name"], survivor_label(proof, args.banks), found,
+                                                         proof["replacement"], proof["file"]))
+            cases.append(("mutant " + proof["name"], mutant, files, [], CAUGHT_BY[proof["name"]]))
 
     start = time.time()
     missed = []

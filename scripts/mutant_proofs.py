@@ -2,6 +2,7 @@
 """Miter proofs that the surviving mutants change no output of their unit."""
 
 import argparse
+import json
 import os
 import re
 import shutil
@@ -37,17 +38,20 @@ BANK_INVARIANTS = [
 BANK_ASSUMED = ("regular_overflow", "slot_overflow")
 
 # Each proof names the mutated expression by the statement that assigns `target` and a pattern
-# inside it, so that edits elsewhere in the file do not move it. `qualified` lists the outputs and
-# registers that may differ while their condition (over the original copy o) is low; a condition
-# of 1'b0 leaves the signal to the invariants. `invariants` are further assertions over o and the
-# mutant copy m, which the induction step needs.
+# inside it, so that edits elsewhere in the file do not move it. `survivors` gives the mutant's
+# number in sign-off's mutant check at each bank count, or None where it was not drawn, and `bank`
+# the bank index that the proof builds (the drawn bank at eight banks, the last one at 16).
+# `qualified` lists the outputs and registers that may differ while their condition (over the
+# original copy o) is low; a condition of 1'b0 leaves the signal to the invariants. `invariants`
+# are further assertions over o and the mutant copy m, which the induction step needs.
 PROOFS = [
     {
         "name": "bank-gate",
-        "survivor": 107,
+        "survivors": {8: 107, 16: None},
+        "bank": {8: 6, 16: 15},
         "file": "rtl/flow_bank.sv",
         "module": "flow_bank",
-        "parameters": "#(.BANK(6))",
+        "parameters": "#(.BANK({bank}))",
         "target": "bank_active",
         "pattern": r"slot_count\s*!=\s*'0",
         "replacement": "1'b1",
@@ -64,7 +68,7 @@ PROOFS = [
     },
     {
         "name": "intake-gate",
-        "survivor": 110,
+        "survivors": {8: 110, 16: 112},
         "file": "rtl/copy_fill.sv",
         "module": "copy_fill",
         "parameters": "",
@@ -121,16 +125,36 @@ CONSUMER_LOGIC = {
 }
 
 
-# one data bit of an output inverted, for the self-test
-OBSERVABLE = {
-    "flow_bank": (r"assign\s+result\.sample\s*=\s*b3_sample\s*;", "assign result.sample = !b3_sample;"),
-    "copy_fill": (r"assign\s+write_data\s*=\s*beat_data\s*;", "assign write_data = beat_data ^ 512'd1;"),
+# Changes that the outputs show, for the self-test. The byte-count change drops the carry from
+# bit 31 into bit 32 of the 40-bit add, so the solver is seen to decide a wide sum.
+OBSERVABLE = [
+    ("bank-gate", "sample", r"assign\s+result\.sample\s*=\s*b3_sample\s*;",
+     "assign result.sample = !b3_sample;"),
+    ("bank-gate", "byte-carry", r"old_state\.bytes\s*\+\s*40'\(b2_request\.length\)",
+     "{old_state.bytes[39:32], old_state.bytes[31:0] + 32'(b2_request.length)}"),
+    ("intake-gate", "write-data", r"assign\s+write_data\s*=\s*beat_data\s*;",
+     "assign write_data = beat_data ^ 512'd1;"),
+]
+
+# The proofs never run on Yices, which can pass a false property on a wide sum. k-induction on
+# z3 decides both. PDR works on the bit-blasted miter and needs z3 only to replay a trace, but it
+# left the bank's proof undecided after 20 minutes.
+ENGINES = {
+    "smtbmc": {"engine": "smtbmc z3", "options": [], "method": "k-induction, depth {depth}, smtbmc z3"},
+    "pdr": {"engine": "abc pdr", "options": ["aigsmt z3"], "method": "PDR, abc pdr, traces on z3"},
 }
 
 
 def fail(message):
     print("mutant proofs: FAIL, " + message)
     sys.exit(1)
+
+
+def survivor_label(proof, banks):
+    number = proof["survivors"][banks]
+    if number is None:
+        return "not drawn at %d banks" % banks
+    return "survivor %d at %d banks" % (number, banks)
 
 
 def statement_span(text, target):
@@ -352,10 +376,15 @@ def cut_macros(text, macros):
     return text
 
 
-def run_proof(proof, work, depth, timeout, solver, strict, observable):
-    print("proof %s (survivor %d, %s)" % (proof["name"], proof["survivor"], proof["file"]))
+def run_proof(proof, work, settings, strict, observable):
+    banks = settings["banks"]
+    label = survivor_label(proof, banks)
+    if "bank" in proof:
+        proof = dict(proof, parameters=proof["parameters"].format(bank=proof["bank"][banks]))
+        label += ", bank %d" % proof["bank"][banks]
+    print("proof %s (%s, %s)" % (proof["name"], label, proof["file"]))
     folder = os.path.join(work, proof["name"] + ("-strict" if strict else "")
-                          + ("-observable" if observable else ""))
+                          + ("-" + observable[0] if observable else ""))
     shutil.rmtree(folder, ignore_errors=True)
     os.makedirs(folder)
 
@@ -363,12 +392,12 @@ def run_proof(proof, work, depth, timeout, solver, strict, observable):
     original = strip_assertions(source, proof.get("assumed", ()))
     mutant = apply_mutation(strip_assertions(source), proof)
     if observable:
-        # a mutation that the outputs must show, to see the proof fail
-        pattern, replacement = OBSERVABLE[proof["module"]]
-        mutant, count = re.subn(pattern, replacement, mutant)
+        # a change that the outputs must show, to see the proof fail
+        label, pattern, replacement = observable
+        mutant, count = re.subn(pattern, lambda found: replacement, mutant)
         if count != 1:
-            fail("%s: observable mutation found %d times" % (proof["name"], count))
-        print("  observable mutation: %s" % replacement)
+            fail("%s: observable change %s found %d times" % (proof["name"], label, count))
+        print("  observable change %s: %s" % (label, replacement))
     mutant = re.sub(r"\bmodule\s+%s\b" % proof["module"], "module %s_mutant" % proof["module"], mutant)
     macros = unit_macros(source)
     original = cut_macros(gates_as_enables(original, proof["name"]), macros)
@@ -385,19 +414,22 @@ def run_proof(proof, work, depth, timeout, solver, strict, observable):
         with open(os.path.join(folder, name), "w") as handle:
             handle.write(content)
 
+    engine = ENGINES[settings["engine"]]
+    defines = "".join(" -D " + define for define in settings["defines"])
     order = ["primula_pkg.sv", "macros.sv", "original.sv", "mutant.sv", "miter.sv"]
     with open(os.path.join(folder, "proof.sby"), "w") as handle:
         handle.write("\n".join([
             "[options]",
             "mode prove",
-            "depth %d" % depth,
-            "timeout %d" % timeout,
+            "depth %d" % settings["depth"],
+            "timeout %d" % settings["timeout"],
+        ] + engine["options"] + [
             "",
             "[engines]",
-            "smtbmc %s" % solver,
+            engine["engine"],
             "",
             "[script]",
-            "read_slang %s --top miter" % " ".join(order),
+            "read_slang%s %s --top miter" % (defines, " ".join(order)),
             "prep -top miter",
             "flatten",
             "memory_map",
@@ -419,43 +451,76 @@ def run_proof(proof, work, depth, timeout, solver, strict, observable):
             if re.search(r"Assert failed|failed assertion|summary: engine|ERROR|Unreached|counterexample",
                          line):
                 print("  " + line.split("] ", 1)[-1])
-    print("  %s in %.0f s (k-induction, depth %d, %s; %s)" % (verdict, seconds, depth, solver, folder))
-    return verdict
+    method = engine["method"].format(depth=settings["depth"])
+    print("  %s in %.0f s (%s; %s)" % (verdict, seconds, method, folder))
+    return verdict, seconds
+
+
+def design_defines(path):
+    defines = json.load(open(path)).get("defines") or []
+    for define in defines:
+        if not re.fullmatch(r"\w+(=\w+)?", define):
+            fail("%s: define %r can't be passed on" % (path, define))
+    return defines
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--work", default=os.path.join(ROOT, "build", "mutant-proofs"))
+    parser.add_argument("--design", default=os.path.join(ROOT, "design.json"),
+                        help="design file whose defines the proofs read the RTL with")
+    parser.add_argument("--banks", type=int, required=True, help="bank count of the configuration")
     parser.add_argument("--only", nargs="*", help="proof names")
+    # Both inductions close at depth 6, but the self-test's counterexamples lie at steps 6 and 8.
+    # The intake gate's base case then takes z3 about 15 minutes.
     parser.add_argument("--depth", type=int, default=10)
-    parser.add_argument("--timeout", type=int, default=300)
-    parser.add_argument("--solver", default="yices")
+    parser.add_argument("--timeout", type=int, default=1800)
+    parser.add_argument("--engine", choices=sorted(ENGINES), default="smtbmc")
     parser.add_argument("--strict", action="store_true",
                         help="compare every output in every cycle, valid or not")
     parser.add_argument("--observable", action="store_true",
-                        help="add an observable mutation; every proof must then fail")
+                        help="add each change that the outputs show; every proof must then fail")
     args = parser.parse_args()
 
-    if not shutil.which("sby"):
-        fail("sby not found")
+    for tool in ("sby", "z3"):
+        if not shutil.which(tool):
+            fail(tool + " not found")
+    if not os.path.isfile(args.design):
+        fail(args.design + " is missing")
+    if any(args.banks not in proof["survivors"] for proof in PROOFS):
+        fail("no mutant draw is known at %d banks" % args.banks)
+    settings = {"depth": args.depth, "timeout": args.timeout, "engine": args.engine, "banks": args.banks,
+                "defines": design_defines(args.design)}
+    print("design %s, %d banks, defines: %s" % (os.path.relpath(args.design, ROOT), args.banks,
+                                                " ".join(settings["defines"]) or "none"))
+
     chosen = [p for p in PROOFS if not args.only or p["name"] in args.only]
     if not chosen:
         fail("no proof chosen")
-    verdicts = {}
+    cases = []
     for proof in chosen:
-        verdicts[proof["name"]] = run_proof(proof, args.work, args.depth, args.timeout, args.solver,
-                                            args.strict, args.observable)
+        if args.observable:
+            cases += [(proof, "%s %s" % (proof["name"], change[1]), change[1:])
+                      for change in OBSERVABLE if change[0] == proof["name"]]
+        else:
+            cases.append((proof, proof["name"], None))
+    results = []
+    for proof, name, observable in cases:
+        verdict, seconds = run_proof(proof, args.work, settings, args.strict, observable)
+        results.append((name, verdict, seconds))
 
-    for name, verdict in verdicts.items():
-        print("%-16s %s" % (name, verdict))
+    for name, verdict, seconds in results:
+        print("%-24s %-8s %6.0f s" % (name, verdict, seconds))
     if args.observable:
-        if any(verdict != "FAIL" for verdict in verdicts.values()):
-            fail("an observable mutation was not caught")
-        print("mutant proofs self-test: PASS (every observable mutation failed its proof)")
+        missed = [name for name, verdict, _ in results if verdict != "FAIL"]
+        if missed:
+            fail("not shown to fail: " + ", ".join(missed))
+        print("mutant proofs self-test: PASS (every observable change failed its proof, %s)" % args.engine)
         return
-    if any(verdict != "PASS" for verdict in verdicts.values()):
-        fail("%d of %d proofs did not pass" % (sum(v != "PASS" for v in verdicts.values()), len(verdicts)))
-    print("mutant proofs: PASS (%d proofs)" % len(verdicts))
+    missed = [name for name, verdict, _ in results if verdict != "PASS"]
+    if missed:
+        fail("%d of %d proofs did not pass: %s" % (len(missed), len(results), ", ".join(missed)))
+    print("mutant proofs: PASS (%d proofs, %s)" % (len(results), args.engine))
 
 
 if __name__ == "__main__":
