@@ -6,7 +6,8 @@ cases through it. Each finding below is a case that the plan as first written fa
 that the specification now carries and the test or run that covers it. DR-13 to DR-15 were found
 later by reading the revised plan, and the design answers them as stated. DR-16 and DR-17 are
 the two changes to the bank after RTL freeze (the counter check and the four-entry record slot),
-and DR-18 to DR-20 were found by working cases through them. Testbench cases are the
+and DR-18 to DR-20 were found by working cases through them. DR-21 to DR-23 are test findings
+on release 1.2, a test gap, the model's counter check and the solver of the mutant proofs. Testbench cases are the
 runs of ``tb/primula_tb.sv`` made by ``model/make_cases.py`` (for example ``hold``). Counterexamples
 of the protocol models are in the specification, "What the models decided".
 
@@ -281,6 +282,31 @@ of the protocol models are in the specification, "What the models decided".
      - Both case folders regenerated. ``counterwrap`` expects the same records as before, now
        from the model. With the model's check turned off it fails on its first interim record.
        Every run passes on the RTL in both configurations.
+   * - DR-23
+     - The proofs that mutants 107 and 110 change no output of their unit ran by k-induction on
+       smtbmc with Yices. The bank's miter compares the B3 state of both copies, whose byte count
+       is the 40-bit sum of the stored count and the packet length, and the installed Yices can
+       pass a false property on a wide sum. Its PASS therefore did not show that the two sums
+       agree.
+     - moderate
+     - The proofs run on smtbmc with z3 at depth 10, and a time-out (1,800 s), an unknown verdict
+       or an error fails them. PDR on the bit-blasted miter (``abc pdr``, with z3 for the traces)
+       proved the intake gate in 79 s but left the bank's proof undecided after 20 minutes, so
+       k-induction decides. Both inductions also close at depth 6, in about 2 minutes each, but
+       the self-test's counterexamples lie at steps 6 and 8. The self-test gains a change that
+       drops the carry from bit 31 into bit 32 of the byte add in the mutant copy. The proofs read
+       the RTL with the design file's defines, so ``make mutant-proofs CONFIG=primula16`` builds
+       the 16-bank derivative, with the bank gate's proof on bank 15.
+     - ``make mutant-proofs`` on commit ecc9b8f, with both configurations side by side:
+       bank-gate passed in 149 s and intake-gate in 876 s at eight banks, and in 200 s and 923 s
+       at 16 banks. ``make mutant-proofs-selftest`` fails every change with a counterexample from
+       reset, ``result.sample`` at step 1 (4 s), the byte carry at step 8 (6 s) and
+       ``write_data`` at step 6 (29 s). Yices fails the byte carry too, in 48 s, so that case
+       does not show its fault. Sign-off's mutant check at 16 banks on the RTL of commit dbc0913
+       caught 30 of 30 mutants over all modules and 19 of 20 in control logic. Its one survivor,
+       112, is the intake gate's expression of 110, which the proof and ``make gate-rules
+       CONFIG=primula16`` cover. The bank gate's expression was not drawn there, and the gate-rule
+       check still catches its mutant in all 16 banks in every run.
 
 Routed bus plan
 ---------------
