@@ -183,7 +183,7 @@ endef
 # floorplan picture for the README
 picture:
 	$(need_run)
-	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(BUILD)/final.def --run $(RUN) --out doc/layout.png \
+	$(KLAYOUT_PYTHON) scripts/layout_picture.py --def $(BUILD)/final.def --run $(RUN) --out doc/layout$(subst primula,,$(CONFIG)).png \
 	    > build/picture.log 2>&1 || { tail -20 build/picture.log; exit 1; }
 
 # worst paths, clock arrivals, power by group and IR drop of a sign-off run
