@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every run of the flow that decided something has a short record beside this file. Slack is
+Every run of the flow that decided something has a short record beside this file. Runs 02 to 21
+build the eight-bank block, and run 22 on is the 16-bank derivative ``primula16``. Slack is
 at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with ideal clocks until the
 clock tree is built, 5% OCV and 25 ps of setup uncertainty. Area is that of all cells and
 macros, taps included where the run reached them. Cells are standard cells without taps.
@@ -32,6 +33,8 @@ Run                          Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Over
 `19-port-regions`_           finish         +11.4     0.0        +6.5       1          0       not read   150,689
 `20-clock-eco`_              sign-off       +10.9     0.0        +6.6       1          0       39,668     153,151
 `21-port-reference`_         sign-off       +11.9     0.0        +6.6       1          0       39,668     153,115
+`22-sixteen-banks`_ (place)  placement      +25.2     0.0        +24.0      not run    not run 64,270     229,532
+`22-sixteen-banks`_          finish         -14.7     -571       +5.5       3          0       66,194     252,031
 ============================ ============== ========= ========== ========== ========== ======= ========== =========
 
 Synthesis slack is the synthesis tool's own timing of the netlist with ideal clocks and
@@ -63,3 +66,4 @@ of the design figures times the core area.
 .. _19-port-regions: 19-port-regions.rst
 .. _20-clock-eco: 20-clock-eco.rst
 .. _21-port-reference: 21-port-reference.rst
+.. _22-sixteen-banks: 22-sixteen-banks.rst
