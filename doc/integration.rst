@@ -243,6 +243,33 @@ in the real drivers and loads at the pins. A boundary path that fails there can 
 the block. A path inside the block that fails must be reported back, so that the block's own hold
 repair can aim higher.
 
+The 16-bank derivative
+----------------------
+
+The derivative ``primula16`` has 16 banks and 4,096 flows, and the same ports, interfaces,
+budgets and clock. What differs for the chip is below. It is laid out (run 22) but not yet closed
+or signed off, and its hand-off views are not yet written, so its pin positions, supply pins and
+power will come from its own views and integration figures.
+
+==================  ===================================  ==========================================
+Item                Eight banks (run 21)                 16 banks (run 22)
+==================  ===================================  ==========================================
+die                 358.56 x 179.28 um                   468.18 x 234.09 um
+keep-out            (125.50, 80.68) um, lower left       (163.86, 105.34) um, lower left
+pins                each interface on its edge (above)   the same edges and layers
+verdict latency     12 cycles at every bank              12 cycles at every bank
+macros              32                                   48
+module name         ``primula``                          ``primula``, with ``PRIMULA_NUM_BANKS=16``
+==================  ===================================  ==========================================
+
+The keep-out keeps its rule (35% of the width and 45% of the height) and its size, so on the larger
+die it moves with the outline, and the monitor's place in the chip floorplan must follow the
+configuration that the chip uses. The descriptor and verdict pins on the west edge lie between the
+two bank rows (about 87 to 147 um up the edge), and the clock pin at the middle of the south edge.
+Both configurations keep the module name ``primula``, so a chip instantiates one of them. The
+macros' estimated access power grows from 72 mW to 112 mW (32 SRAMs at 2.5 mW and 16 register
+files at 2.0 mW), on a core 1.7 times as large.
+
 Open points
 -----------
 
