@@ -6,6 +6,7 @@ primula,bench_descriptor_holds,0
 primula,bench_descriptor_rate,1
 primula,bench_evictions,0
 primula,bench_hold_cycles,0
+primula,bench_latency_banks,8
 primula,bench_mirror_beat_rate,0.6805
 primula,bench_mirror_burst_rate,1
 primula,bench_record_drops,0
