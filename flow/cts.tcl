@@ -10,6 +10,8 @@ set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_layer-$max_routing_layer
 
 set block [ord::get_db_block]
+set bank_count [llength [lsearch -all -regexp [lmap group [$block getGroups] {$group getName}] {^bank_\d+$}]]
+if {$bank_count != 8 && $bank_count != 16} { error "the layout has $bank_count bank fences" }
 
 # SRAM clock pins
 # The tree builder would put the macros on a tree of their own, balanced by an insertion delay
@@ -69,8 +71,9 @@ puts "clock tree: $moved_gates bank clock gates moved to the edge of their fence
 
 # The tree is built without timing, so that no skew is spent on purpose: port budgets and the
 # port register checks count from the mean arrival.
+set tree_buffers [set clock_tree_buffers_$bank_count]
 clock_tree_synthesis -no_timing -max_skew $clock_max_skew -max_sink_slew $clock_sink_slew \
-    -sink_clustering_size $clock_cluster_size
+    -sink_clustering_size $clock_cluster_size {*}[expr {[llength $tree_buffers] ? [list -buf_list $tree_buffers] : {}}]
 
 # Leaf buffers whose registers all lie in one bank join that bank's fence at the centre of their
 # registers. The tree builder legalizes its buffers outside the fences, and joining the fence alone
@@ -238,7 +241,9 @@ estimate_parasitics -placement
 # Port registers
 # A register on a port path that lies further than 20 ps from the mean arrival at SS moves to a
 # leaf of its own gate nearer the mean (sign-off allows 37 ps, and routing moves arrivals by some ps).
-balance_port_registers 20
+# At 16 banks an input register that misses setup from its port also moves to a leaf of the late
+# band, where it has the slack behind it to spare.
+balance_port_registers 20 [set port_late_band_$bank_count]
 detailed_placement
 estimate_parasitics -placement
 

@@ -97,6 +97,16 @@ set clock_wire_layer M5
 set clock_max_skew 25
 set clock_sink_slew 40
 set clock_cluster_size 16
+# Each bank count has its own tree buffers and port-register band, picked by the bank count of the
+# layout. The 16-bank trunk runs about 110 um further from the clock pin, and with the builder's own
+# buffers it reached the bank gates 100 ps later than at eight banks, which every port path pays as
+# OCV. Strong buffers alone bring the registers 68 ps earlier on estimated wires. The band (low and
+# high in ps after the mean, and the setup slack below which an input register joins it) is the
+# subject of balance_port_registers in scripts/clock_balance.tcl.
+set clock_tree_buffers_8 {}
+set clock_tree_buffers_16 {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+set port_late_band_8 {}
+set port_late_band_16 {5 15 20}
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_R
 set clock_repair_skew 25

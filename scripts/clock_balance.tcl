@@ -265,7 +265,10 @@ proc disconnect_gate {inst source undo} {
 
 # Sign-off holds the registers on port paths to within 5% of the period of the mean clock
 # arrival. A port register that arrives further than the window from the mean at SS moves to the
-# nearest leaf net behind the same clock gate whose arrival is within half the window.
+# nearest leaf net behind the same clock gate whose arrival is within half the window. Given a
+# late band, an input register that misses setup from its port and has slack to spare behind it
+# moves to a leaf in that band after the mean, since the input budget counts from a register at
+# the mean and the capture clock is the only part of such a path that the layout still owns.
 
 # Register instances on a path from or to a data port, in either mode.
 proc port_registers {} {
@@ -290,8 +293,32 @@ proc port_registers {} {
     return [dict keys $names]
 }
 
-proc balance_port_registers {window} {
-    # window in ps, as report_arrival gives times
+# Registers that capture from a data input in the functional mode, with the setup slack at their
+# data pin and at their outputs (ps).
+proc input_registers {} {
+    set_mode func
+    set inputs [get_ports -quiet [lmap port [get_ports -quiet *] {
+        set name [get_full_name $port]
+        if {$name in {clk scan_en rst_n} || [get_property $port direction] ne "input"} continue
+        set name
+    }]]
+    set found {}
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        set name [get_full_name [get_cells -of_objects $pin]]
+        if {[dict exists $found $name]} continue
+        set outputs [get_pins -quiet -of_objects [get_cells $name] -filter "direction==output"]
+        if {![llength $outputs]} continue
+        set data_slack [get_property $pin slack_max]
+        set output_slack [tcl::mathfunc::min {*}[lmap output $outputs { get_property $output slack_max }]]
+        if {$data_slack eq "" || $output_slack eq ""} continue
+        dict set found $name [list $data_slack $output_slack]
+    }
+    return $found
+}
+
+proc balance_port_registers {window {late_band {}}} {
+    # window and band in ps, as report_arrival gives times
     set block [ord::get_db_block]
     set scene func_ss
     set units [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -314,26 +341,47 @@ proc balance_port_registers {window} {
     if {![llength $arrivals]} { error "no register clock pin found on a clock net" }
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 
+    set inputs {}
+    if {[llength $late_band]} {
+        lassign $late_band late_low late_high slack_aim
+        set inputs [input_registers]
+    }
+
     # A leaf takes at most three moved registers, since each one's wire makes the leaf later for
     # all of its registers (a leaf that took nine in a trial ended 24 ps late).
     set taken {}
     set moved 0
     set outside 0
+    set late 0
     foreach name [port_registers] {
         set inst [$block findInst $name]
         if {$inst eq "NULL" || ![[$inst getMaster] isSequential]} continue
         set clock_iterm [$inst findITerm CLK]
         if {$clock_iterm eq "NULL" || [$clock_iterm getNet] eq "NULL"} continue
         set time [arrival_at $scene [get_pins $name/CLK]]
-        if {abs($time - $mean) <= $window} continue
-        incr outside
+        set low [expr {$mean - $window / 2.0}]
+        set high [expr {$mean + $window / 2.0}]
+        set beyond [expr {abs($time - $mean) > $window}]
+        set to_band 0
+        if {[dict exists $inputs $name] && $time < $mean + $late_low} {
+            lassign [dict get $inputs $name] data_slack output_slack
+            set shift [expr {$mean + $late_high - $time}]
+            set to_band [expr {$data_slack < $slack_aim && $output_slack - $shift >= $slack_aim}]
+        }
+        if {!$beyond && !$to_band} continue
+        if {$beyond} { incr outside }
+        if {$to_band} {
+            set low [expr {$mean + $late_low}]
+            set high [expr {$mean + $late_high}]
+            incr late
+        }
         # the leaf nets behind the same clock gate: nets whose driver hangs from the same gate net
         set gate [clock_gate_of [$clock_iterm getNet]]
         lassign [$inst getLocation] x y
         set best NULL
         foreach {net_name times} $leaf_arrival {
             set leaf_time [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-            if {abs($leaf_time - $mean) > $window / 2.0} continue
+            if {$leaf_time < $low || $leaf_time > $high} continue
             if {[dict exists $taken $net_name] && [dict get $taken $net_name] >= 3} continue
             set net [$block findNet $net_name]
             if {[clock_gate_of $net] ne $gate} continue
@@ -360,7 +408,7 @@ proc balance_port_registers {window} {
             $name [expr {$time}] [$best getName] [expr {$best_time}] [expr {$best_distance / double($units)}] [expr {$mean}]]
         incr moved
     }
-    puts "clock tree: $outside port registers outside [format %.1f $window] ps of the mean, $moved moved"
+    puts "clock tree: $outside port registers outside [format %.1f $window] ps of the mean, $late inputs for the late band, $moved moved"
     return $moved
 }
 
