@@ -224,16 +224,28 @@ detailed_placement
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+source scripts/clock_report.tcl
+source scripts/clock_balance.tcl
+
+# SRAM clock pins
+# At 16 banks the SRAMs of the north banks stand 57 to 87 um from the nearest ungated leaf, and
+# their pairs brought them 17 to 33 ps after the registers. Hold repair then put up to four hold
+# cells on paths into their write data, which missed setup by up to 37 ps after the detailed route.
+# There each pair is fed from the tap and through the buffer that bring it nearest its target.
+set macro_target [set macro_clock_target_$bank_count]
+if {[llength $macro_target]} {
+    puts "clock tree: [retime_macro_clocks func_ss $macro_target] macro clock pairs changed"
+    detailed_placement
+    estimate_parasitics -placement
+}
 
 # Clock-gate taps
 # The tree builder balances gated branches coarsely, and in run 13 the registers behind the gates
 # of banks 2, 3 and 6 came 20 to 40 ps after the ungated registers once routed. Each gate whose
-# registers' mean lies more than 10 ps from the ungated mean on estimated wires is fed from
-# another point of the tree now, ahead of timing repair, and the ECO stage balances what routing
-# changes.
-source scripts/clock_report.tcl
-source scripts/clock_balance.tcl
-retap_clock_gates func_ss 10 60 80 24
+# registers' mean lies more than 10 ps (6 ps at 16 banks) from the ungated mean on estimated wires
+# is fed from another point of the tree now, ahead of timing repair, and the ECO stage balances what
+# routing changes.
+retap_clock_gates func_ss [set clock_gate_tolerance_$bank_count] 60 80 24
 detailed_placement
 read_constraints
 estimate_parasitics -placement

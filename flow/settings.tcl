@@ -106,7 +106,14 @@ set clock_cluster_size 16
 set clock_tree_buffers_8 {}
 set clock_tree_buffers_16 {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set port_late_band_8 {}
-set port_late_band_16 {5 15 20}
+set port_late_band_16 {4 10 20}
+# SRAM clock pins after the ungated registers' mean (ps), aimed at by retime_macro_clocks where set
+set macro_clock_target_8 {}
+set macro_clock_target_16 5
+# A gated group further than this from the ungated mean on estimated wires is retapped (ps). At 16
+# banks groups 8 to 10 ps late on estimated wires came 10 to 12 ps late once routed.
+set clock_gate_tolerance_8 10
+set clock_gate_tolerance_16 6
 set macro_clock_pins {clk rclk wclk}
 set macro_clock_buffer BUFx12_ASAP7_75t_R
 set clock_repair_skew 25

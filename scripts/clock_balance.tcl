@@ -158,6 +158,67 @@ proc retap_clock_gates {scene tolerance reach_um slew_limit nearby_nets} {
     return [expr {$index - $first_index}]
 }
 
+# Each SRAM's pair of clock buffers (flow/cts.tcl) hangs two levels above the nearest leaf of the
+# ungated tree. The pair's first buffer is fed from that net or the one above it, in one of three
+# sizes, whichever brings the SRAM's clock pins nearest the target after the mean of a sample of
+# the ungated registers. A net above takes at most two pairs, since each one's load makes the
+# registers below it later: in a trial without that bound, eleven copy-buffer pairs went onto one.
+proc retime_macro_clocks {scene target} {
+    set block [ord::get_db_block]
+    lassign [clock_sinks [[$block findBTerm clk] getNet]] groups
+    set ungated [dict get $groups ungated]
+    set sample {}
+    for {set i 0} {$i < [llength $ungated]} {incr i 50} { lappend sample [lindex $ungated $i] }
+    estimate_parasitics -placement
+    set register_mean [mean_arrival $scene $sample]
+    set masters {BUFx12_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
+    set changed 0
+    set raised {}
+    foreach first [$block getInsts] {
+        if {![regexp {^macro_clock_buffer_(\d+)_0$} [$first getName] -> index]} continue
+        set second [$block findInst macro_clock_buffer_${index}_1]
+        set pins {}
+        foreach iterm [[[$second findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} { lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" }
+        }
+        set input [$first findITerm A]
+        set source [$input getNet]
+        set old_master [[$first getMaster] getName]
+        set old_offset [expr {[mean_arrival $scene $pins] - $register_mean}]
+        set taps [list $source]
+        set driver [[$source getFirstOutput] getInst]
+        if {[regexp {^BUF} [[$driver getMaster] getName]]} {
+            set upper [[$driver findITerm A] getNet]
+            if {![dict exists $raised [$upper getName]] || [dict get $raised [$upper getName]] < 2} { lappend taps $upper }
+        }
+        set best [list $source $old_master $old_offset]
+        foreach tap $taps {
+            foreach master $masters {
+                $input disconnect
+                $input connect $tap
+                $first swapMaster [[ord::get_db] findMaster $master]
+                estimate_parasitics -placement
+                set offset [expr {[mean_arrival $scene $pins] - $register_mean}]
+                if {abs($offset - $target) < abs([lindex $best 2] - $target)} { set best [list $tap $master $offset] }
+            }
+        }
+        lassign $best tap master offset
+        $input disconnect
+        $input connect $tap
+        $first swapMaster [[ord::get_db] findMaster $master]
+        if {$tap ne $source || $master ne $old_master} { incr changed }
+        if {$tap ne $source} {
+            dict incr raised [$tap getName]
+            estimate_parasitics -placement
+            set register_mean [mean_arrival $scene $sample]
+        }
+        puts [format "clock tree: %s %+.1f ps from the registers, %+.1f ps fed from %s through %s" \
+            [lindex [split [lindex $pins 0] /] 0] $old_offset $offset [$tap getName] $master]
+    }
+    estimate_parasitics -placement
+    return $changed
+}
+
 # Nets of the ungated tree that drive buffers or registers, from the clock pin's net down to the
 # gates.
 proc ungated_nets {root} {
@@ -266,9 +327,10 @@ proc disconnect_gate {inst source undo} {
 # Sign-off holds the registers on port paths to within 5% of the period of the mean clock
 # arrival. A port register that arrives further than the window from the mean at SS moves to the
 # nearest leaf net behind the same clock gate whose arrival is within half the window. Given a
-# late band, an input register that misses setup from its port and has slack to spare behind it
-# moves to a leaf in that band after the mean, since the input budget counts from a register at
-# the mean and the capture clock is the only part of such a path that the layout still owns.
+# late band, an input register whose setup slack from its port is below the band's aim, and whose
+# outputs keep theirs met after the move, goes to a leaf in that band after the mean and at least
+# the band's low end later than now. The input budget counts from a register at the mean, so the
+# capture clock is the only part of such a path that the layout still owns.
 
 # Register instances on a path from or to a data port, in either mode.
 proc port_registers {} {
@@ -366,12 +428,12 @@ proc balance_port_registers {window {late_band {}}} {
         if {[dict exists $inputs $name] && $time < $mean + $late_low} {
             lassign [dict get $inputs $name] data_slack output_slack
             set shift [expr {$mean + $late_high - $time}]
-            set to_band [expr {$data_slack < $slack_aim && $output_slack - $shift >= $slack_aim}]
+            set to_band [expr {$data_slack < $slack_aim && $output_slack - $shift >= 0}]
         }
         if {!$beyond && !$to_band} continue
         if {$beyond} { incr outside }
         if {$to_band} {
-            set low [expr {$mean + $late_low}]
+            set low [expr {max($mean, $time) + $late_low}]
             set high [expr {$mean + $late_high}]
             incr late
         }
