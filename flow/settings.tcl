@@ -101,12 +101,12 @@ set clock_cluster_size 16
 # layout. The 16-bank trunk runs about 110 um further from the clock pin, and with the builder's own
 # buffers it reached the bank gates 100 ps later than at eight banks, which every port path pays as
 # OCV. Strong buffers alone bring the registers 68 ps earlier on estimated wires. The band (low and
-# high in ps after the mean, and the setup slack below which an input register joins it) is the
-# subject of balance_port_registers in scripts/clock_balance.tcl.
+# high in ps after the mean, the setup slack below which an input register joins it, and the
+# farthest leaf in um) is the subject of balance_port_registers in scripts/clock_balance.tcl.
 set clock_tree_buffers_8 {}
 set clock_tree_buffers_16 {BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx24_ASAP7_75t_R}
 set port_late_band_8 {}
-set port_late_band_16 {4 10 20}
+set port_late_band_16 {4 10 20 40}
 # SRAM clock pins after the ungated registers' mean (ps), aimed at by retime_macro_clocks where set
 set macro_clock_target_8 {}
 set macro_clock_target_16 5

@@ -328,8 +328,9 @@ proc disconnect_gate {inst source undo} {
 # arrival. A port register that arrives further than the window from the mean at SS moves to the
 # nearest leaf net behind the same clock gate whose arrival is within half the window. Given a
 # late band, an input register whose setup slack from its port is below the band's aim, and whose
-# outputs keep theirs met after the move, goes to a leaf in that band after the mean and at least
-# the band's low end later than now. The input budget counts from a register at the mean, so the
+# outputs keep theirs met after the move, goes to a leaf in that band after the mean, at least the
+# band's low end later than now and within the band's reach (a mirror register moved 118 um came
+# 24 ps late with 62 ps of clock slew at SS). The input budget counts from a register at the mean, so the
 # capture clock is the only part of such a path that the layout still owns.
 
 # Register instances on a path from or to a data port, in either mode.
@@ -405,7 +406,7 @@ proc balance_port_registers {window {late_band {}}} {
 
     set inputs {}
     if {[llength $late_band]} {
-        lassign $late_band late_low late_high slack_aim
+        lassign $late_band late_low late_high slack_aim late_reach
         set inputs [input_registers]
     }
 
@@ -432,9 +433,11 @@ proc balance_port_registers {window {late_band {}}} {
         }
         if {!$beyond && !$to_band} continue
         if {$beyond} { incr outside }
+        set reach {}
         if {$to_band} {
             set low [expr {max($mean, $time) + $late_low}]
             set high [expr {$mean + $late_high}]
+            set reach [expr {$late_reach * $units}]
             incr late
         }
         # the leaf nets behind the same clock gate: nets whose driver hangs from the same gate net
@@ -449,6 +452,7 @@ proc balance_port_registers {window {late_band {}}} {
             if {[clock_gate_of $net] ne $gate} continue
             lassign [[[$net getFirstOutput] getInst] getLocation] leaf_x leaf_y
             set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+            if {$reach ne {} && $distance > $reach} continue
             if {$best eq "NULL" || $distance < $best_distance} {
                 set best $net
                 set best_distance $distance
