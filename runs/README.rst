@@ -35,6 +35,7 @@ Run                          Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Over
 `21-port-reference`_         sign-off       +11.9     0.0        +6.6       1          0       39,668     153,115
 `22-sixteen-banks`_ (place)  placement      +25.2     0.0        +24.0      not run    not run 64,270     229,532
 `22-sixteen-banks`_          finish         -14.7     -571       +5.5       3          0       66,194     252,031
+`23-sixteen-bank-tree`_      finish         -2.3      -8.8       +6.5       1          0       66,843     253,357
 ============================ ============== ========= ========== ========== ========== ======= ========== =========
 
 Synthesis slack is the synthesis tool's own timing of the netlist with ideal clocks and
@@ -67,3 +68,4 @@ of the design figures times the core area.
 .. _20-clock-eco: 20-clock-eco.rst
 .. _21-port-reference: 21-port-reference.rst
 .. _22-sixteen-banks: 22-sixteen-banks.rst
+.. _23-sixteen-bank-tree: 23-sixteen-bank-tree.rst
