@@ -622,6 +622,15 @@ on M5 to M7 or through the 14 um and 7 um corridors between it and the bank fenc
 The uncontended verdict latency stays at 12 cycles at every bank. Two spare cycles remain within
 the 14-cycle bound for stations that longer hops might need, and the placed design needs none.
 
+The clock pin stands in the middle of the south edge, and the far banks lie about 110 um further
+from it than at eight banks. With the tree builder's own buffers the registers were clocked at
+544 ps at SS, 116 ps later than at eight banks, which costs every path with little common clock
+about a tenth of that in OCV. The 16-bank tree is therefore built from BUFx12f, BUFx16f and BUFx24
+alone (477 ps). Input registers that miss setup from their port are moved to a leaf 4 to 10 ps
+after the mean, each SRAM's clock buffers are sized to land it about 5 ps after the registers, and
+a gated group more than 6 ps from the ungated mean is fed from another tap. The eight-bank tree is
+built as before (runs/23).
+
 Timing budgets
 --------------
 
