@@ -594,6 +594,7 @@ Item                       16 banks
 =========================  =============================
 cells after synthesis      211,213
 registers                  56,781
+cells after routing        253,357 (run 23)
 standard cells             35,615.5 um2, scan flops counted
 macros                     26,966.0 um2 (32 + 16)
 die                        468.18 x 234.09 um (867 rows)
