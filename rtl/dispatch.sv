@@ -1,9 +1,10 @@
 // Issue of descriptors to the banks, in order and at a fixed latency.
 // For every bank we keep a conservative count of its write buffer: the commands of the last three
 // cycles, whose writes have not entered yet, plus the entries that entered and have not drained.
-// A descriptor whose bank could overflow, or a read without an export credit, stays in the head
-// register of the key hash. Issued commands fan out through one station per quadrant, and a delay
-// line of the same length as the bank round trip carries the verdict fields to the merge.
+// A descriptor whose bank could overflow stays in the head register of the key hash. Reads need no
+// room here, because the intake accepts a read only with a read credit. Issued commands fan out
+// through one station per quadrant, and a delay line of the same length as the bank round trip
+// carries the verdict fields to the merge.
 module dispatch
   import primula_pkg::*;
 #(
@@ -33,7 +34,6 @@ module dispatch
   output logic                          take,
   output logic                          hold,
 
-  input  logic                          read_credit_return,
   output logic                          reg_read_valid,
   output logic [15:0]                   reg_read_address,
   output logic [63:0]                   reg_read_data,
@@ -73,25 +73,20 @@ module dispatch
 
   // hold decision
   logic                      bank_op;
-  logic                      read_op;
   logic [NUM_BANKS-1:0][COUNT_BITS-1:0] occupancy;
   logic [NUM_BANKS-1:0][COUNT_BITS-1:0] entered;
   logic [NUM_BANKS-1:0][2:0]            in_flight;
   logic [NUM_BANKS-1:0]                 full;
   logic [NUM_BANKS-1:0]                 issue_to;
   logic                                 supersede;
-  logic [1:0]                           credits_used;
-  logic                                 credits_out;
 
   assign bank_op     = cand_traffic | cand_flow_read | cand_flow_clear;
-  assign read_op     = cand_flow_read | cand_reg_read;
-  assign credits_out = credits_used == 2'(READ_CREDITS);
 
   for (genvar b = 0; b < NUM_BANKS; b++) begin : g_full
     assign full[b] = occupancy[b] == COUNT_BITS'(WB_ENTRIES);
   end
 
-  assign hold = cand_valid & ((bank_op & full[cand_bank[BANK_BITS-1:0]]) | (read_op & credits_out));
+  assign hold = cand_valid & bank_op & full[cand_bank[BANK_BITS-1:0]];
   assign take = cand_valid & ~hold;
 
   // write-buffer model of each bank
@@ -136,17 +131,6 @@ module dispatch
         assert (rst_n !== 1'b1 || (occupancy[b] <= COUNT_BITS'(WB_ENTRIES)))
           else $error("write-buffer model of bank %0d over its entries", b);
       end
-    end
-  end
-
-  // export credits for reads
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credits_used <= '0;
-    end else begin
-      credits_used <= credits_used + {1'b0, take & read_op} - {1'b0, read_credit_return};
-      assert (rst_n !== 1'b1 || (!(read_credit_return && credits_used == 0 && !(take && read_op))))
-        else $error("read credit returned with none taken");
     end
   end
 

@@ -101,8 +101,11 @@ module primula
   logic [15:0]       intake_vport_high;
   logic [15:0]       intake_vport_low;
   logic              accepted;
+  logic              read_credit_return;
 
-  desc_ingress u_desc_ingress (
+  desc_ingress #(
+    .NUM_BANKS(NUM_BANKS)
+  ) u_desc_ingress (
     .clk              (clk),
     .rst_n            (west_rst_n),
     .rst_pin_n        (port_rst_n[DESC_READY]),
@@ -111,6 +114,7 @@ module primula
     .desc_data        (desc_data),
     .init_done        (init_done),
     .stop             (stop),
+    .read_credit_return(read_credit_return),
     .intake_valid     (intake_valid),
     .intake_config    (intake_config),
     .intake_data      (intake_data),
@@ -251,7 +255,6 @@ module primula
   );
 
   // dispatch
-  logic                    read_credit_return;
   bank_cmd_t [QUADRANTS-1:0] quadrant_cmd;
   logic                    line_valid;
   logic                    line_traffic;
@@ -287,7 +290,6 @@ module primula
     .cand_reg_data     (cand_reg_data),
     .take              (take),
     .hold              (hold),
-    .read_credit_return(read_credit_return),
     .reg_read_valid    (reg_read_valid),
     .reg_read_address  (reg_read_address),
     .reg_read_data     (reg_read_data),
