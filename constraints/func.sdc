@@ -6,7 +6,7 @@ set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # Functional mode holds scan_en low, which is how the chip drives it outside test. The scan
-# enable tree and the chains are timed in the scan_shift constraints.
+# enable's tree and the chains are timed in the scan_shift constraints, where scan_en is free.
 set_case_analysis 0 [get_ports scan_en]
 
 # on-chip variation

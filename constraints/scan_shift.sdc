@@ -5,8 +5,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# Shift holds scan_en high, which selects the scan input of every flop and opens every clock gate.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode. Its buffer tree to the scan-enable pin of every flop and to
+# the test enable of every clock gate is timed against the 10 ns clock with the tester's budget
+# below, so that its edges into and out of shift are checked, and so are the functional paths.
 
 # on-chip variation
 set_timing_derate -early 0.95 -cell_delay

@@ -164,19 +164,15 @@ proc read_constraints {} {
     }
 }
 
-# Both modes hold scan_en by case analysis, so timing sees no transition on its buffer tree and
-# the electrical repair leaves weak cells on long wires there. The tree is repaired with scan_en
-# free in both modes, and held again afterwards.
+# The functional constraints hold scan_en by case analysis, and the electrical repair would then
+# leave weak cells on the long wires of its buffer tree. The tree is repaired with scan_en free in
+# that mode too, and held again afterwards; the shift constraints leave it free and time it.
 proc repair_scan_enable {} {
-    foreach mode {scan_shift func} {
-        set_mode $mode
-        unset_case_analysis [get_ports scan_en]
-    }
+    set_mode func
+    unset_case_analysis [get_ports scan_en]
     repair_design
-    foreach {mode value} {scan_shift 1 func 0} {
-        set_mode $mode
-        set_case_analysis $value [get_ports scan_en]
-    }
+    set_mode func
+    set_case_analysis 0 [get_ports scan_en]
 }
 
 # Slack of every scene, cell counts and threshold flavours, written for the run record.
