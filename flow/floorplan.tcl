@@ -508,7 +508,7 @@ if {$bank_count == 16} {
     set hub_x [expr {[tcl::mathop::+ {*}[lmap point [dict values $mouths] {lindex $point 0}]] / $bank_count}]
     set hub_y [expr {[tcl::mathop::+ {*}[lmap point [dict values $mouths] {lindex $point 1}]] / $bank_count}]
     lassign [pattern_cells dispatch_root {u_dispatch.issue_* u_dispatch.product_* u_dispatch.random* u_dispatch.occupancy* \
-        u_dispatch.entered* u_dispatch.in_flight* u_dispatch.credits_used*}] members area
+        u_dispatch.entered* u_dispatch.in_flight*}] members area
     lassign [fence_size $area] width height
     if {[box_minus [list $hub_x $hub_y $hub_x $hub_y] $keepout_halo_box] eq {}} {
         set x1 [snap_up [lindex $keepout_halo_box 2] $core_left $site_width]

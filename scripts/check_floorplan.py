@@ -239,7 +239,7 @@ def check(def_path, netlist_path, settings_path):
     # At 16 banks every station stands in the fence of its quadrant, and the dispatch root in its own.
     station_pattern = re.compile(r"(?:u_dispatch|u_config_regs|u_verdict_merge|u_record_export)"
                                  r"(?:\.g_quadrant\[(\d+)\])?\.u_(cmd|time|return|record|verdict)_station\.")
-    root_pattern = re.compile(r"u_dispatch\.(issue_|product_|random|occupancy|entered|in_flight|credits_used)")
+    root_pattern = re.compile(r"u_dispatch\.(issue_|product_|random|occupancy|entered|in_flight)")
     expected = {}
     for name in components:
         station = station_pattern.match(name)
