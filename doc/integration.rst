@@ -215,7 +215,9 @@ every port       in scan shift (10 ns)                         2.0 ns        2.0
 * ``scan_en`` is held at 0 in the functional mode. The setup check of ``scan_in`` is false there,
   because a scan input reaches only the scan-data pin of its chain's first flop, which ``scan_en``
   deselects, and the equivalence proof of the routed netlist with ``scan_en`` at 0 shows that no
-  scan input reaches a functional register. Its hold check stays.
+  scan input reaches a functional register. Its hold check stays. In the shift mode ``scan_en``
+  is free and has the tester's budget of every shift input, so its tree to the scan-enable pin of
+  every flop and to the test enable of every clock gate is timed against the 10 ns clock.
 * No timing path runs from an input port straight to an output port (the Primula-MSU bus plan,
   section "Hops"), so each budget stands alone. ``verdict_valid`` has no ready, and the
   match-action stage must take a verdict in every cycle in which it is high.

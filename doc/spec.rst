@@ -488,7 +488,8 @@ discarded and counted.
 
 Every flop is scanned (SDFHx1) in 16 balanced chains stitched by location that end at the south
 edge. Clock gates take ``scan_en`` as their test enable, and ``scan_en`` is buffered as a tree. In
-scan shift the clock runs at 10 ns.
+scan shift the clock runs at 10 ns. The functional constraints hold ``scan_en`` at 0, and the shift
+constraints leave it free, so its tree is timed against the 10 ns clock there.
 
 Floorplan
 ---------

@@ -16,8 +16,10 @@ specification gives the scan pins. Placement then spent the whole run on it:
 The enable reaches every flop's SE pin and every clock gate, 29,407 pins over the whole die. The
 tree took 458 ps at SS, and the SE setup of SDFHx1 is 68 ps, so the path can't fit in the
 346 ps that the budget leaves. Outside test the chip drives
-``scan_en`` low, so the functional constraints now hold it at 0 by case analysis, and the shift
-mode times the tree against its own 10 ns clock with the enable held at 1. The placement stage
+``scan_en`` low, so the functional constraints now hold it at 0 by case analysis. The shift
+constraints held it at 1 by case analysis as well, so from this run to run 23 no setup or hold
+check started at ``scan_en`` in either mode and the tree was timed nowhere. Since run 24 the shift
+constraints leave it free and time it against the 10 ns clock (runs/24). The placement stage
 repairs the net with ``repair_design -case_ports``, since a port under case analysis is
 otherwise left unbuffered, under a flow-only fanout limit of 32.
 
