@@ -185,10 +185,15 @@ Bank contention
 
 Each bank writes its updates through a small write buffer and never stalls. Dispatch, at the centre
 of the block, keeps a conservative count of each bank's write buffer and holds a descriptor when
-its bank might not take it. While a descriptor is held, the descriptors behind it wait too, and
-``desc_ready`` falls a few cycles later. No descriptor is lost. A hold needs seven or more updates
-to one bank within a few cycles, so random traffic over many flows is seldom held. The count of held
-cycles is in ``HOLD_CYCLES``.
+its bank might not take it. A hold needs seven or more updates to one bank within a few cycles, so
+random traffic over many flows is seldom held. The count of held cycles is in ``HOLD_CYCLES``.
+
+While a descriptor is held, the descriptors behind it wait in a four-entry skid buffer in front of
+dispatch. ``desc_ready`` is low in every cycle that follows a cycle in which the skid buffer holds a
+descriptor, and no descriptor is lost. For example, a hold of one cycle in a stream of one
+descriptor per cycle keeps ``desc_ready`` low for four cycles, and the held descriptor and the four
+behind it get their verdicts one cycle late. The same hold with no descriptor behind it costs no
+cycle of intake.
 
 Copy path
 ---------
@@ -237,9 +242,12 @@ The scheduler sends one packet at a time: a header beat and then one or two data
 cycle while ``mir_tready`` is high. It picks each packet a few cycles before the packet's header
 leaves, and serves the four sessions round-robin at that pick, starting after the session picked
 last and passing over any session with no complete unit or no token. Packets picked while
-``mir_tready`` is low wait in the output pipeline in their picked order. Within a
-session, units leave in the order in which they completed. ``mir_tdest`` is the session on every
-beat of the packet, and ``mir_tlast`` marks the last data beat.
+``mir_tready`` is low wait in the output pipeline in their picked order. After a long stall the
+pipeline holds four beats in registers, the packet whose beats come next and one more picked
+packet. That is four packets when the first two are two-beat packets, and three packets otherwise
+(nine beats when all have three). Within a session, units leave in the order in which they
+completed. ``mir_tdest`` is the session on every beat of the packet, and ``mir_tlast`` marks the
+last data beat.
 
 Header beat: ``mir_tkeep`` is all ones.
 
@@ -305,11 +313,11 @@ The time base ``TIME_BASE`` is a 22-bit count of ticks. Each accepted traffic de
 with its timestamp. Between descriptors it advances by one every ``TICK_CYCLES`` cycles, and a value
 of 0 stops it. When ``AGING_TIMEOUT`` is not 0, each bank scans its rows in order in cycles that
 updates leave free, and evicts a valid flow whose age ``(TIME_BASE - last_seen) mod 2^22`` exceeds
-the timeout. The row becomes invalid and an aging record (type 1) leaves. The bank sees the time
-base up to 8 cycles late, so a flow's own timestamp can be newer than the bank's time base. An age
-of 2^21 or more is therefore taken as negative, and such a flow is not evicted. The timeout must be
-below 2^21. A full scan of an idle bank takes about 260 cycles. The scan also checks the counters of
-the flows that it does not evict (see `Interim records`_).
+the timeout. The row becomes invalid, with all other bits zero, and an aging record (type 1)
+leaves. The bank sees the time base up to 8 cycles late, so a flow's own timestamp can be newer
+than the bank's time base. An age of 2^21 or more is therefore taken as negative, and such a flow is
+not evicted. The timeout must be below 2^21. A full scan of an idle bank takes about 260 cycles.
+The scan also checks the counters of the flows that it does not evict (see `Interim records`_).
 
 Interim records
 ---------------
@@ -356,22 +364,53 @@ Bits        Field       Meaning
 ==========  ==========  ===================================================================
 [3:0]       opcode      1 register write, 2 register read, 3 flow read, 4 flow clear;
                         any other value does nothing but return a verdict
-[19:4]      address     register address, or the flow index in [15:4] for opcodes 3 and 4
+[19:4]      address     register address, or the flow index in [15:4] for opcodes 3 and 4.
+                        An index of a bank that is not built (bit 11 set at eight banks)
+                        gets its verdict and nothing else, and a read of it returns no
+                        response
 [83:20]     data        write data (opcode 1)
 ==========  ==========  ===================================================================
 
-A register write takes effect for every descriptor accepted after the packet, with one exception:
-a new reserve in ``SESSION[s]`` reaches the copy allocation one unit per cycle, so a change of *k*
-units is complete *k* + 2 cycles after the packet's verdict. A register read and
-a flow read return their value on the export stream (types 4 and 3). A flow clear writes the row
-invalid with all other bits zero and sends no record. A flow read or clear sees every earlier
-update of that row and none after.
+Every other bit of a configuration packet (length, address, timestamp and key bits [103:84]) is
+ignored.
+
+A register write takes effect for every descriptor accepted after the packet, except for the
+reserves in ``SESSION[s]`` (below). A register read and a flow read return their value on the
+export stream (types 4 and 3). A flow clear writes the row invalid with all other bits zero and
+sends no record. A flow read or clear sees every earlier update of that row and none after.
+
+A ``SESSION`` write takes effect in the cycle after its acceptance. It fills the bucket then and
+starts its reserve change then. Reserve changes reach the copy allocation one unit per cycle over
+all sessions, lowest session first, with no step in a cycle in which a unit is freed. The copy of a
+descriptor accepted at edge *n* is allocated from the state after edge *n* + 9, so copies of
+descriptors accepted up to six cycles before a ``SESSION`` write can see part of its change, and
+changes of *k* units in all are complete for the copies of descriptors accepted 2\ *k* - 7 or more
+cycles after the last write. For example, with the mirror freeing a unit every two cycles, a
+reserve raised from 0 to 20 is complete for descriptors accepted 33 or more cycles after the
+write.
 
 Registers
 ^^^^^^^^^
 
 Addresses are 16-bit word addresses of 64-bit registers. Unused bits read 0 and unmapped addresses
 read 0. Counters are 32 bits, wrap, and are cleared by reset.
+
+A register read takes its value in the cycle after its acceptance. For a read accepted at edge
+*n*, ``TIME_BASE`` includes every traffic descriptor accepted up to edge *n* - 1, and a counter
+includes its events up to these edges:
+
+==============================  =================================================================
+Counter                         Events included by a read accepted at edge *n*
+==============================  =================================================================
+ACCEPTED                        traffic descriptors accepted at *n* - 2 or earlier
+SAMPLED, COPY_DROPS             descriptors whose verdict is sampled at *n* or earlier
+REPLACEMENTS, RECORD_DROPS      descriptors whose verdict is sampled at *n* + 2 or earlier
+HOLD_CYCLES                     held cycles that end at *n* - 1 or earlier
+STALE_BEATS                     read-data beats at *n* - 3 or earlier
+COPIES_SENT                     mirror packets whose last beat left at *n* - 2 or earlier
+EVICTIONS                       evictions whose aging record left at *n* + 1 or earlier, and
+                                some whose record has not left yet
+==============================  =================================================================
 
 ==============  ==============  ====  ==================================================  ===========
 Address         Name            Type  Fields                                              Reset
@@ -381,7 +420,8 @@ Address         Name            Type  Fields                                    
                                       bytes (below 64 reads as 64, above 128 as 128),     others 0
                                       [31:16] N or threshold
 0x0200-0x0203   SESSION[s]      rw    [15:0] interval in cycles per token,                depth 1,
-                                      [23:16] depth in tokens (0 acts as 1),              reserve 8
+                                      [23:16] depth in tokens (0 reads back as 0 and      reserve 8
+                                      acts as 1),
                                       [30:24] reserve in copy units
 0x0300          AGING_TIMEOUT   rw    [20:0] timeout in ticks, 0 turns aging off          0
 0x0301          TICK_CYCLES     rw    [15:0] cycles per tick, 0 stops the time base       0
@@ -434,6 +474,10 @@ Full request queue                                 copy dropped and counted
 Full record slot                                   replacement record dropped and counted; aging waits
 Replacements at one per cycle in one bank          every record leaves while ``rec_tready`` is high
                                                    and no other record or response competes
+Order of items on the export stream                a bank's items leave in the order in which the
+                                                   bank made them, and register read responses in
+                                                   the order of their reads. Any other order
+                                                   between items is free
 Hit that reads a counter's top bit set             interim record (type 5) with the row before the
                                                    packet; the counts start from this packet
 Same, with no room in the record slot              counted as usual; the next packet of the flow

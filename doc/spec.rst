@@ -131,6 +131,10 @@ a command for bank *b* when
 
     *e* + (commands to *b* in flight) + 1 > WB_ENTRIES.
 
+Both rules read *e* and the shift register as they stand at the start of the cycle. A command that
+leaves the shift register in a cycle with *e* = 0 therefore drains nothing in that cycle, and the
+hold is decided before the bit of a command that the issued one supersedes (below) is cleared.
+
 The real buffer drains at least as often (skipped reads free the macro) and holds at most one
 entry per row (writes merge), so it never holds more than *e*. For example, take commands to seven
 rows of one bank in seven consecutive cycles. The seventh finds *e* = 3 and three in flight, so
