@@ -170,6 +170,12 @@ cycles. A hold needs seven or more updates to one bank within about ten cycles, 
 workload of the testbench sees none. The match-action stage must accept a verdict that comes after
 its window in that case, and the chip team should confirm that it does.
 
+Register and flow reads are not held. Each takes one of two read credits when it is accepted, and
+``desc_ready`` stays low while both are out, so a read delays no accepted descriptor, whether the
+export stream moves or is stopped. After a response leaves at edge *m*, a descriptor can be
+accepted again at edge *m* + 3. While the host DMA holds ``rec_tready`` low, the block therefore
+accepts two reads and then no descriptor of any kind until the stream moves.
+
 Boundary timing
 ---------------
 

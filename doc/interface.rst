@@ -46,6 +46,10 @@ scan_in            in     16     south  scan chain inputs
 scan_out           out    16     south  scan chain outputs
 =================  =====  =====  =====  ==============================================================
 
+``desc_ready`` comes from registers and does not depend on ``desc_valid``. It is low during reset
+and the init sweep after it (see `Reset`_), after a bank hold (see `Bank contention`_) and while
+two reads await their responses (see `Read credits`_).
+
 The scan ports have no function in the RTL (``scan_out`` is driven low); the chains are added in
 the layout flow and are used only in the scan shift mode.
 
@@ -124,8 +128,10 @@ Every accepted descriptor, configuration packets included, gets exactly one verd
 leave in acceptance order. A descriptor accepted at rising edge *n* (``desc_valid`` and
 ``desc_ready`` high) has its verdict sampled with ``verdict_valid`` high at edge *n* + 12 when it
 is uncontended. The latency bound of the specification is 14 cycles. A descriptor is contended when
-dispatch holds it or a descriptor ahead of it (see `Bank contention`_), and its verdict is then late
-by the held cycles. ``verdict_valid`` is high for exactly one cycle per verdict.
+dispatch holds it or a descriptor ahead of it for a bank's write buffer (see `Bank contention`_),
+and its verdict is then late by the held cycles. Nothing else delays an accepted descriptor, reads
+included, whether the export stream moves or is stopped, because a read waits for its read credit
+before it is accepted. ``verdict_valid`` is high for exactly one cycle per verdict.
 
 ``copy_id`` counts copies: it is 0 for the first copy after reset and increases by one, modulo
 4096, for each copy started. A dropped copy takes no number.
@@ -194,6 +200,9 @@ descriptor, and no descriptor is lost. For example, a hold of one cycle in a str
 descriptor per cycle keeps ``desc_ready`` low for four cycles, and the held descriptor and the four
 behind it get their verdicts one cycle late. The same hold with no descriptor behind it costs no
 cycle of intake.
+
+``desc_ready`` also falls while two reads await their responses (see `Read credits`_). That is
+not a hold, ``HOLD_CYCLES`` does not count it, and it delays no accepted descriptor.
 
 Copy path
 ---------
@@ -294,8 +303,8 @@ before it left. A flow read response carries the row as it stood after every ear
 An interim record carries the row as the scan or a traffic descriptor read it, with the counts
 since the flow started or since its previous interim record (see `Interim records`_).
 
-Read responses are never lost, because dispatch reserves room for each read before it enters a
-bank and holds the read while no room is free. Aging records are never lost either, because the
+Read responses are never lost, because each read takes a read credit, which reserves room for its
+response, before it is accepted. Aging records are never lost either, because the
 scanner waits for room and the row keeps its state until it has it. An interim record that finds no
 room is not sent, and its counts stay in the row for a later record. A replacement
 record that finds no room in its bank's record slot is dropped and counted in ``RECORD_DROPS``. This
@@ -305,6 +314,19 @@ that alternate on one row. A drop needs another item in the same cycle of that b
 of the stream (a record of another bank or a register read response). With ``rec_tready`` held low
 from an idle start, one bank's first eight records are kept and every later replacement record is
 dropped until the stream moves.
+
+Read credits
+^^^^^^^^^^^^
+
+The block has two read credits. A register read (opcode 2), or a flow read (opcode 3) of a bank
+that is built, takes one when it is accepted. The credit comes back after its response (type 4 or
+type 3) has left on the export stream, and a response that leaves at edge *m* lets ``desc_ready``
+rise for an acceptance at edge *m* + 3. ``desc_ready`` is low while both credits are out, so after
+the read that takes the second credit is accepted at edge *n*, nothing is accepted at *n* + 1. With
+``rec_tready`` held low, at most two reads are outstanding, and the intake stops for every kind of
+descriptor until the stream moves. On an idle export stream a register read's response leaves 6
+cycles after its acceptance and a flow read's 12, so back-to-back register reads are accepted in
+pairs 9 cycles apart and back-to-back flow reads in pairs 15 cycles apart.
 
 Aging
 -----
@@ -468,7 +490,8 @@ Aging against an update of the same row            applied in the order they rea
 Flow read or clear against updates                 sees every update accepted before it and none after
 Register write against traffic                     descriptors accepted after the write use the new value
 Seven or more updates to one bank in 10 cycles     dispatch may hold; nothing is lost, verdicts stay in order
-Read with the export stream stopped                held at dispatch until room is reserved; never lost
+Reads with the export stream stopped               two are accepted, then ``desc_ready`` stays low
+                                                   until a response leaves; no response is lost
 Full copy buffer or session reserve reached        copy dropped and counted; the descriptor is not delayed
 Full request queue                                 copy dropped and counted
 Full record slot                                   replacement record dropped and counted; aging waits

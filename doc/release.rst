@@ -117,9 +117,13 @@ Equivalence
 
 Late verdicts
     A descriptor that dispatch holds gets its verdict late by the held cycles, which can pass the
-    match-action stage's 14-cycle reorder window. A hold needs seven or more updates to one bank
-    within about ten cycles, and the workload sees none. The chip team is asked to confirm that a
-    late verdict is accepted.
+    match-action stage's 14-cycle reorder window. Dispatch holds a descriptor whose bank's write
+    buffer might be full, which needs seven or more updates to one bank within about ten cycles,
+    and the workload sees none. It also holds a register or flow read at its head register while
+    both read credits are out, and that needs no bank contention. Three back-to-back register reads
+    put the third read and every descriptor behind it at 15 cycles, three flow reads at 21 cycles,
+    and with ``rec_tready`` held low they wait until the stream moves. ``HOLD_CYCLES`` counts both
+    kinds of hold. The chip team is asked to confirm that a late verdict is accepted.
 
 Views
     The Liberty views agree with the block within 1 ps at its own operating point only (zero input

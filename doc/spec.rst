@@ -48,12 +48,13 @@ line of the same length, so the merge only joins the two.
 ================  ===============================================================================
 Unit              Work
 ================  ===============================================================================
-desc_ingress      intake register at the west edge, ``desc_ready``, split of configuration packets
+desc_ingress      intake register at the west edge, ``desc_ready``, read credits, split of
+                  configuration packets
 key_hash          CRC-32, bank, row and key tag, vport map and rule lookup, four-entry skid buffer
                   and the head register that dispatch issues from
 config_regs       registers and counters, time base, register writes and read responses
-dispatch          write-buffer count per bank and hold, read credits, central LFSR and start
-                  count, issue register, one station per quadrant, delay line
+dispatch          write-buffer count per bank and hold, central LFSR and start count, issue
+                  register, one station per quadrant, delay line
 flow_bank         read-modify-write of the flow state, write buffer, forwarding, sampling,
                   aging scanner, init sweep, record slot, own clock gate
 verdict_merge     one return station per quadrant, merge, copy start, verdict station and
@@ -92,8 +93,9 @@ Row  Register                                             Place
 12   verdict output                                       west edge
 ===  ===================================================  ==========================
 
-The same depth holds for every bank, so the latency does not depend on the bank. A held
-descriptor and every descriptor behind it are late by the held cycles and by nothing else.
+The same depth holds for every bank, so the latency does not depend on the bank. A descriptor
+held for its bank's write buffer and every descriptor behind it are late by the held cycles and by
+nothing else. Reads are not held (see `Records and read credits`_).
 
 The flow-state bank
 -------------------
@@ -245,10 +247,15 @@ interim record. A record that is not a read enters with at most one record ahead
 the slot with at most two records, *r* of them reads, and at most READ_CREDITS - *r* reads can
 follow. That makes at most four.
 
-Room for read responses is reserved where the read is issued. Dispatch holds a flow read or
-register read (configuration opcodes 2 and 3) while all READ_CREDITS credits are taken, and
-``record_export`` returns a credit when a type 3 or type 4 item leaves on the rec port. Register
-read responses have a queue of READ_CREDITS entries of their own in ``record_export``. Records leave
+Room for read responses is reserved before the read is accepted, and the intake counts the
+credits. A register read, or a flow read of a bank that is built (configuration opcodes 2 and 3),
+takes a credit at its acceptance, and ``desc_ready`` is low while all READ_CREDITS credits are out.
+A read therefore never waits after its acceptance, and dispatch holds only for a bank's write
+buffer. ``record_export`` registers a credit's return when a type 3 or type 4 item leaves on the
+rec port, and the intake registers it once more, so a response that leaves at edge *m* lets
+``desc_ready`` rise for an acceptance at edge *m* + 3. A read of a bank that is not built takes no
+credit, because it sends no response. Register read responses have a queue of READ_CREDITS entries
+of their own in ``record_export``. Records leave
 each quadrant through a round-robin arbiter and one bus with a station, into a landing queue at the
 south-east corner. A record granted in cycle *t* lands at *t* + 2 and may leave the landing queue at
 once, and the credit for its entry is back at the arbiter at *t* + 4. Each quadrant therefore has
