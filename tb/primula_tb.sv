@@ -28,6 +28,7 @@ module primula_tb;
   localparam int OP_LOAD_ROW   = 21;
   localparam int OP_WATCH      = 22;
   localparam int OP_WATCH_SUM  = 23;
+  localparam int OP_CREDIT_STALLS = 24;
 
   localparam int MODE_READY       = 0;
   localparam int MODE_STOPPED     = 1;
@@ -52,6 +53,9 @@ module primula_tb;
   localparam int SWEEP_MIN       = 256;
   localparam int SWEEP_MAX       = 600;
   localparam int EGRESS_BEATS    = 10;
+  localparam int WB_ENTRIES      = 6;
+  localparam int WB_ENTER_DELAY  = 3;
+  localparam int READ_CREDITS    = 2;
 
   // The header of a copy can leave 8 cycles after its tlast beat, as built, and a settings write
   // reaches the scheduler well within 40 cycles. The mirror-rate check allows for both.
@@ -231,6 +235,10 @@ module primula_tb;
     logic        exact;
     logic        config_packet;
     logic        probe;
+    logic        bank_command;
+    logic        supersedes;
+    logic        read;
+    logic [11:0] place;
     logic [1:0]  session;
     logic [7:0]  copy_length;
     logic [31:0] address;
@@ -276,6 +284,9 @@ module primula_tb;
   int records_checked = 0;
   int max_latency = 0;
   int late_verdicts = 0;
+  int judged_verdicts = 0;
+  int held_verdicts = 0;
+  int judged_latency = 0;
   int bank_latency [16];
   int bank_samples [16];
 
@@ -424,6 +435,79 @@ module primula_tb;
   endfunction
 
   // -------------------------------------------------------------------------------------------
+  // dispatch's write-buffer count, as the specification gives it
+  //
+  // Every accepted descriptor reaches the head register a fixed number of cycles after its
+  // acceptance and leaves it in order, at most one per cycle. Its bank is held there when
+  // e + (commands in flight) + 1 > WB_ENTRIES. The model counts time from acceptance, which
+  // shifts every head cycle by the same amount and changes no decision. A descriptor that leaves
+  // the model's head later than it arrived was delayed by a bank hold, its own or one ahead of it.
+
+  owed_t       head_queue[$];
+  int          entered [16];
+  logic [WB_ENTER_DELAY-1:0] in_flight [16];
+  bit          last_command = 1'b0;
+  logic [11:0] last_place = '0;
+  bit          head_issued [0:4095];
+  bit          head_late [0:4095];
+  int          head_delay [0:4095];
+  int          model_hold_cycles = 0;
+
+  // read credits: reads accepted against responses that have left on the rec port
+  int          reads_out = 0;
+  longint      credit_stalls = 0;
+  longint      credit_stalls_seen = 0;
+
+  task automatic clear_head_model();
+    head_queue.delete();
+    for (int b = 0; b < 16; b++) begin
+      entered[b] = 0;
+      in_flight[b] = '0;
+    end
+    last_command = 1'b0;
+  endtask
+
+  // one cycle of the head register, after this edge's acceptance has joined the queue
+  task automatic step_head_model();
+    bit    issued;
+    owed_t head;
+    int    bank;
+    bit    supersede;
+    issued = 1'b0;
+    head = '0;
+    bank = 0;
+    if (head_queue.size() > 0 && head_queue[0].accept_cycle <= 64'(cycle)) begin
+      head = head_queue[0];
+      bank = int'(head.place[11:8]);
+      if (head.bank_command && entered[bank] + $countones(in_flight[bank]) + 1 > WB_ENTRIES) begin
+        model_hold_cycles++;
+      end else begin
+        void'(head_queue.pop_front());
+        issued = 1'b1;
+        head_issued[head.tag] = 1'b1;
+        head_late[head.tag] = head.accept_cycle < 64'(cycle);
+        head_delay[head.tag] = int'(64'(cycle) - head.accept_cycle);
+      end
+    end
+    // An update or clear right behind a command of its row in the same bank takes over that
+    // command's write, so the older command's bit leaves the shift register.
+    supersede = issued && head.supersedes && last_command && last_place == head.place;
+    for (int b = 0; b < 16; b++) begin
+      bit command;
+      bit leaving;
+      command = issued && head.bank_command && bank == b;
+      leaving = in_flight[b][WB_ENTER_DELAY-1];
+      in_flight[b] = {in_flight[b][WB_ENTER_DELAY-2:0], command};
+      if (command && supersede) in_flight[b][1] = 1'b0;
+      if (command) entered[b] += int'(leaving);
+      else if (entered[b] > 0) entered[b] += int'(leaving) - 1;
+      else entered[b] = int'(leaving);
+    end
+    last_command = issued && head.bank_command;
+    last_place = head.place;
+  endtask
+
+  // -------------------------------------------------------------------------------------------
   // descriptor source and command sequencer
 
   typedef enum int {S_FETCH, S_GAP, S_SEND, S_WAIT, S_IDLE, S_RESET, S_STALE, S_STALE_SEND,
@@ -470,11 +554,19 @@ module primula_tb;
       next_owed.exact = flags[3];
       next_owed.session = flags[5:4];
       next_owed.copy_length = word[47:40];
+      next_owed.bank_command = 1'b1;
+      next_owed.supersedes = 1'b1;
+      next_owed.place = entry[123:112];
       timestamp = timestamp + timestamp_step;
     end else begin
       next_data = {timestamp, 12'(sequence_number), address, 14'd0, 8'hFF, 20'd0, word[147:64]};
       next_owed.flow = word[19:8];
       next_owed.config_packet = 1'b1;
+      next_owed.exact = word[40];
+      next_owed.bank_command = (word[67:64] == 4'd3 || word[67:64] == 4'd4) && 32'(word[79:76]) < case_banks;
+      next_owed.supersedes = next_owed.bank_command && word[67:64] == 4'd4;
+      next_owed.read = word[67:64] == 4'd2 || (word[67:64] == 4'd3 && 32'(word[79:76]) < case_banks);
+      next_owed.place = word[79:68];
     end
     sequence_number++;
   endtask
@@ -580,7 +672,7 @@ module primula_tb;
           source_state = S_BURST;
           done = 1'b1;
         end
-        OP_LATENCY: report_latency(int'(arg1));
+        OP_LATENCY: require_banks(int'(arg1));
         OP_LOOSE: begin
           loose_flow[arg1[11:0]] = 1'b1;
           loose_time_high = timestamp;
@@ -631,6 +723,14 @@ module primula_tb;
           end
         end
         OP_PHASE: $display("[%0d] phase %0d", cycle, arg1);
+        OP_CREDIT_STALLS: begin
+          if (arg1 > 0)
+            $display("[%0d] desc_valid held %0d cycles with every read credit out", cycle, credit_stalls - credit_stalls_seen);
+          if (credit_stalls - credit_stalls_seen < longint'(arg1))
+            fail($sformatf("desc_valid waited %0d cycles with every read credit out, expected at least %0d",
+                           credit_stalls - credit_stalls_seen, arg1));
+          credit_stalls_seen = credit_stalls;
+        end
         default: begin
           waited = 0;
           count = 0;
@@ -673,23 +773,25 @@ module primula_tb;
     end
   endtask
 
-  task automatic report_latency(input int banks);
-    int largest;
+  task automatic require_banks(input int banks);
+    for (int b = 0; b < banks; b++)
+      if (bank_samples[b] == 0) fail($sformatf("no verdict without a bank hold was measured for bank %0d", b));
+  endtask
+
+  task automatic report_latency();
     int measured;
-    largest = 0;
     measured = 0;
-    for (int b = 0; b < banks; b++) begin
-      if (bank_latency[b] < 0) begin
-        fail($sformatf("no uncontended verdict was measured for bank %0d", b));
-      end else begin
+    for (int b = 0; b < 16; b++) begin
+      if (bank_samples[b] > 0) begin
         $display("bank %2d: verdict latency %0d cycles (%0d descriptors)", b, bank_latency[b], bank_samples[b]);
         measured++;
-        if (bank_latency[b] > largest) largest = bank_latency[b];
       end
     end
-    $display("FIGURE verdict_latency_cycles %0d", largest);
+    $display("verdicts judged against the bound %0d, excused by a bank hold %0d, model hold cycles %0d",
+             judged_verdicts, held_verdicts, model_hold_cycles);
+    if (judged_verdicts == 0) fail("no verdict was judged against the latency bound");
+    $display("FIGURE verdict_latency_cycles %0d", judged_latency);
     $display("FIGURE latency_banks %0d", measured);
-    if (largest > LATENCY_BOUND) fail($sformatf("verdict latency %0d is over the bound of %0d", largest, LATENCY_BOUND));
   endtask
 
   task automatic waiting_too_long(input string what);
@@ -707,10 +809,23 @@ module primula_tb;
 
   always @(posedge clk) begin : source
     if (loaded) begin
+      if (!blanked && rst_n && reads_out >= READ_CREDITS) begin
+        if (desc_ready) fail($sformatf("desc_ready high while all %0d read credits are out", READ_CREDITS));
+        if (desc_valid) credit_stalls++;
+      end
+
       // a transfer at this edge
       if (desc_valid && desc_ready && rst_n && source_state == S_SEND) begin
         next_owed.accept_cycle = 64'(cycle);
         owed.push_back(next_owed);
+        head_issued[next_owed.tag] = 1'b0;
+        head_late[next_owed.tag] = 1'b0;
+        head_queue.push_back(next_owed);
+        if (next_owed.read) begin
+          if (reads_out >= READ_CREDITS)
+            fail($sformatf("read tag %03x accepted while all %0d read credits were out", next_owed.tag, READ_CREDITS));
+          reads_out++;
+        end
         if (next_owed.config_packet) begin
           logic [83:0] request;
           request = next_data[83:0];
@@ -731,6 +846,19 @@ module primula_tb;
         end
         desc_valid <= 1'b0;
         source_state = S_FETCH;
+      end
+      if (epoch_end) clear_head_model();
+      else step_head_model();
+
+      // A credit comes back some cycles after its response leaves, so a count taken from the
+      // ports can only be lower than the design's own. desc_ready must be low whenever it is full.
+      if (epoch_end) begin
+        reads_out = 0;
+      end else if (!blanked) begin
+        if (rec_tvalid && rec_tready && (rec_tdata[3:0] == 4'd3 || rec_tdata[3:0] == 4'd4)) begin
+          if (reads_out == 0) fail($sformatf("read response %03x with no read outstanding", rec_tdata[27:16]));
+          else reads_out--;
+        end
       end
 
       case (source_state)
@@ -955,8 +1083,25 @@ module primula_tb;
           if (latency != VERDICT_LATENCY)
             fail($sformatf("uncontended verdict tag %03x bank %0d after %0d cycles, expected %0d",
                            expected.tag, expected.flow[11:8], latency, VERDICT_LATENCY));
-          if (latency > bank_latency[expected.flow[11:8]]) bank_latency[expected.flow[11:8]] = latency;
-          bank_samples[expected.flow[11:8]]++;
+        end
+        // Every verdict that no bank hold of the write-buffer model delayed is held to the bound.
+        if (head_issued[expected.tag] && !head_late[expected.tag]) begin
+          judged_verdicts++;
+          if (latency > LATENCY_BOUND)
+            fail($sformatf("verdict tag %03x %s after %0d cycles with no bank hold ahead of it, over the bound of %0d",
+                           expected.tag, expected.bank_command ? $sformatf("bank %0d", expected.place[11:8]) : "(configuration)",
+                           latency, LATENCY_BOUND));
+          if (latency > judged_latency) judged_latency = latency;
+          if (expected.bank_command) begin
+            if (latency > bank_latency[expected.place[11:8]]) bank_latency[expected.place[11:8]] = latency;
+            bank_samples[expected.place[11:8]]++;
+          end
+        end else begin
+          // a held verdict is late by the model's held cycles and no more
+          held_verdicts++;
+          if (head_issued[expected.tag] && latency > LATENCY_BOUND + head_delay[expected.tag])
+            fail($sformatf("verdict tag %03x after %0d cycles, over the bound of %0d and the %0d cycles of bank hold ahead of it",
+                           expected.tag, latency, LATENCY_BOUND, head_delay[expected.tag]));
         end
         if (latency > max_latency) max_latency = latency;
         if (latency > VERDICT_LATENCY) late_verdicts++;
@@ -1384,6 +1529,7 @@ module primula_tb;
     $display("copy drops %0d, stale beats %0d, %0d requests answered in the next cycle", copy_drops, stale_beats,
              quick_answers);
     if (verdicts_checked == 0) fail("no verdict was checked");
+    report_latency();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
