@@ -37,6 +37,7 @@ OP_BURST = 20
 OP_LOAD_ROW = 21
 OP_WATCH = 22
 OP_WATCH_SUM = 23
+OP_CREDIT_STALLS = 24
 
 # stream modes for OP_MIR, OP_REC and OP_PB_REQ
 READY = 0
@@ -172,7 +173,8 @@ class Case:
             self.expect_records([record], droppable=droppable and replacement)
         return outcome
 
-    def config(self, opcode, address=0, data=0, gap=0, select=SELECT_EXACT, figure=False, value=None):
+    def config(self, opcode, address=0, data=0, gap=0, select=SELECT_EXACT, figure=False, value=None,
+               exact_latency=False):
         key = pm.config_key(opcode, address, data)
         tag = self.sequence & 0xFFF
         packet = pm.pack_descriptor(key, pm.CONFIG_VPORT, 0, descriptor_address(self.sequence),
@@ -180,7 +182,7 @@ class Case:
         self.sequence += 1
         outcome = self.model.descriptor(packet)
         flow = pm.bits(outcome.verdict, 28, 12)
-        self.commands.append(OP_CFG | (flow << 8) | (gap << 48) | (key << 64))
+        self.commands.append(OP_CFG | (flow << 8) | (int(exact_latency) << 40) | (gap << 48) | (key << 64))
         if value is not None:
             outcome.records = [pm.pack_register_record(tag, address, value)]
         self.expect_records(outcome.records, select=select, figure=figure)
@@ -189,11 +191,11 @@ class Case:
     def write(self, address, data, gap=0):
         return self.config(pm.OP_REG_WRITE, address, data, gap)
 
-    def read(self, address, select=SELECT_EXACT, gap=0, figure=False, value=None):
-        return self.config(pm.OP_REG_READ, address, 0, gap, select, figure, value)
+    def read(self, address, select=SELECT_EXACT, gap=0, figure=False, value=None, exact_latency=False):
+        return self.config(pm.OP_REG_READ, address, 0, gap, select, figure, value, exact_latency)
 
-    def flow_read(self, flow_index, gap=0):
-        return self.config(pm.OP_FLOW_READ, flow_index, 0, gap)
+    def flow_read(self, flow_index, gap=0, exact_latency=False):
+        return self.config(pm.OP_FLOW_READ, flow_index, 0, gap, exact_latency=exact_latency)
 
     def flow_clear(self, flow_index, gap=0):
         return self.config(pm.OP_FLOW_CLEAR, flow_index, 0, gap)
@@ -869,7 +871,57 @@ def make_export():
     case.idle(100)
     case.export(READY)
     case.counters()
+    read_phases(case)
     return case
+
+
+def read_phases(case):
+    """Reads back to back, then traffic to other banks, from a reset, as the last phases of the
+    export run. Each group is sent once with the export stream ready and once with it stopped for
+    a few hundred cycles, where the third read must wait at the intake until the stream moves.
+    Nothing here is held by a bank, so every verdict comes 12 cycles after its acceptance."""
+    case.idle()
+    case.reset()
+    case.export(READY)
+    case.phase(5)
+    flows = flow_per_bank(case, 40)
+    for flow in flows:
+        case.desc(flow, 80)
+    case.idle()
+
+    # (read kinds, banks of the flow reads, banks of the traffic behind them)
+    groups = [
+        ("rrr", [], [4, 5, 6, 7]),
+        ("fff", [1, 3, 5], [0, 2, 4, 6]),
+        ("rfr", [6], [1, 3, 5, 7]),
+        ("frf", [2, 7], [0, 1, 4, 5]),
+        ("ffrr", [4, 0], [1, 2, 3, 5]),
+        ("rrf", [3], [0, 1, 2, 4]),
+    ]
+
+    def send(kinds, read_banks, traffic_banks):
+        banks = iter(read_banks)
+        for kind in kinds:
+            if kind == "r":
+                case.read(pm.ACCEPTED, exact_latency=True)
+            else:
+                case.flow_read(case.flow_index(flows[next(banks) % NUM_BANKS]), exact_latency=True)
+        for bank in traffic_banks:
+            case.desc(flows[bank % NUM_BANKS], 80, exact_latency=True)
+
+    for kinds, read_banks, traffic_banks in groups:
+        send(kinds, read_banks, traffic_banks)
+        case.idle(10)
+
+    # export stream stopped: two reads are accepted, then desc_ready stays low until it moves
+    case.phase(6)
+    for kinds, read_banks, traffic_banks in groups:
+        case.command(OP_CREDIT_STALLS, 0)
+        case.export(STOPPED_FOR, 300)
+        send(kinds, read_banks, traffic_banks)
+        case.idle(10)
+        case.command(OP_CREDIT_STALLS, 250)
+    case.counters()
 
 
 def make_copy_buffer():
