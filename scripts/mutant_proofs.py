@@ -47,7 +47,7 @@ BANK_ASSUMED = ("regular_overflow", "slot_overflow")
 PROOFS = [
     {
         "name": "bank-gate",
-        "survivors": {8: 107, 16: None},
+        "survivors": {8: 106, 16: None},
         "bank": {8: 6, 16: 15},
         "file": "rtl/flow_bank.sv",
         "module": "flow_bank",
