@@ -7,7 +7,8 @@ that the specification now carries and the test or run that covers it. DR-13 to 
 later by reading the revised plan, and the design answers them as stated. DR-16 and DR-17 are
 the two changes to the bank after RTL freeze (the counter check and the four-entry record slot),
 and DR-18 to DR-20 were found by working cases through them. DR-21 to DR-23 are test findings
-on release 1.2, a test gap, the model's counter check and the solver of the mutant proofs. Testbench cases are the
+on release 1.2, a test gap, the model's counter check and the solver of the mutant proofs, and
+DR-24 to DR-26 findings on release 1.2's read credits, latency check and scan enable. Testbench cases are the
 runs of ``tb/primula_tb.sv`` made by ``model/make_cases.py`` (for example ``hold``). Counterexamples
 of the protocol models are in the specification, "What the models decided".
 
@@ -35,8 +36,8 @@ of the protocol models are in the specification, "What the models decided".
        takes the entry and the response is lost. An aging read issued against one free slot
        entry loses its record to a replacement that arrives first.
      - serious
-     - Room is reserved where the request is issued: a read credit per read at dispatch, and
-       records only in entries beyond READ_CREDITS. An eviction is decided at B2 against the
+     - Room is reserved before a read is accepted: a read credit per read, counted at the
+       intake (DR-24), and records only in entries beyond READ_CREDITS. An eviction is decided at B2 against the
        slot, and without room the row stays and the scanner returns to it.
      - Bank model (no response lost). Testbench case ``export`` (stream stopped with reads,
        replacements and aging pending).
@@ -307,6 +308,39 @@ of the protocol models are in the specification, "What the models decided".
        112, is the intake gate's expression of 110, which the proof and ``make gate-rules
        CONFIG=primula16`` cover. The bank gate's expression was not drawn there, and the gate-rule
        check still catches its mutant in all 16 banks in every run.
+   * - DR-24
+     - Three register reads accepted back to back, then traffic to four other banks, with the
+       export stream running. Dispatch held the third read at its head register until a read
+       credit came back, which needs the first response to have left on the rec port, so the
+       traffic got its verdicts 15 cycles after acceptance (21 behind three flow reads, and
+       without bound with ``rec_tready`` low), with no bank contended.
+     - serious
+     - A read takes its credit at the intake when it is accepted, and ``desc_ready`` is low
+       while both credits are out, so a read waits before its acceptance and nothing accepted
+       waits behind it. Dispatch holds only for a bank's write buffer.
+     - Testbench case ``export``, last phases (reads back to back in six mixes, each followed
+       by traffic to four other banks, with the stream running and stopped; every verdict
+       exactly 12 cycles). It fails on the RTL of release 1.2 at 15 and 21 cycles. Layout run 24.
+   * - DR-25
+     - The testbench judged a verdict's latency only for descriptors that the case generator
+       marked exact, which were isolated probes, so the bench figure could not see a descriptor
+       that waited behind another without bank contention, and DR-24 passed every run.
+     - moderate
+     - Every run judges every verdict that no bank hold delayed against 14 cycles, with a cycle
+       model of dispatch's count in the testbench deciding which were held, and the figure is the
+       worst judged latency at every bank.
+     - Every run at both bank counts. On the RTL of release 1.2 every run fails; on the current
+       RTL the worst judged latency is 12 cycles. The model's held cycles equal ``HOLD_CYCLES``
+       in every run that holds.
+   * - DR-26
+     - Both modes held ``scan_en`` by case analysis, so no setup or hold check started at
+       ``scan_en`` and its buffer tree to every scan-enable pin and clock gate was timed
+       nowhere.
+     - moderate
+     - The shift constraints leave ``scan_en`` free with the tester's budget, so its edges into
+       and out of shift are timed at every scan-enable pin and clock gate against the 10 ns
+       clock. The functional constraints still hold it at 0.
+     - Layout run 24 and its sign-off (runs/24).
 
 Routed bus plan
 ---------------
