@@ -1,0 +1,86 @@
+24 Read credits at the intake
+=============================
+
+Run 24 is the eight-bank block laid out again after two changes: read credits are taken at the
+intake (RTL of commit ba3c1df), and the shift constraints time ``scan_en`` (commit 6514331). It is
+the flow of commit 0eb3502 at 8 threads, from an empty build folder. The flow's scripts are those
+of run 21 but for the scan enable's repair, which now frees ``scan_en`` in the functional mode only,
+and the dispatch root's member list, which no longer names the credit count.
+
+Cause
+-----
+
+Dispatch held a register or flow read at the head register of the key hash while both read
+credits were out, and a credit came back only once its response had left on the rec port. Every
+descriptor behind the held read waited too, although no bank was contended. With three register
+reads accepted back to back and then traffic to four other banks, the traffic got its verdicts 15
+cycles after acceptance; behind three flow reads, 21 cycles; with ``rec_tready`` low, without
+bound. The requirement is at most 14 cycles without bank contention (design review DR-24). The
+testbench judged latency only on isolated probes, so no run saw it (DR-25).
+
+Both constraint files held ``scan_en`` by case analysis, at 0 in ``func`` and at 1 in
+``scan_shift``, so no check started at ``scan_en`` and its buffer tree was timed nowhere (DR-26).
+Run 03's record had said that the shift mode timed it.
+
+Fix
+---
+
+``desc_ingress`` counts the read credits. A register read, or a flow read of a bank that is built,
+takes a credit when it is accepted at the port, and ``desc_ready`` is low while both are out. The
+credit comes back one register later than before, after ``record_export`` has registered the
+response's departure. A read therefore waits before its acceptance, and dispatch holds only for a
+bank's write buffer. The netlist grows by 440 cells (127,703 to 128,143 after synthesis).
+
+``constraints/scan_shift.sdc`` no longer sets a case on ``scan_en``, so the enable has the tester's
+budget of every shift input (2,000 ps before and 0 ps after the mean clock arrival) and its edges
+are timed at every scan-enable pin and clock-gate test enable against the 10 ns clock. The
+functional constraints still hold it at 0.
+
+Timing
+------
+
+==========================================  ==================  ==================
+Flow                                        Run 21              Run 24
+==========================================  ==================  ==================
+Setup, func, SS, placement                  not recorded        +29.9 ps
+Setup, func, SS / TNS, global route         not recorded        -67.4 / -453.5 ps
+Setup, func, SS / hold, FF, before the ECO  -11.4 / -3.5 ps     -43.4 / -4.8 ps
+Setup, func, SS / FF, after the ECO         +11.9 / +148.4 ps   +10.2 / +148.4 ps
+Hold, SS / FF, after the ECO                +9.1 / +6.6 ps      +8.1 / +6.9 ps
+Setup, scan_shift, SS                       +7.54 ns            +5.67 ns
+Cells after routing                         153,115             154,907
+SLVT share of cells                         5.6%                5.8%
+Utilization after routing                   not read            63%
+Global-route overflow, last route           1 track             1 track
+Router violations                           0                   0
+==========================================  ==================  ==================
+
+Before the timing ECO the flow read setup at SS 43.4 ps short (TNS -6.31 ns), from bank registers
+into the SRAM macros' inputs (``g_bank[3].u_bank.scan_row[5]`` into ``u_ram_lo``, -42.3 ps after
+the detailed route). The ECO repaired all of it: its worst path is now the mirror output
+``mir_tkeep[56]`` at +10.2 ps, then ``mir_tdata`` bits and ``desc_valid`` into the intake
+(+11.7 ps). Setup in the shift mode falls from +7.54 to +5.67 ns because the enable's own paths
+are timed now, and they are the worst of that mode.
+
+Clock at SS, from the finish stage's report: ungated mean 437.2 ps, gated groups -5.7 to +5.7 ps
+from it, skew 39.0 ps, SRAM clock pins +19.0 ps.
+
+Scan enable
+-----------
+
+An own timing session on sign-off's routed database, parasitics and shift constraints
+(``report_checks -from [get_ports scan_en]``) reads:
+
+============================================  ==================  ==================
+From ``scan_en``, scan_shift                  SS                  FF
+============================================  ==================  ==================
+Setup, worst scan-enable pin                  +5.668 ns           +6.845 ns
+Setup, worst clock-gate test enable           +5.678 ns           +6.845 ns
+Hold, worst scan-enable pin                   +123.0 ps           +39.9 ps
+Hold, worst clock-gate test enable            +670.3 ps           +325.8 ps
+============================================  ==================  ==================
+
+The setup path takes 4.6 ns at SS, of which 2.0 ns are the budget, and reaches a bank register's
+scan-enable pin through the enable's buffer tree. The hold path ends at the flop next to the
+``scan_en`` pin, which the tree drives directly, and the flow's hold repair put two hold cells
+there.
