@@ -229,3 +229,23 @@ takes the reference register's early clock arrival and sign-off its late one, so
 output paths about 49 ps better (``mir_tdata[171]``: +61.2 ps against the flow's +11.9 ps). The
 flow repairs against its own, stricter reading. The clock tree, hold and the other weaknesses are
 those of release 1.1.
+
+After release 1.2
+-----------------
+
+Three findings on release 1.2 changed the RTL, the testbench and the shift constraints, and the
+block was laid out again as run 24. They are not yet a release, because the sign-off command's
+release run has not been run on run 24 (the README gives the state of its record run).
+
+* A register or flow read now takes its read credit at the intake when it is accepted, and
+  ``desc_ready`` is low while both credits are out. A read therefore waits before its acceptance,
+  dispatch holds only for a bank's write buffer, and no accepted descriptor is late without bank
+  contention (design review DR-24). The "Late verdicts" entry above describes the releases before
+  this change.
+* Every testbench run judges every verdict that no bank hold delayed against 14 cycles (DR-25).
+* The shift constraints leave ``scan_en`` free, so its tree is timed against the 10 ns clock
+  (DR-26).
+
+Run 24 reads setup at SS +12.7 ps and hold at FF +6.9 ps in its sign-off record run, with
+154,907 cells after routing (runs/24). The committed views, the bus plan and the picture are run
+24's.

@@ -7,8 +7,8 @@ one with a 40-bit verdict exactly 12 cycles later. Flow state lives in ``NUM_BAN
 256x64 SRAMs (eight as built). A sampling rule per flow decides which packets are copied, the copies are fetched
 from the packet buffer into a 16 KB copy buffer, and a scheduler sends them to four rate-limited
 mirror sessions. Idle bank cycles age flows out, and flow records leave on an export stream. The
-block is one flat level in ASAP7 at 1.35 GHz. As built with eight banks it has 127,703 cells
-after synthesis, 153,115 after routing and 32 macros (run 21).
+block is one flat level in ASAP7 at 1.35 GHz. As built with eight banks it has 128,143 cells
+after synthesis, 154,907 after routing and 32 macros (run 24).
 
 What is seen at the ports (formats, registers, outcomes) is in the Primula-MSU interface
 specification. This document explains how the block produces it, and derives the floorplan,
@@ -473,7 +473,7 @@ point of the tree, or sizes the buffer the gate drives, and moves a port registe
 than 20 ps from the mean onto a leaf nearer the mean behind the same gate, at most three to a leaf.
 Both work on estimated wires, and routing moved the bank groups 7 to 13 ps later than the estimate,
 so after the detailed route the tree is evened out once more on extracted wires and rerouted. In
-run 21 every gated group then lay within 9.1 ps of the ungated registers' mean at SS.
+run 24 every gated group then lay within 5.7 ps of the ungated registers' mean at SS.
 
 A bank's gate is open during reset and the init sweep, while aging is on, and while the bank holds
 an operation in B0 to B3, a write-buffer entry (the reserved one included) or a record in its slot.
@@ -508,21 +508,21 @@ Floorplan
 The outline is a 2:1 rectangle (width *W* = 2 *H*), long edges north and south, at 58% starting
 utilization. Utilization counts the cell area of the scan-inserted netlist plus the macro area over
 the whole core, before taps. The outline was frozen at RTL freeze from the netlist of the frozen
-RTL (see `RTL freeze`_). The table gives the block as built with eight banks, in run 21.
+RTL (see `RTL freeze`_). The table gives the block as built with eight banks, in run 24.
 
 ==========================  =========================================  ========================
-Item                        Derivation                                 Run 21
+Item                        Derivation                                 Run 24
 ==========================  =========================================  ========================
 banks *B*                   ``NUM_BANKS``, from the first synthesis    8
-cells after synthesis       synthesis at SS                            127,703
-registers                   every one a scan flop                      34,792
-cells after routing         with hold buffers, without taps and fill   153,115
+cells after synthesis       synthesis at SS                            128,143
+registers                   every one a scan flop                      34,793
+cells after routing         with hold buffers, without taps and fill   154,907
 macros                      *B* x 2 fakeram_256x64, 16 register files  32
 flow-state macros           *B* x 2 x 16.72 x 42.0 um                  11,236 um2
 copy-buffer macros          16 x 8.36 x 33.6 um                        4,494 um2
-standard cells              scan flops counted                         21,701 um2
+standard cells              scan flops counted                         21,688 um2
 core *W* x *H*              frozen at RTL freeze                       356.40 x 177.12 um
-utilization                 (macros + cells) / core area               59.30%
+utilization                 (macros + cells) / core area               59.28%
 bank tile                   2 x 16.72 um + 9 um channel                42.44 um
 bank row                    *B* / 2 tiles, the fourth past the         199.0 um
                             keep-out
@@ -539,9 +539,9 @@ Sixteen banks would have reached the 170,000-cell ceiling after the flow before 
 well above what one sign-off run can hold in one level. The block is therefore built with eight
 banks and 32 macros, and the synthesis count alone set the bank count (DR-12). Flow capacity
 halves to 2,048 flows, while the rate of one descriptor per cycle is the same. The count grew
-with the RTL to 123,665 cells at RTL freeze, and to 127,703 with the counter check (DR-16) and the
+with the RTL to 123,665 cells at RTL freeze, to 127,703 with the counter check (DR-16) and the
 four-entry record slot (DR-17), which raised the utilization on the frozen outline from 57.97% to
-59.30%.
+59.30%, and to 128,143 with the read credits at the intake (DR-24), at 59.28%.
 
 Banks 0 to 3 form the south row and banks 4 to 7 the north row, west to east from the west end of
 the core, flush with the core edge and abutting, because eight tiles in one row (340 um) and the
