@@ -13,7 +13,7 @@ by cycle, is in the Primula-MSU interface specification. The hand-off views (GDS
 Liberty and SPEF for SS, TT and FF, netlist and SDC of both modes) come from ``make views``. The
 tables below are included from the Primula-MSU integration figures, which ``make
 integration-figures RUN=NN`` generates from the layout of run NN and the sign-off report on the
-same layout. Each table names its run, and the figures quoted in the text are those of run 21.
+same layout. Each table names its run, and the figures quoted in the text are those of run 24.
 
 Outline and keep-out
 --------------------
@@ -148,8 +148,8 @@ cells.
 
 The 3% limit on static drop (21 mV at 0.7 V) is shared by the block and the chip, since their
 drops add. The sign-off run fed the block with ideal supplies at every M9 pin shape, so its drop is
-the block's share, and the rest is left for the chip's grid from the bumps to those pins. In run 21
-that leaves 8.8 mV on VDD and 7.9 mV on VSS. The worst nodes lie in the copy-buffer column at the
+the block's share, and the rest is left for the chip's grid from the bumps to those pins. In run 24
+that leaves 6.9 mV on VDD and 8.7 mV on VSS. The worst nodes lie in the copy-buffer column at the
 east edge, where the register files draw the most current, so the chip's feed matters most over
 the east 50 um of the block. The power is the workload's, with the SRAMs at their estimated
 access power.
@@ -228,12 +228,12 @@ every port       in scan shift (10 ns)                         2.0 ns        2.0
   section "Hops"), so each budget stands alone. ``verdict_valid`` has no ready, and the
   match-action stage must take a verdict in every cycle in which it is high.
 
-The bus plan also gives the setup slack that each port hop keeps inside the block. In run 21 the
-tightest are the mirror output (11.9 ps), the record output (12.2 ps) and the descriptor intake
-(17.3 ps), as the flow times them on its extracted wires. Sign-off picks the reference register
-of the port budgets on its own extraction, which chose another register nearest the mean, and
-reads every port path at SS above its worst internal path (+12.4 ps). The hand-off SDC names the
-flow's reference register.
+The bus plan also gives the setup slack that each port hop keeps inside the block. In run 24 the
+tightest are the mirror output (10.2 ps), the descriptor intake (11.7 ps), the packet request
+output (11.8 ps) and the record output (12.5 ps), as the flow times them on its extracted wires.
+Sign-off picks the reference register of the port budgets on its own extraction and reads its
+worst path at SS inside the block (+12.7 ps). The hand-off SDC names the flow's reference
+register.
 
 Hold in a flat chip run
 -----------------------
@@ -242,10 +242,10 @@ Hold in a flat chip run
    :start-after: .. begin timing
    :end-before: .. end timing
 
-The block's own sign-off leaves +6.4 ps of hold at FF in run 21. There the worst hold path at FF
-runs from a bank register into its SRAM's write data, and the next ones are scan connections
-between neighbouring flops of the banks. A chip run that times the block flat should expect its
-hold at FF 4 to 6 ps worse than this, which leaves about 0.4 to 2.4 ps. The chip's run differs from the block's in the clock
+The block's own sign-off leaves +6.9 ps of hold at FF in run 24. There the worst hold paths at FF
+run between pipeline registers of one bank and from a bank register into its SRAM. A chip run
+that times the block flat should expect its hold at FF 4 to 6 ps worse than this, which leaves
+about 0.9 to 2.9 ps. The chip's run differs from the block's in the clock
 in front of the ``clk`` pin and its variation, in the wires extracted beside the block's edge, and
 in the real drivers and loads at the pins. A boundary path that fails there can be repaired outside
 the block. A path inside the block that fails must be reported back, so that the block's own hold
@@ -260,7 +260,7 @@ or signed off, and its hand-off views are not yet written, so its pin positions,
 power will come from its own views and integration figures.
 
 ==================  ===================================  ==========================================
-Item                Eight banks (run 21)                 16 banks (run 22)
+Item                Eight banks (run 24)                 16 banks (run 22)
 ==================  ===================================  ==========================================
 die                 358.56 x 179.28 um                   468.18 x 234.09 um
 keep-out            (125.50, 80.68) um, lower left       (163.86, 105.34) um, lower left
@@ -283,7 +283,8 @@ Open points
 
 * The LEF abstract leaves the keep-out open on M1 to M4 only, and how the monitor's wires reach it
   from outside the block is not agreed (see `Outline and keep-out`_).
-* Verdicts of held descriptors can arrive after the 14-cycle window (see `Verdict latency`_).
+* Verdicts of descriptors held for a bank's write buffer can arrive after the 14-cycle window
+  (see `Verdict latency`_). Reads are not held.
 * The Liberty views are held to the block's own timing within 1 ps, but only at its own operating
   point (zero input slew, 4 fF on each output), and a top that uses them must apply the block's 5%
   cell derate and a propagated clock. A flat chip run with the netlist and the block's SPEF does
