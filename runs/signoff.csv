@@ -14,16 +14,16 @@ primula,bench_replacements,3701
 primula,bench_sampled,4764
 primula,bench_stale_beats,0
 primula,bench_verdict_latency_cycles,12
-primula,cell_area_um2,23654.5
+primula,cell_area_um2,23794.2
 primula,core_area_um2,63125.6
 primula,die_area_um2,64282.6
 primula,die_aspect,2
 primula,excepted_endpoints,16
-primula,exceptions,3
-primula,hold_slack_ns,0.006403
+primula,exceptions,2
+primula,hold_slack_ns,0.006922
 primula,period_ns,0.7407
-primula,power_mw,328.915
-primula,setup_slack_ns,0.012388
-primula,synth_cells,127671
-primula,timed_endpoints,145784
-primula,wire_length_um,1.14015e+06
+primula,power_mw,329.385
+primula,setup_slack_ns,0.012682
+primula,synth_cells,128111
+primula,timed_endpoints,180594
+primula,wire_length_um,1.1232e+06
