@@ -71,11 +71,11 @@ register, clock gate and SRAM.
 
 The port budgets below count from the mean arrival of the clock at the block's registers, not from
 the ``clk`` pin. The chip's tree should therefore treat ``clk`` as a sink with the block's mean
-insertion delay, and balance the neighbours' registers to that mean. For example, at SS in run 21
-the mean lies 428.7 ps after the pin. If a neighbour's registers see the clock edge at *T*, the
-block's pin should see it at *T* - 428.7 ps, and then a 260 ps input budget means that
+insertion delay, and balance the neighbours' registers to that mean. For example, at SS in run 24
+the mean lies 437.4 ps after the pin. If a neighbour's registers see the clock edge at *T*, the
+block's pin should see it at *T* - 437.4 ps, and then a 260 ps input budget means that
 ``desc_data`` must be stable at the pin 260 ps after *T*. Every port register lies within 5% of
-the period (37.0 ps) of the mean, and run 21's worst lies 18.3 ps from it.
+the period (37.0 ps) of the mean, and run 24's worst lies 11.8 ps from it at SS.
 
 Reset
 -----
@@ -289,11 +289,13 @@ Open points
   point (zero input slew, 4 fF on each output), and a top that uses them must apply the block's 5%
   cell derate and a propagated clock. A flat chip run with the netlist and the block's SPEF does
   not depend on them.
-* The block is signed off (record run of the sign-off command on run 21, SIGNOFF PASS, setup at
-  SS +12.4 ps). The port budgets count from a register nearest the mean clock arrival, and the
-  flow (whose register the hand-off SDC names) and sign-off each pick it on their own extraction,
+* The views are those of run 24, whose sign-off record run passed every check but the gate-level
+  simulation, which failed because the testbench changed while it ran and passed when run again
+  (setup at SS +12.7 ps, hold at FF +6.9 ps). Run 24 has no release run yet.
+* The port budgets count from a register nearest the mean clock arrival, and the flow (whose
+  register the hand-off SDC names) and sign-off each pick it on their own extraction,
   so they name different registers, and an input path's slack can differ by a few ps between
   them. For an output budget the flow's timing takes the reference register's early clock
-  arrival, with OCV, and sign-off its late one, so sign-off reads the block's output paths about
-  49 ps better than the flow, which repairs against its own reading. A chip run that times the
+  arrival, with OCV, and sign-off its late one, so sign-off read the block's output paths about
+  49 ps better than the flow in run 21, and the flow repairs against its own reading. A chip run that times the
   boundary flat sees neither budget but the real paths.

@@ -84,3 +84,45 @@ The setup path takes 4.6 ns at SS, of which 2.0 ns are the budget, and reaches a
 scan-enable pin through the enable's buffer tree. The hold path ends at the flop next to the
 ``scan_en`` pin, which the tree drives directly, and the flow's hold repair put two hold cells
 there.
+
+Sign-off
+--------
+
+``signoff run signoff/primula.toml --record -j 6`` ran on the build of run 24 with the committed
+views of that build. It gave SIGNOFF FAIL: 28 checks passed, lock passed, not applicable were
+frozen, antenna, levels, faults and record, and gate-level simulation failed on the ``export`` run
+of both netlists:
+
+::
+
+  FAIL  gatesim      22 of 24 items passed, 2140 s
+        fail synth/test=export: fails from seed1, seed2, seed3, ones: ... missing record: type 4
+        flow 000 request tag 226
+
+The check had compiled the testbench at 00:33 and run it from 00:39, and the read phases of
+``export`` and the latency judgement were merged into the working tree at 00:38, so the old
+testbench ran the new case files and waited at the first stopped-stream phase for a command that
+it did not know. The same netlists with the final testbench, built and run by hand, passed
+``export``, and ``signoff run signoff/primula.toml --only gatesim`` on the same build then passed
+24 of 24 in 637 s. The record run wrote ``runs/signoff.csv``. Its bench ran before the merge, and
+the final testbench gives the same 15 bench figures. A whole record run with the final testbench
+and the release run have not been made on run 24.
+
+==========================================  ==================  ==================
+Sign-off (record run)                       Run 21              Run 24
+==========================================  ==================  ==================
+Setup, func, SS / TT / FF                   +12.4 / +113.1 /    +12.7 / +106.0 /
+                                            +148.3 ps           +148.6 ps
+Hold, both modes, SS / TT / FF              +9.3 / not read /   +8.2 / +9.5 /
+                                            +6.4 ps             +6.9 ps
+Setup, scan_shift, SS                       +7.54 ns            +5.67 ns
+Worst port register from the mean, SS       18.3 ps             11.8 ps
+Register clock slew, TT                     41.5 ps             30.0 ps
+Register skew, SS                           43.9 ps             39.0 ps
+Static IR drop, VDD / VSS                   1.75% / 1.88%       2.02% / 1.76%
+Timed endpoints                             145,784             180,594
+==========================================  ==================  ==================
+
+The shift mode now times every functional path as well as the enable, against 10 ns, so the
+timed endpoints grow by a quarter. The sign-off run took about 240 minutes with the 16-bank flow
+and a CI run beside it, most of it in the timing audit of the two modes.
