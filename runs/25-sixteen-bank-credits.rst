@@ -35,5 +35,22 @@ quadrant's record station, ``pb_req_ready`` into the request queue, and bank reg
 SRAMs (down to -2.0 ps). Bank 7's gated group arrives 15.4 ps after the ungated mean and bank 3's
 5.2 ps after it, against the 10 ps aimed at. Hold at FF is 0.5 ps short of its 5 ps aim.
 
-No change to the 16-bank settings was tried on this RTL. Not run: sign-off, the equivalence of
-the routed netlist, IR drop, and port-register and TT slew readings.
+Sign-off's slack check alone (``signoff run signoff/primula16.toml --only slack -j 4``) read the
+routed layout at SS and FF before the session ended, and its TT corner had not finished:
+
+==========================================  ================
+Sign-off timing, run 25                     Setup / hold
+==========================================  ================
+func, SS                                    -1.9 / +10.8 ps
+func, FF                                    +116.2 / +5.5 ps
+scan_shift, SS                              +6.15 ns / +10.8 ps
+==========================================  ================
+
+Sign-off counts an output budget from the reference register's late arrival, so the record and
+request outputs that the flow read at -10.1 ps pass there. Five endpoints miss setup at SS, by
+1.9 ps at most: ``u_key_hash.hash_entry[99]`` into the head register, bank 2's record slot into
+quadrant 0's record station, two bank registers into their SRAMs and ``pb_req_ready`` into the
+request queue.
+
+No change to the 16-bank settings was tried on this RTL. Not run: the rest of sign-off, the
+equivalence of the routed netlist, IR drop, and port-register and TT slew readings.
