@@ -114,8 +114,13 @@ PY
 cp -r "$build/stages" "$work/in/stages" || exit 5
 
 synth_netlist=in/synth.v
+synth_budget=300
 if [ $selftest -eq 1 ]; then
     synth_netlist=in/synth_changed.v
+    # Finding the changed gate takes the first job close to 300 s on a quiet machine and ran out
+    # of it once on a loaded one. The self-test asks that the difference be found and named, so
+    # it waits longer; the proof itself keeps 300 s and counts no answer as a failure.
+    synth_budget=1200
 fi
 
 # RTL against the synthesized netlist
@@ -137,7 +142,7 @@ hints: ['in/stages']
 report_json: 'synth.json'
 log_file: 'synth.log'
 threads: ${THREADS}
-budget_wall_s: 300
+budget_wall_s: ${synth_budget}
 YAML
 
 # synthesized against routed netlist
