@@ -86,7 +86,7 @@ $(BUILD)/droute.inputs: $(BUILD)/groute.odb flow/droute.tcl flow/settings.tcl sc
 $(BUILD)/clock_eco.inputs: $(BUILD)/droute.odb flow/clock_eco.tcl flow/settings.tcl scripts/clock_report.tcl scripts/extract_rc.tcl tools/clock_repair.tcl FORCE
 	$(call stage_inputs,$(PNR_VERSION))
 
-$(BUILD)/eco.inputs: $(BUILD)/clock_eco.odb flow/eco.tcl flow/settings.tcl scripts/extract_rc.tcl FORCE
+$(BUILD)/eco.inputs: $(BUILD)/clock_eco.odb flow/eco.tcl flow/settings.tcl scripts/extract_rc.tcl scripts/late_path_swap.tcl FORCE
 	$(call stage_inputs,$(PNR_VERSION))
 
 $(BUILD)/finish.inputs: $(BUILD)/eco.odb flow/finish.tcl flow/settings.tcl scripts/clock_report.tcl scripts/extract_rc.tcl FORCE

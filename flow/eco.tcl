@@ -64,6 +64,18 @@ detailed_route -output_drc $report_dir/eco_drc.rpt \
 
 extract_rc $build_dir/eco.spef
 read_constraints
+
+# At 16 banks the repair above ends once its steps gain less than they cost, and the new wires of
+# its hold cells then left internal endpoints up to 1.9 ps short in sign-off (run 25). There the
+# cells of every path under the repair's 12 ps take a faster threshold flavour of the same
+# footprint, on the routed wires, unless that costs hold (scripts/late_path_swap.tcl). Eight banks
+# meet the aim without it and keep the stage as it was.
+set bank_count [llength [lsearch -all -regexp [lmap group [$block getGroups] {$group getName}] {^bank_\d+$}]]
+if {$bank_count != 8 && $bank_count != 16} { error "the layout has $bank_count bank fences" }
+if {$bank_count == 16} {
+    source scripts/late_path_swap.tcl
+    puts "eco: [swap_late_paths func_ss 12 {func_ff scan_shift_ff} $hold_margin 3] threshold swaps kept"
+}
 report_stage eco
 
 write_db $build_dir/eco.odb
