@@ -2,7 +2,7 @@ Runs
 ====
 
 Every run of the flow that decided something has a short record beside this file. Runs 02 to 21
-and 24 build the eight-bank block, and runs 22, 23 and 25 the 16-bank derivative ``primula16``.
+and 24 build the eight-bank block, and runs 22, 23, 25 and 26 the 16-bank derivative ``primula16``.
 Slack is at the slow corner (SS, 0.63 V, 100 C) in the functional mode, with ideal clocks until the
 clock tree is built, 5% OCV and 25 ps of setup uncertainty. Area is that of all cells and
 macros, taps included where the run reached them. Cells are standard cells without taps.
@@ -38,6 +38,7 @@ Run                          Stage reached  WNS (ps)  TNS (ps)   Hold (ps)  Over
 `23-sixteen-bank-tree`_      finish         -2.3      -8.8       +6.5       1          0       66,843     253,357
 `24-read-credits`_           sign-off       +10.2     0.0        +6.9       1          0       39,806     154,907
 `25-sixteen-bank-credits`_   finish         -10.1     -139.7     +4.5       2          0       67,066     258,456
+`26-sixteen-bank-swap`_      finish         -10.2     -73.4      +4.5       2          0       67,066     258,456
 ============================ ============== ========= ========== ========== ========== ======= ========== =========
 
 Synthesis slack is the synthesis tool's own timing of the netlist with ideal clocks and
@@ -73,3 +74,4 @@ of the design figures times the core area.
 .. _23-sixteen-bank-tree: 23-sixteen-bank-tree.rst
 .. _24-read-credits: 24-read-credits.rst
 .. _25-sixteen-bank-credits: 25-sixteen-bank-credits.rst
+.. _26-sixteen-bank-swap: 26-sixteen-bank-swap.rst
