@@ -289,9 +289,8 @@ Open points
   point (zero input slew, 4 fF on each output), and a top that uses them must apply the block's 5%
   cell derate and a propagated clock. A flat chip run with the netlist and the block's SPEF does
   not depend on them.
-* The views are those of run 24, whose sign-off record run passed every check but the gate-level
-  simulation, which failed because the testbench changed while it ran and passed when run again
-  (setup at SS +12.7 ps, hold at FF +6.9 ps). Run 24 has no release run yet.
+* The views are those of run 24, release 1.3, whose sign-off release run passed (setup at SS
+  +12.7 ps, hold at FF +6.9 ps).
 * The port budgets count from a register nearest the mean clock arrival, and the flow (whose
   register the hand-off SDC names) and sign-off each pick it on their own extraction,
   so they name different registers, and an input path's slack can differ by a few ps between

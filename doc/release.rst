@@ -230,12 +230,11 @@ output paths about 49 ps better (``mir_tdata[171]``: +61.2 ps against the flow's
 flow repairs against its own, stricter reading. The clock tree, hold and the other weaknesses are
 those of release 1.1.
 
-After release 1.2
------------------
+Release 1.3
+-----------
 
-Three findings on release 1.2 changed the RTL, the testbench and the shift constraints, and the
-block was laid out again as run 24. They are not yet a release, because the sign-off command's
-release run has not been run on run 24 (the README gives the state of its record run).
+Release 1.3 is the layout of run 24. Three findings on release 1.2 changed the RTL, the testbench
+and the shift constraints, and the block was laid out again with release 1.2's flow (runs/24):
 
 * A register or flow read now takes its read credit at the intake when it is accepted, and
   ``desc_ready`` is low while both credits are out. A read therefore waits before its acceptance,
@@ -246,6 +245,46 @@ release run has not been run on run 24 (the README gives the state of its record
 * The shift constraints leave ``scan_en`` free, so its tree is timed against the 10 ns clock
   (DR-26).
 
-Run 24 reads setup at SS +12.7 ps and hold at FF +6.9 ps in its sign-off record run, with
-154,907 cells after routing (runs/24). The committed views, the bus plan and the picture are run
-24's.
+The committed views, ``reports/``, the bus plan, the integration figures and the picture are run
+24's. ``make signoff SIGNOFF_FLAGS="--record -j 4"`` on commit 7c688fc, from a clean checkout with
+an empty build folder, rebuilt run 24's layout bit for bit (``final.def`` sha256 afb725a8...) and
+its views. Its sign-off run was stopped early to leave memory to the release run, so
+``runs/signoff.csv`` still holds the figures of the record run on run 24's first build. That run's
+one failed check was the gate-level simulation of a testbench that changed while it ran (runs/24).
+``signoff run signoff/primula.toml --release -j 6`` on the rebuilt layout gave SIGNOFF PASS, with
+29 checks passed and nothing pending (not applicable: lock, frozen, antenna, levels and faults), and all
+28 figures within their tolerance of the record. It took 208 minutes, with a CI run and the project's own checks beside it. Lock was not applicable
+in that run because the clean checkout lay where the command finds no lock to compare with.
+``signoff lock`` on the same commit in the working checkout gave LOCK PASS. The project's own checks (the
+scan shift through all 16 chains of both netlists, the reset check, the design figures, the
+latency check, the mutant proofs, the gate-rule check, the view read-backs and every self-test)
+passed on the same rebuild.
+
+===========================================  ==================  ==================  ==================
+Item (sign-off unless named)                 Aim or limit        Run 21 (1.2)        Run 24
+===========================================  ==================  ==================  ==================
+Verdict latency without bank contention      at most 14 cycles   12 on probes, 15    12 on every
+(bench)                                                          to 21 behind reads  verdict not held
+Setup, func, SS                              >= 0, aim +10 ps    +12.4 ps            +12.7 ps
+Setup, func, TT / FF                         >= 0                +113.1 / +148.3 ps  +106.0 / +148.6 ps
+Hold, FF, both modes                         >= 0, aim +5 ps     +6.4 ps             +6.9 ps
+Setup, scan_shift, SS                        >= 0                +7.54 ns            +5.67 ns
+                                                                 (``scan_en`` held)  (``scan_en`` timed)
+Gated groups from the ungated mean, SS       aim within 10 ps    -3.3 to +9.1 ps     -5.7 to +5.7 ps
+(flow's clock report)
+Worst port register from the mean, SS        within 37.0 ps,     18.3 ps             11.8 ps
+                                             aim 15 ps inside
+Clock skew over the registers, SS            none                43.9 ps             39.0 ps
+Worst register clock slew, TT                at most 60 ps       41.5 ps             30.0 ps
+Static IR drop, VDD / VSS                    within 3%           1.75% / 1.88%       2.02% / 1.76%
+Cells after synthesis / after routing        at most 170,000     127,703 /           128,143 /
+                                                                 153,115             154,907
+===========================================  ==================  ==================  ==================
+
+Run 24 keeps release 1.2's setup and hold aims and closes its late verdicts for reads. Reads now
+cost intake cycles instead: while two reads await their responses ``desc_ready`` is low for every
+kind of descriptor, so a pair of register reads costs about 9 cycles of intake and a pair of flow
+reads about 15 on an idle export stream, and with ``rec_tready`` held low the intake stops after
+two reads until the stream moves. The scan enable's tree now meets setup by +5.67 ns and hold by
++39.9 ps at FF at the scan-enable pins. The clock tree, the global-route overflow and the other
+weaknesses are those of release 1.2.

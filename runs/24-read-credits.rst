@@ -106,7 +106,17 @@ it did not know. The same netlists with the final testbench, built and run by ha
 ``export``, and ``signoff run signoff/primula.toml --only gatesim`` on the same build then passed
 24 of 24 in 637 s. The record run wrote ``runs/signoff.csv``. Its bench ran before the merge, and
 the final testbench gives the same 15 bench figures. A whole record run with the final testbench
-and the release run have not been made on run 24.
+and the release run had not been made on run 24 when this record was first written.
+
+``make signoff SIGNOFF_FLAGS="--record -j 4"`` on commit 7c688fc then rebuilt run 24 from a clean
+checkout with an empty build folder: ``final.def`` came out bit for bit the same (sha256
+afb725a8...), and so did the views that sign-off's rebuilt check compares. Its sign-off run was
+stopped early to leave memory to the release run. An earlier release run beside it had been
+killed when the machine ran out of memory. ``signoff run signoff/primula.toml --release -j 6`` on
+the rebuilt layout then gave SIGNOFF PASS: 29 checks passed, nothing pending, not
+applicable lock, frozen, antenna, levels and faults, and all 28 figures within their tolerance of ``runs/signoff.csv``.
+Lock was not applicable there, since the clean checkout lay where the command finds no lock to
+compare with; ``signoff lock`` on the same commit gave LOCK PASS. Run 24 is release 1.3.
 
 ==========================================  ==================  ==================
 Sign-off (record run)                       Run 21              Run 24
