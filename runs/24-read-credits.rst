@@ -118,6 +118,47 @@ applicable lock, frozen, antenna, levels and faults, and all 28 figures within t
 Lock was not applicable there, since the clean checkout lay where the command finds no lock to
 compare with; ``signoff lock`` on the same commit gave LOCK PASS. Run 24 is release 1.3.
 
+The release run's verdict lines (its notes and the lock line, which says that the checkout had no
+lock to compare with, left out):
+
+::
+
+  N/A   frozen       the configuration freezes nothing
+  PASS  rebuilt      4 of 4 items passed, 7 s
+  PASS  size         2 of 2 items passed, 65 s
+  PASS  bench        15 of 15 items passed, 107 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  design       14 of 14 items passed, 125 s
+  PASS  structure    7 of 7 items passed, 135 s
+  PASS  coverage     3 of 3 items passed, 239 s
+  PASS  equiv        6 of 6 items passed, 413 s
+  PASS  gatesim      24 of 24 items passed, 1552 s
+  PASS  rtl          7 of 7 items passed, 1686 s
+  PASS  grid         7 of 7 items passed, 1745 s
+  PASS  lvs          7 of 7 items passed, 2586 s
+  PASS  electrical   13 of 13 items passed, 2918 s
+  PASS  parasitics   3 of 3 items passed, 2924 s
+  PASS  slack        36 of 36 items passed, 2938 s
+  PASS  corners      11 of 11 items passed, 2938 s
+  PASS  placement    4 of 4 items passed, 2962 s
+  PASS  crossings    4 of 4 items passed, 3186 s
+  PASS  mutants      2 of 2 items passed, 3288 s
+  PASS  drc          3 of 3 items passed, 3467 s
+  PASS  power        3 of 3 items passed, 3642 s
+  PASS  macros       11 of 11 items passed, 11184 s
+  PASS  exceptions   3 of 3 items passed, 11293 s
+  PASS  clocks       10 of 10 items passed, 11297 s
+  PASS  constrained  19 of 19 items passed, 11297 s
+  PASS  sdc          20 of 20 items passed, 11300 s
+  PASS  ir           2 of 2 items passed, 11697 s
+  PASS  routing      6 of 6 items passed, 12412 s
+  N/A   levels       no macro is a hardened block with a gds and no netlist
+  PASS  goals        7 of 7 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  PASS  record       30 of 30 items passed, 0 s
+  SIGNOFF PASS primula: 29 passed; not applicable: lock, frozen, antenna, levels, faults
+
+
 ==========================================  ==================  ==================
 Sign-off (record run)                       Run 21              Run 24
 ==========================================  ==================  ==================
